@@ -1,0 +1,348 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  Lauenburg-DPD block specification
+.. ---------------------------------------------------------------------------
+
+===========================================
+Lauenburg-DPD Block Specification
+===========================================
+
+1 Design
+========
+
+Lauenburg-DPD is the dual-branch digital predistortion engine of an 8T8R
+transceiver. One instance serves one cross-polarized antenna pair, and the
+chip carries four. Branch A and branch B each run a live actuator on their TX
+stream at up to one sample every four clk_core cycles. A slower adaptation
+path captures 256 samples of both TX streams and of the observation receiver
+(ORx), builds the covariance of the candidate basis for one branch, solves it
+by conjugate gradients, ranks the terms and loads a shadow coefficient bank.
+The actuator swaps the bank in at the next frame boundary.
+
+The block is implemented flat in ASAP7 as one level, ``dpd``, with top module
+``dpd``, at 1.125 GHz. Every instance, region and port name below is used by
+the sign-off limits and must not change.
+
+All arithmetic below is on two's complement integers. ``x >>> s`` is an
+arithmetic right shift (rounding toward minus infinity), ``rnd(x, s)`` is
+``(x + 2^(s-1)) >>> s``, and ``satN(x)`` clamps ``x`` to the signed N-bit
+range. Unless a saturation is named, no intermediate result can overflow at
+the widths given, and implementations must keep every bit of a sum or product
+up to the named shift.
+
+2 Function
+==========
+
+2.1 Sample formats
+------------------
+
+A TX or ORx sample is a 32-bit word with I in bits 15:0 and Q in bits 31:16,
+each a signed 16-bit fraction (Q1.15). Complex products below are written for
+``a = ar + j*ai`` and ``b = br + j*bi``.
+
+The fixed-point formats are listed in the following table.
+
+========================  ======  ========  ==========================================
+Quantity                  Bits    Format    Definition
+========================  ======  ========  ==========================================
+x, yo (sample parts)      16      Q1.15     port data
+e (envelope)              16 u    Q1.15     isqrt(xr^2 + xi^2), floor
+P_k (basis polynomial)    18      Q3.15     section 2.2
+c (bank coefficient)      16      Q2.14     identity = 16384
+phi (basis term parts)    18      Q3.15     sat18(rnd(x * P, 15))
+eps (error parts)         18      Q3.15     section 2.5
+R, b (covariance entries) 48      Q?.30     wrapped sums, section 2.5
+solver vectors            32      Q8.24     section 2.6
+G (ORx gain parts)        16      Q2.14     register GAIN_A, GAIN_B
+========================  ======  ========  ==========================================
+
+2.2 Envelope and polynomials
+----------------------------
+
+The envelope of a sample is ``e = floor(sqrt(xr*xr + xi*xi))``, an unsigned
+16-bit value (the largest is 46341). The orthogonalized polynomials are the
+monic shifted Legendre polynomials in ``u = e / 2^15``, with these integer
+steps:
+
+::
+
+    e2 = (e * e) >>> 15                 17 bits unsigned
+    e3 = (e2 * e) >>> 15                17 bits unsigned
+    P0 = 32768
+    P1 = e - 16384
+    P2 = e2 - e + 5461
+    P3 = e3 - ((49152 * e2) >>> 15) + ((19661 * e) >>> 15) - 1638
+
+Every P_k fits 18 signed bits for every 16-bit input, so no saturation is
+applied. An envelope of zero (a missing or cleared sample) gives
+``P1 = -16384``, ``P2 = 5461`` and ``P3 = -1638``.
+
+2.3 Candidate terms
+-------------------
+
+A branch has 20 candidate terms ``x(n-m) * P_k(env)``, indexed as in the
+following table. ``e`` is the branch's own envelope and ``ep`` the partner
+branch's envelope of the same pair (section 2.4).
+
+=========  ========  =====  ===========  ======
+Index      Family    Tap m  Envelope     Order k
+=========  ========  =====  ===========  ======
+0 to 11    aligned   t/4    e(n-m)       t mod 4
+12, 13     lagging   0      e(n-1)       1, 2
+14, 15     leading   1      e(n)         1, 2
+16, 17     coupling  0      ep(n)        1, 2
+18, 19     coupling  1      ep(n-1)      1, 2
+20 to 31   none      -      -            term is zero
+=========  ========  =====  ===========  ======
+
+2.4 Input pairing and the live path
+-----------------------------------
+
+The two TX inputs have independent valids. Samples are formed into A/B pairs
+once, at the input, and whole pairs feed the live basis, both actuators and
+the capture, so the live and the regenerated coupling terms always use the
+same partner sample.
+
+A pair opens in the cycle in which the first sample arrives at the input
+register while no pair is open. It accepts one sample of each branch that
+arrives in that cycle or in the three cycles after it, and it is issued at
+the end of the fourth cycle. A sample that arrives after that opens the next
+pair. A branch whose EN bit is 0 contributes no sample (its valid is
+ignored). A member that is missing from a pair is taken as zero (sample 0,
+envelope 0) for the partner's coupling terms and for the capture.
+
+Each branch must keep its samples at least four cycles apart. Under that
+rule every pair holds at most one sample of each branch, and pairs are issued
+at least four cycles apart. When both branches run at the same rate with
+their valids less than four cycles apart, every pair is full.
+
+An actuator advances its tap memory (``x(n-1)``, ``x(n-2)``, ``e(n-1)``,
+``e(n-2)``, ``ep(n-1)``) on every pair that holds a sample of its branch, and
+produces exactly one output sample for it, in order. The output is
+
+::
+
+    v_s = sat18(rnd(c_s * P_s, 15))         c_s complex, P_s real, Q4.14
+    w_s = v_s * x(n - m_s)                  complex product, kept whole
+    y   = sat16(rnd(sum over slots s of w_s, 14))
+
+for the N_TERMS slots of the active bank, where slot s names candidate term
+index t_s and P_s is that term's polynomial (section 2.3). With the reset
+bank (slot 0 holds term 0 with c = 16384 + j0, every other slot term 0 with
+c = 0) the output equals the input.
+
+The TX latency, counted in clk_core edges from the edge that samples
+``tx_in_*_valid`` high to the edge that raises ``tx_out_*_valid`` for that
+sample, is at most 24, including up to three cycles of pair wait. Each
+branch's throughput is one sample every four cycles.
+
+When EN_A goes to 0, samples already accepted on branch A drain to the
+output, the branch then stops, and tx_out_a_valid stays low. When EN_A goes
+back to 1 the tap memory is cleared (every tap zero) before the first new
+sample. Branch B behaves alike.
+
+2.5 Capture, alignment and covariance
+-------------------------------------
+
+An update adapts one branch. It starts on a frame trigger (section 2.7) and
+runs these phases in order: capture, alignment, build, solve, coefficient
+update.
+
+**Capture.** The TX capture stores 256 consecutive pairs, starting with the
+marked pair of the trigger (section 2.7), in ``u_txref_a`` (branch A member)
+and ``u_txref_b`` (branch B member) at the same index n. The ORx capture is
+armed through a toggle handshake. In clk_orx it waits for the first sample
+with orx_valid high, latches orx_branch as the tag, skips D further valid
+samples (D from DELAY for the tagged branch, 0 to 511), and stores the next
+256 valid samples into ``u_orx_a`` or ``u_orx_b`` by the tag. orx_branch is
+compared with the tag on every valid sample from the latch to the last stored
+one; a mismatch aborts the update with code TAG_CHANGE. Two samples are
+packed in one 64-bit word, the even index in bits 31:0.
+
+**Alignment.** With x the target branch's TX block and yo its ORx block, for
+each lag L in -2 to +2
+
+::
+
+    C_L = sum for n = 2 to 253 of conj(x(n)) * yo(n + L)     48-bit complex
+    M_L = |Re C_L| + |Im C_L|
+
+The chosen lag is the L with the largest M_L, ties going to the earlier L in
+the order 0, -1, +1, -2, +2.
+
+**Terms and error.** For n in 2 to 253 the term former regenerates the 20
+candidate terms ``phi_t(n) = sat18(rnd(x(n-m) * P_k(env), 15))`` from the TX
+blocks (the partner branch's block gives ep), and the error
+
+::
+
+    g   = G * yo(n + L)                       complex, G of the target branch
+    eps = sat18(rnd(g, 14) - x(n))            each part
+
+**Covariance.** Over the same 252 samples the lanes form
+
+::
+
+    R(i,j) = sum of conj(phi_i(n)) * phi_j(n)    for 0 <= i <= j < 20
+    b(i)   = sum of conj(phi_i(n)) * eps(n)      for 0 <= i < 20
+
+in 48-bit accumulators that wrap. R(j,i) is conj(R(i,j)). Entry numbers are
+``idx(i,j) = 20*i - i*(i-1)/2 + (j - i)`` for R (0 to 209) and ``210 + i``
+for b. Entry k is written to word k of the target branch's covariance
+buffer, with Re in bits 47:0, Im in bits 95:48 and bits 127:96 zero. Each
+branch has two buffers (``u_cov_a0``/``u_cov_a1``, ``u_cov_b0``/``u_cov_b1``).
+A build writes the buffer that the branch's last solve did not use, and the
+buffer last written is the branch's current covariance.
+
+2.6 Solver
+----------
+
+The solver works on Q8.24 vectors of 20 complex words.
+
+::
+
+    A(i,j) = sat32(R(i,j) >>> 14)             each part, i != j
+    A(i,i) = sat32((Re R(i,i) >>> 14) + LAMBDA) + j0
+    bv(i)  = sat32(b(i) >>> 14)               each part
+
+    dot(u, v) = (sum over i of ur*vr + ui*vi) >>> 24     exact sum, 64-bit result
+
+At the start of the solve the active bank of the target branch is copied into
+the c vector of that branch in ``u_vec_1``:
+``c(t) = sum over slots s with t_s = t of (c_s <<< 10)``, zero for a term that
+no slot names. The conjugate-gradient loop then runs from delta = 0:
+
+::
+
+    r = bv ; p = bv ; rho = dot(r, r) ; iter = 0
+    while iter < 20 and rho > THRESH:
+        s     = max(0, msb(OR over i of mag(pr(i)) | mag(pi(i))) - 16)
+        ps(i) = p(i) >>> s                            each part, fits 18 bits
+        q(i)  = sat32((sum over j of A(i,j) * ps(j)) >>> (24 - s))
+        sigma = dot(p, q)
+        if sigma <= 0:          abort DENOM
+        alpha = floor(rho * 2^24 / sigma)
+        if alpha >= 2^31:       abort ALPHA_RANGE
+        delta(i) = sat32(delta(i) + ((alpha * p(i)) >>> 24))
+        r(i)     = sat32(r(i) - ((alpha * q(i)) >>> 24))
+        rho_new  = dot(r, r)
+        beta  = floor(rho_new * 2^24 / rho)
+        if beta >= 2^31:        abort BETA_RANGE
+        p(i)  = sat32(r(i) + ((beta * p(i)) >>> 24))
+        rho   = rho_new ; iter = iter + 1
+
+``mag(v)`` is v for v >= 0 and ``~v`` otherwise, ``msb(0)`` is -1, and THRESH
+is the zero-extended register. Products of real scalars with complex vectors
+apply to each part.
+
+**Coefficient update and pruning.** For every term
+``cn(t) = c(t) - (delta(t) >>> MU)`` and ``c16(t) = rnd(cn(t), 10)`` (each
+part). The term energy is ``E(t) = (c16r^2 + c16i^2) * D(t)`` with
+``D(t) = sat32(Re R(t,t) >>> 14)``. The N_TERMS terms of largest E are kept,
+ties going to the lower index, and written in ascending index order to shadow
+slots 0 to N_TERMS-1 of the target branch. A kept term whose c16 part lies
+outside -32768 to 32767 aborts the update with COEF_RANGE. An abort leaves
+the shadow bank unchanged and sets no pending swap.
+
+2.7 Sequencer
+-------------
+
+The synchronized frame trigger gives one pulse per rising edge of
+frame_trig. With E the clk_core edge at which the first synchronizer stage
+samples frame_trig high, the pulse is the cycle after edge E+2, and the pulse
+marks the first pair issued at or after edge E+5. On each pulse the sequencer first marks every pending swap for
+application, then starts an update if ADAPT is 1 and no update is running.
+A pulse during an update starts nothing. GAIN, DELAY, LAMBDA, THRESH and MU
+are sampled when the update starts, so later writes apply to the next update.
+
+A swap makes the shadow bank active. The actuator applies it at the marked
+pair, ahead of every sample of that pair, whether or not the pair holds a
+sample of its branch. A branch that is disabled and drained applies it at
+once. Every sample of the branch in a pair issued before the marked pair uses
+the old bank, and every later one the new bank. A successful update sets the branch's swap pending,
+raises IRQ.DONE, and records its status. An abort sets IRQ.ABORT and the
+status code, and the sequencer waits for the next pulse.
+
+The update phases and their cycle budget are given in the following table.
+The limit, from the frame_trig edge to the loaded shadow bank, is 55,000
+clk_core cycles.
+
+=======================================  ========
+Phase                                    Cycles
+=======================================  ========
+Capture (256 samples, D up to 511)       3,600
+Alignment, 5 lags on 2 lanes             792
+Build, 230 entries on 2 lanes            30,360
+Solve, 20 iterations                     12,000
+Coefficient update, ranking, bank load   600
+Total                                    47,352
+=======================================  ========
+
+The ORx capture must finish within 8,192 clk_core cycles of its arm, or the
+update aborts with ORX_TIMEOUT.
+
+The status codes are listed in the following table.
+
+====  ============  =====================================================
+Code  Name          Cause
+====  ============  =====================================================
+0     OK            shadow bank loaded
+1     DENOM         sigma <= 0 in an iteration
+2     ALPHA_RANGE   alpha >= 2^31
+3     BETA_RANGE    beta >= 2^31
+4     COEF_RANGE    a kept coefficient outside the 16-bit range
+5     ORX_RESET     rst_orx_n asserted during the capture
+6     TAG_CHANGE    orx_branch changed during the ORx capture
+7     ORX_TIMEOUT   ORx capture not done within 8,192 cycles
+====  ============  =====================================================
+
+3 Clocks, modes and resets
+==========================
+
+The clocks are listed in the following table.
+
+==========  =========  ======================================  ===============================
+Clock       Period     Source                                  Domain
+==========  =========  ======================================  ===============================
+clk_core    0.88888 ns chip PLL divider, north edge centre     everything not listed below
+clk_orx     4.069 ns   ORx converter, asynchronous             ORx port registers, ORx macro writes
+pclk        10 ns      APB fabric, asynchronous                APB slave
+==========  =========  ======================================  ===============================
+
+The ``func`` mode has the three clocks, scan_mode = 0 and scan_en = 0. The
+``shift`` mode clocks every domain at 10 ns with scan_mode = 1 and leaves
+scan_en free with an input delay. Crossings pass only through the ORx
+two-clock macros, the toggle handshakes (APB request and acknowledge, ORx arm
+and done) with their held address, data and parameters, and two-flop
+synchronizers (frame_trig, levels such as irq).
+
+Each domain has an asynchronous active-low reset, synchronized in its own
+domain and also, through a reset synchronizer, in every domain with which it
+shares a handshake. Every other flip-flop has a synchronous reset or none.
+In scan_mode the reset synchronizer outputs follow the reset pins.
+
+The effect of each reset alone and its minimum length are given in the
+following table.
+
+===========  ========  =============================================================
+Reset        Minimum   Effect of this reset alone
+===========  ========  =============================================================
+rst_core_n   40 ns     Core logic, banks (identity), sequencer and registers reset.
+                       TX samples are dropped and tx_out valids are low. A running
+                       update is abandoned. The clk_orx side clears its half of the
+                       arm and done handshake and stops a capture. The pclk side
+                       clears its half of the APB handshake and answers every
+                       access with pslverr = 1 until it has seen the core reset
+                       released.
+rst_orx_n    20 ns     ORx capture logic resets and ORx samples are dropped. The
+                       core clears its half of the arm and done handshake. A
+                       capture in progress aborts the update with ORX_RESET.
+presetn      40 ns     APB slave resets. The core clears its half of the APB
+                       handshake, and a core access in progress completes with no
+                       answer.
+===========  ========  =============================================================
+
+4 Registers
+===========
+
+The ports and the register map are given in the Lauenburg-DPD Interface
+Specification, which is part of this specification.
