@@ -69,8 +69,11 @@ An access is refused when
   released,
 - the address is not in the map,
 - it writes a read-only register or reads a write-only one,
-- it writes a shadow bank or COMMAND while an update is running or a swap is
-  pending for that bank's branch,
+- it writes a shadow bank while an update is running or a swap is pending
+  for that bank's branch,
+- it writes COMMAND while an update is running, or with a bit set for a
+  branch whose swap is already pending,
+- it reads a covariance entry above 229 or a vector word above 59,
 - it reads a covariance, capture or vector data register while the running
   update is using that memory (section 4).
 
@@ -94,8 +97,8 @@ Offset  Name          Access  Reset        Fields
 0x010   GAIN_A        RW      0x00004000   [15:0] G real, [31:16] G imaginary, Q2.14
 0x014   GAIN_B        RW      0x00004000   as GAIN_A
 0x018   DELAY         RW      0x00000000   [8:0] D_A, [24:16] D_B, ORx samples
-0x01C   LAMBDA        RW      0x00004000   regularization, Q8.24
-0x020   THRESH        RW      0x00000000   residual threshold, compared with rho
+0x01C   LAMBDA        RW      0x00040000   regularization, Q8.24
+0x020   THRESH        RW      0x00000010   residual threshold, compared with rho
 0x024   MU            RW      0x00000001   [2:0] update shift
 0x028   UPD_CYCLES    RO      0x00000000   clk_core cycles of the last update, trigger to load
 0x02C   COUNT         RO      0x00000000   [15:0] updates loaded, [31:16] updates aborted
@@ -142,7 +145,8 @@ APB read of a covariance buffer that     Refused (pslverr 1) while the build wri
 the update uses                          the solve reads it; the other buffer is readable
 APB read of a capture memory             Refused from capture start to build end
 APB read of a vector memory              Refused during the solve and coefficient update
-COMMAND during an update or a swap       Refused
+COMMAND during an update, or naming a    Refused
+branch with a swap pending
 frame_trig during an update              Pending swaps are applied; no update starts
 frame_trig with a swap pending and       The swap is applied, then the new update
 ADAPT set                                captures with the new bank live

@@ -41,25 +41,26 @@ each a signed 16-bit fraction (Q1.15). Complex products below are written for
 
 The fixed-point formats are listed in the following table.
 
-========================  ======  ========  ==========================================
-Quantity                  Bits    Format    Definition
-========================  ======  ========  ==========================================
-x, yo (sample parts)      16      Q1.15     port data
-e (envelope)              16 u    Q1.15     isqrt(xr^2 + xi^2), floor
-P_k (basis polynomial)    18      Q3.15     section 2.2
-c (bank coefficient)      16      Q2.14     identity = 16384
-phi (basis term parts)    18      Q3.15     sat18(rnd(x * P, 15))
-eps (error parts)         18      Q3.15     section 2.5
-R, b (covariance entries) 48      Q?.30     wrapped sums, section 2.5
-solver vectors            32      Q8.24     section 2.6
-G (ORx gain parts)        16      Q2.14     register GAIN_A, GAIN_B
-========================  ======  ========  ==========================================
+===========================  =====  =======  ======================================
+Quantity                     Bits   Format   Definition
+===========================  =====  =======  ======================================
+x, yo (sample parts)         16     Q1.15    port data
+e (envelope)                 16 u   Q1.15    isqrt(xr^2 + xi^2), floor
+P_k (basis polynomial)       18     Q3.15    section 2.2
+c (bank coefficient)         16     Q2.14    identity = 16384
+phi (basis term parts)       18     Q3.15    sat18(rnd(x * P, 15))
+eps (error parts)            18     Q3.15    section 2.5
+R, b (covariance entries)    48     Q18.30   wrapped sums, section 2.5
+A, bv (solver matrix, rhs)   32     Q8.24    R and b scaled by 2^-6, section 2.6
+delta, r, p, q, c (vectors)  32     Q8.24    section 2.6
+G (ORx gain parts)           16     Q2.14    register GAIN_A, GAIN_B
+===========================  =====  =======  ======================================
 
 2.2 Envelope and polynomials
 ----------------------------
 
 The envelope of a sample is ``e = floor(sqrt(xr*xr + xi*xi))``, an unsigned
-16-bit value (the largest is 46341). The orthogonalized polynomials are the
+16-bit value (the largest is 46340). The orthogonalized polynomials are the
 monic shifted Legendre polynomials in ``u = e / 2^15``, with these integer
 steps:
 
@@ -113,7 +114,10 @@ envelope 0) for the partner's coupling terms and for the capture.
 Each branch must keep its samples at least four cycles apart. Under that
 rule every pair holds at most one sample of each branch, and pairs are issued
 at least four cycles apart. When both branches run at the same rate with
-their valids less than four cycles apart, every pair is full.
+their valids less than four cycles apart, every pair is full. An update is
+exact only for full pairs or a disabled partner. With incomplete pairs the
+capture stores a zero where the live tap memory skips the pair, so the
+rebuilt taps x(n-1), e(n-1) and ep(n-1) can differ from the live ones.
 
 An actuator advances its tap memory (``x(n-1)``, ``x(n-2)``, ``e(n-1)``,
 ``e(n-2)``, ``ep(n-1)``) on every pair that holds a sample of its branch, and
@@ -190,19 +194,25 @@ in 48-bit accumulators that wrap. R(j,i) is conj(R(i,j)). Entry numbers are
 for b. Entry k is written to word k of the target branch's covariance
 buffer, with Re in bits 47:0, Im in bits 95:48 and bits 127:96 zero. Each
 branch has two buffers (``u_cov_a0``/``u_cov_a1``, ``u_cov_b0``/``u_cov_b1``).
-A build writes the buffer that the branch's last solve did not use, and the
-buffer last written is the branch's current covariance.
+A build writes the buffer that the branch's last solve did not use. The
+buffer of the branch's last completed build is its current covariance, so
+the current buffer stays readable over APB while the other one is built.
 
 2.6 Solver
 ----------
 
-The solver works on Q8.24 vectors of 20 complex words.
+The solver works on Q8.24 vectors of 20 complex words. The matrix and the
+right-hand side are R and b scaled by the same factor 2^-6 (Q18.30 read as
+Q8.24 after a shift of 6), which leaves the solution unchanged and puts the
+vectors of a signal between about -20 and -6 dBFS high enough in the 32-bit
+words for the dot products to keep their precision.
 
 ::
 
-    A(i,j) = sat32(R(i,j) >>> 14)             each part, i != j
-    A(i,i) = sat32((Re R(i,i) >>> 14) + LAMBDA) + j0
-    bv(i)  = sat32(b(i) >>> 14)               each part
+    A(i,j) = sat32(R(i,j) >>> 6)              each part, i < j
+    A(j,i) = Re A(i,j) - j*sat32(-Im A(i,j))   i < j, conjugate after the shift
+    A(i,i) = sat32((Re R(i,i) >>> 6) + LAMBDA) + j0
+    bv(i)  = sat32(b(i) >>> 6)                each part
 
     dot(u, v) = (sum over i of ur*vr + ui*vi) >>> 24     exact sum, 64-bit result
 
@@ -230,13 +240,16 @@ no slot names. The conjugate-gradient loop then runs from delta = 0:
         p(i)  = sat32(r(i) + ((beta * p(i)) >>> 24))
         rho   = rho_new ; iter = iter + 1
 
-``mag(v)`` is v for v >= 0 and ``~v`` otherwise, ``msb(0)`` is -1, and THRESH
-is the zero-extended register. Products of real scalars with complex vectors
+``mag(v)`` is v for v >= 0 and ``~v`` otherwise, ``msb(0)`` is -1, and LAMBDA
+and THRESH are the zero-extended registers. If D(t) (below) is zero for every
+term, the capture held no signal of the target branch, and the update aborts
+with DENOM before the first iteration. After an abort LAST_ITER gives the
+iterations completed, and the vector memories keep the values reached. Products of real scalars with complex vectors
 apply to each part.
 
 **Coefficient update and pruning.** For every term
 ``cn(t) = c(t) - (delta(t) >>> MU)`` and ``c16(t) = rnd(cn(t), 10)`` (each
-part). The term energy is ``E(t) = (c16r^2 + c16i^2) * D(t)`` with
+part). The c vector in ``u_vec_1`` keeps the copied bank. The term energy is ``E(t) = (c16r^2 + c16i^2) * D(t)`` with
 ``D(t) = sat32(Re R(t,t) >>> 14)``. The N_TERMS terms of largest E are kept,
 ties going to the lower index, and written in ascending index order to shadow
 slots 0 to N_TERMS-1 of the target branch. A kept term whose c16 part lies
@@ -254,10 +267,11 @@ application, then starts an update if ADAPT is 1 and no update is running.
 A pulse during an update starts nothing. GAIN, DELAY, LAMBDA, THRESH and MU
 are sampled when the update starts, so later writes apply to the next update.
 
-A swap makes the shadow bank active. The actuator applies it at the marked
+A swap copies the shadow bank into the active bank, and the shadow bank keeps
+its contents. The actuator applies it at the marked
 pair, ahead of every sample of that pair, whether or not the pair holds a
-sample of its branch. A branch that is disabled and drained applies it at
-once. Every sample of the branch in a pair issued before the marked pair uses
+sample of its branch. A branch that is disabled applies it once its pipeline
+has drained, unless a marked pair arrives first. Every sample of the branch in a pair issued before the marked pair uses
 the old bank, and every later one the new bank. A successful update sets the branch's swap pending,
 raises IRQ.DONE, and records its status. An abort sets IRQ.ABORT and the
 status code, and the sequencer waits for the next pulse.
@@ -277,8 +291,11 @@ Coefficient update, ranking, bank load   600
 Total                                    47,352
 =======================================  ========
 
-The ORx capture must finish within 8,192 clk_core cycles of its arm, or the
-update aborts with ORX_TIMEOUT.
+The TX and ORx captures must both finish within 8,192 clk_core cycles of the
+trigger pulse that started the update, or the update aborts with
+CAP_TIMEOUT. The limit covers 256 samples at the radio rate after the longest
+loop delay (about 3,600 cycles), and it ends an update whose TX or ORx stream
+has stopped.
 
 The status codes are listed in the following table.
 
@@ -286,13 +303,13 @@ The status codes are listed in the following table.
 Code  Name          Cause
 ====  ============  =====================================================
 0     OK            shadow bank loaded
-1     DENOM         sigma <= 0 in an iteration
+1     DENOM         sigma <= 0 in an iteration, or no signal in the capture
 2     ALPHA_RANGE   alpha >= 2^31
 3     BETA_RANGE    beta >= 2^31
 4     COEF_RANGE    a kept coefficient outside the 16-bit range
 5     ORX_RESET     rst_orx_n asserted during the capture
 6     TAG_CHANGE    orx_branch changed during the ORx capture
-7     ORX_TIMEOUT   ORx capture not done within 8,192 cycles
+7     CAP_TIMEOUT   TX or ORx capture not done within 8,192 cycles
 ====  ============  =====================================================
 
 3 Clocks, modes and resets
@@ -300,13 +317,13 @@ Code  Name          Cause
 
 The clocks are listed in the following table.
 
-==========  =========  ======================================  ===============================
-Clock       Period     Source                                  Domain
-==========  =========  ======================================  ===============================
-clk_core    0.88888 ns chip PLL divider, north edge centre     everything not listed below
-clk_orx     4.069 ns   ORx converter, asynchronous             ORx port registers, ORx macro writes
-pclk        10 ns      APB fabric, asynchronous                APB slave
-==========  =========  ======================================  ===============================
+==========  ==========  =====================================  ====================================
+Clock       Period      Source                                 Domain
+==========  ==========  =====================================  ====================================
+clk_core    0.88888 ns  chip PLL divider, north edge centre    everything not listed below
+clk_orx     4.069 ns    ORx converter, asynchronous            ORx port registers, ORx macro writes
+pclk        10 ns       APB fabric, asynchronous               APB slave
+==========  ==========  =====================================  ====================================
 
 The ``func`` mode has the three clocks, scan_mode = 0 and scan_en = 0. The
 ``shift`` mode clocks every domain at 10 ns with scan_mode = 1 and leaves
@@ -334,8 +351,9 @@ rst_core_n   40 ns     Core logic, banks (identity), sequencer and registers res
                        access with pslverr = 1 until it has seen the core reset
                        released.
 rst_orx_n    20 ns     ORx capture logic resets and ORx samples are dropped. The
-                       core clears its half of the arm and done handshake. A
-                       capture in progress aborts the update with ORX_RESET.
+                       core clears its half of the arm and done handshake. If
+                       rst_orx_n is asserted at any time in the capture phase
+                       (the arm included), the update aborts with ORX_RESET.
 presetn      40 ns     APB slave resets. The core clears its half of the APB
                        handshake, and a core access in progress completes with no
                        answer.

@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_cases.py  Vectors and expected results for the dpd testbench
+# ---------------------------------------------------------------------------
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dpd_model as model
+
+# ---------------------------------------------------------------------------
+# Case file layout
+# ---------------------------------------------------------------------------
+
+# Word addresses of the sections in tests/cases/NAME.mem, shared with
+# tb/dpd_tb.sv
+MEM_PARAM   = 0x00000
+MEM_UPDATE  = 0x00100
+UPDATE_SIZE = 0x00400
+MAX_UPDATES = 8
+MEM_BANK    = 0x02100
+MEM_SCHED   = 0x02200
+MEM_TX_A    = 0x04000
+MEM_TX_B    = 0x08000
+MEM_EXP_A   = 0x0C000
+MEM_EXP_B   = 0x1C000
+MEM_ORX     = 0x2C000
+MEM_ORX_CTL = 0x30000
+MEM_PAIR_A  = 0x34000
+MEM_PAIR_B  = 0x38000
+
+MAX_SAMPLES = 0x4000
+MAX_COLUMNS = 4
+MAX_EVENTS  = MEM_TX_A - MEM_SCHED
+MAX_BANKS   = 16
+
+# Common parameter words
+P_MAGIC     = 0
+P_SAMPLES_A = 1
+P_SAMPLES_B = 2
+P_COLUMNS   = 3
+P_TERMS     = 4
+P_WRAP_END  = 5
+P_WRAP_LEN  = 6
+P_ORX_LEN   = 7
+P_EVENTS    = 8
+P_GAIN_A    = 16
+P_GAIN_B    = 17
+P_DELAY     = 18
+P_LAMBDA    = 19
+P_THRESH    = 20
+P_MU        = 21
+P_RUN       = 32
+
+MAGIC = 0xD9D0C0DE
+
+# Offsets inside one update block
+U_MAGIC  = 0
+U_CODE   = 1
+U_ITER   = 2
+U_BRANCH = 3
+U_LAG    = 4
+U_J_NOM  = 5
+U_K_MARK = 6
+U_TX     = 8
+U_SHADOW = 16
+U_COV    = 32
+U_VEC0   = 722
+U_VEC1   = 842
+U_FLAGS  = 882
+U_TAG    = 888
+U_LOOP   = 889
+
+# Schedule event word
+EV_DELTA = 0xFFFF
+EV_A     = 1 << 16
+EV_B     = 1 << 17
+EV_TRIG  = 1 << 18
+
+N_TERMS = 8
+
+# ---------------------------------------------------------------------------
+# Radio models
+# ---------------------------------------------------------------------------
+
+# ORx samples that pass between the arm of a capture and its tag latch,
+# against the TX sample of the marked pair. DELAY is set from it so that the
+# expected lag is 0, and the lag search absorbs two samples either way.
+ARM_TICKS = 3
+
+
+def quantize(value):
+    return model.pack(model.sat(round(value.real * 32768), 16),
+                      model.sat(round(value.imag * 32768), 16))
+
+
+def to_complex(word):
+    i, q = model.unpack(word)
+    return complex(i, q) / 32768
+
+
+def tx_signal(count, rms, seed):
+    """Band-limited complex Gaussian words at rms of full scale."""
+    generator = random.Random(seed)
+    taps = [math.sin(math.pi * (n + 1) / 8) for n in range(7)]
+    norm = math.sqrt(sum(t * t for t in taps))
+    raw = [complex(generator.gauss(0, 1), generator.gauss(0, 1)) for _ in range(count + 8)]
+    out = []
+    for n in range(count):
+        value = sum(taps[m] * raw[n + m] for m in range(7)) / norm
+        value *= rms / math.sqrt(2)
+        if abs(value) > 0.98:
+            value *= 0.98 / abs(value)
+        out.append(quantize(value))
+    return out
+
+
+class PowerAmplifier:
+    """Mild third-order amplifier with one memory tap and a complex gain."""
+
+    def __init__(self, gain, cubic, memory, loop_delay):
+        self.gain = gain
+        self.cubic = cubic
+        self.memory = memory
+        self.loop_delay = loop_delay
+
+    def gain_register(self):
+        inverse = 1 / self.gain
+        g_re = round(inverse.real * 16384)
+        g_im = round(inverse.imag * 16384)
+        return ((g_im & 0xFFFF) << 16) | (g_re & 0xFFFF)
+
+    def response(self, z_words):
+        out = []
+        previous = 0j
+        for word in z_words:
+            z = to_complex(word)
+            y = self.gain * (z + self.cubic * z * abs(z) ** 2 + self.memory * previous)
+            previous = z
+            out.append(quantize(y))
+        return out
+
+
+PA_A = PowerAmplifier(0.9 * cmath.exp(1j * math.radians(20)), -0.30, 0.05j, 37)
+PA_B = PowerAmplifier(0.8 * cmath.exp(-1j * math.radians(35)), -0.25, -0.04, 52)
+
+# ---------------------------------------------------------------------------
+# Banks
+# ---------------------------------------------------------------------------
+
+
+def bank(*slots):
+    slots = [model.Slot(*slot) for slot in slots]
+    return slots + [model.Slot(0, 0, 0)] * (N_TERMS - len(slots))
+
+
+IDENTITY = model.identity_bank(N_TERMS)
+
+
+def random_bank(seed, terms=None, scale=2500):
+    """A bank near the identity over the given candidate terms."""
+    generator = random.Random(seed)
+    if terms is None:
+        terms = generator.sample(range(1, 32), N_TERMS - 1)
+    slots = [(0, 16384 + generator.randint(-900, 900), generator.randint(-900, 900))]
+    for term in terms[:N_TERMS - 1]:
+        slots.append((term, generator.randint(-scale, scale), generator.randint(-scale, scale)))
+    return bank(*slots)
+
+
+# ---------------------------------------------------------------------------
+# Case builder
+# ---------------------------------------------------------------------------
+
+
+class Case:
+    """One run's stimulus, live path history and expected results."""
+
+    def __init__(self, name):
+        self.name = name
+        self.words = {}
+        self.tx = ([], [])
+        self.history = []
+        self.columns = ([IDENTITY], [IDENTITY])
+        self.params = {}
+        self.events = []
+        self.banks = [IDENTITY]
+        self.orx = []
+        self.update_count = 0
+        self.wrap = None
+
+    # Samples and live path
+
+    def add_samples(self, branch, words):
+        first = len(self.tx[branch])
+        self.tx[branch].extend(words)
+        return first
+
+    def pair(self, index_a, index_b):
+        self.history.append(("pair", index_a, index_b))
+
+    def clear_taps(self, branch):
+        self.history.append(("clear", branch))
+
+    def core_reset(self):
+        self.history.append(("reset",))
+
+    def locked(self, first, count, use_a=True, use_b=True):
+        for k in range(first, first + count):
+            self.pair(k if use_a else None, k if use_b else None)
+
+    def add_column(self, branch, slots):
+        self.columns[branch].append(list(slots))
+        if len(self.columns[branch]) > MAX_COLUMNS:
+            raise ValueError(f"{self.name}: more than {MAX_COLUMNS} banks on branch {branch}")
+        return len(self.columns[branch]) - 1
+
+    def add_bank(self, slots):
+        self.banks.append(list(slots))
+        return len(self.banks) - 1
+
+    def replay(self, bank_of):
+        """Outputs of every sample, with bank_of(branch, index) live."""
+        actuators = [model.Actuator(N_TERMS), model.Actuator(N_TERMS)]
+        outputs = ({}, {})
+        for event in self.history:
+            if event[0] == "pair":
+                _, index_a, index_b = event
+                word_a = self.tx[0][index_a] if index_a is not None else None
+                word_b = self.tx[1][index_b] if index_b is not None else None
+                if index_a is not None:
+                    actuators[0].active = bank_of(0, index_a)
+                    outputs[0][index_a] = actuators[0].step(word_a, word_b)
+                if index_b is not None:
+                    actuators[1].active = bank_of(1, index_b)
+                    outputs[1][index_b] = actuators[1].step(word_b, word_a)
+            elif event[0] == "clear":
+                actuators[event[1]].clear_taps()
+            else:
+                actuators = [model.Actuator(N_TERMS), model.Actuator(N_TERMS)]
+        return outputs
+
+    def live(self, branch, switches):
+        """Outputs of one branch with the banks live from the given samples.
+
+        switches is a list of (first sample, bank) in sample order, and the
+        identity is live before the first.
+        """
+        def bank_of(which, index):
+            if which != branch:
+                return IDENTITY
+            chosen = IDENTITY
+            for first, slots in switches:
+                if index >= first:
+                    chosen = slots
+            return chosen
+        return self.replay(bank_of)[branch]
+
+    def partners(self):
+        result = ({}, {})
+        for event in self.history:
+            if event[0] == "pair":
+                _, index_a, index_b = event
+                if index_a is not None:
+                    result[0][index_a] = index_b
+                if index_b is not None:
+                    result[1][index_b] = index_a
+        return result
+
+    def capture_blocks(self, mark_branch, mark_index):
+        """TX blocks of the 256 pairs from the one holding the marked sample."""
+        pairs = [event for event in self.history if event[0] != "clear"]
+        start = None
+        for position, event in enumerate(pairs):
+            if event[0] == "pair" and event[1 + mark_branch] == mark_index:
+                start = position
+                break
+        if start is None:
+            raise ValueError(f"{self.name}: marked sample {mark_index} is in no pair")
+        block = pairs[start:start + model.CAPTURE_LENGTH]
+        if len(block) < model.CAPTURE_LENGTH or any(event[0] != "pair" for event in block):
+            raise ValueError(f"{self.name}: capture from {mark_index} is cut short")
+        tx_a = [self.tx[0][event[1]] if event[1] is not None else 0 for event in block]
+        tx_b = [self.tx[1][event[2]] if event[2] is not None else 0 for event in block]
+        return tx_a, tx_b
+
+    # Scheduled traffic
+
+    def schedule(self, arrivals, first_a, first_b):
+        """Pairs and events for (cycle, has A, has B, trigger) arrivals.
+
+        Cycles are edges after the segment start, and sample indices count
+        on from first_a and first_b. The pairs are formed by the model's
+        pair_samples, and a trigger raises frame_trig one edge after the
+        event's drive edge.
+        """
+        arrivals = sorted(arrivals)
+        index_a = first_a
+        index_b = first_b
+        list_a = []
+        list_b = []
+        previous = 0
+        for cycle, has_a, has_b, trigger in arrivals:
+            word = (cycle - previous) & EV_DELTA
+            if cycle - previous > EV_DELTA or (previous and cycle <= previous and not trigger):
+                raise ValueError(f"{self.name}: schedule step at cycle {cycle}")
+            if has_a:
+                word |= EV_A
+                list_a.append((cycle, index_a))
+                index_a += 1
+            if has_b:
+                word |= EV_B
+                list_b.append((cycle, index_b))
+                index_b += 1
+            if trigger:
+                word |= EV_TRIG
+            self.events.append(word)
+            previous = cycle
+
+        # Pairs from the model, matched back to sample indices
+        pairs = model.pair_samples([(c, self.tx[0][k]) for c, k in list_a],
+                                   [(c, self.tx[1][k]) for c, k in list_b])
+        cursor_a = 0
+        cursor_b = 0
+        result = []
+        for pair in pairs:
+            member_a = None
+            member_b = None
+            if pair.a is not None:
+                cycle, member_a = list_a[cursor_a]
+                cursor_a += 1
+                if self.tx[0][member_a] != pair.a or not pair.open_cycle <= cycle <= pair.issue_cycle:
+                    raise ValueError(f"{self.name}: pairing of A sample {member_a}")
+            if pair.b is not None:
+                cycle, member_b = list_b[cursor_b]
+                cursor_b += 1
+                if self.tx[1][member_b] != pair.b or not pair.open_cycle <= cycle <= pair.issue_cycle:
+                    raise ValueError(f"{self.name}: pairing of B sample {member_b}")
+            self.pair(member_a, member_b)
+            result.append((pair.open_cycle, pair.issue_cycle + 1, member_a, member_b))
+        return result, index_a, index_b
+
+    # ORx stream
+
+    def orx_stream(self, amplifier, z_words, first, count, tag=0, valid=None):
+        """ORx words for stream indices first .. first+count-1.
+
+        z_words maps a TX index to the tagged branch's live output, and the
+        amplifier's loop delay places z(k) at ORx index k + delay.
+        """
+        needed = first + count
+        while len(self.orx) < needed:
+            self.orx.append((0, 0, 0))
+        previous = 0
+        for j in range(first, needed):
+            k = j - amplifier.loop_delay
+            z = z_words.get(k, 0)
+            z_last = z_words.get(k - 1, 0)
+            y = amplifier.response([z_last, z])[1]
+            is_valid = 1 if valid is None else valid(j)
+            self.orx[j] = (y, is_valid, tag)
+            previous = y
+        return previous
+
+    # Updates
+
+    def expect_update(self, mark_branch, mark_index, branch, amplifier, z_words,
+                      gain, delay, lam, thresh, mu, active_bank, tag=None):
+        """Model result for the capture marked at one TX sample.
+
+        The ORx block of nominal start j = mark + loop delay gives lag 0.
+        The result is checked to be the same for a start up to two samples
+        either way, apart from the lag.
+        """
+        tx_a, tx_b = self.capture_blocks(mark_branch, mark_index)
+        tag = branch if tag is None else tag
+        j_nominal = mark_index + amplifier.loop_delay
+        results = {}
+        for slip in range(-2, 3):
+            start = j_nominal + slip
+            block = [self.orx[j][0] for j in range(start, start + model.CAPTURE_LENGTH)]
+            results[slip] = model.update(tx_a, tx_b, block, branch, gain=gain, lam=lam,
+                                         thresh=thresh, mu=mu, active_bank=active_bank,
+                                         n_terms=N_TERMS)
+        nominal = results[0]
+        for slip, result in results.items():
+            if result.lag != nominal.lag - slip:
+                raise ValueError(f"{self.name}: lag {result.lag} for ORx slip {slip}")
+            if (result.code, result.cov, result.shadow_bank, result.iterations) != \
+                    (nominal.code, nominal.cov, nominal.shadow_bank, nominal.iterations):
+                raise ValueError(f"{self.name}: result differs for ORx slip {slip}")
+        if nominal.lag != 0:
+            raise ValueError(f"{self.name}: nominal lag {nominal.lag}")
+
+        number = self.update_count
+        self.update_count += 1
+        if number >= MAX_UPDATES:
+            raise ValueError(f"{self.name}: too many updates")
+        base = MEM_UPDATE + number * UPDATE_SIZE
+        put = self.words.__setitem__
+        put(base + U_MAGIC, 0x5D5D0000 | number)
+        put(base + U_CODE, nominal.code)
+        put(base + U_ITER, nominal.iterations)
+        put(base + U_BRANCH, branch)
+        put(base + U_LAG, nominal.lag & 0xFFFFFFFF)
+        put(base + U_J_NOM, j_nominal)
+        put(base + U_K_MARK, mark_index)
+        for offset, word in enumerate((tx_a[0], tx_a[1], tx_b[0], tx_b[1],
+                                       tx_a[254], tx_a[255], tx_b[254], tx_b[255])):
+            put(base + U_TX + offset, word)
+        if nominal.shadow_bank is not None:
+            for slot, (word0, word1) in enumerate(model.bank_registers(nominal.shadow_bank)):
+                put(base + U_SHADOW + 2 * slot, word0)
+                put(base + U_SHADOW + 2 * slot + 1, word1)
+        for entry, value in enumerate(nominal.cov):
+            for part, word in enumerate(model.cov_registers(value)):
+                put(base + U_COV + 3 * entry + part, word)
+        flags = 1 if nominal.cov else 0
+        if nominal.delta:
+            vector0 = model.vector_registers(nominal.delta + nominal.r + nominal.p)
+            for word, (re, im) in enumerate(vector0):
+                put(base + U_VEC0 + 2 * word, re)
+                put(base + U_VEC0 + 2 * word + 1, im)
+            flags |= 2
+        if nominal.q is not None and nominal.iterations > 0:
+            for word, (re, im) in enumerate(model.vector_registers(nominal.q)):
+                put(base + U_VEC1 + 2 * word, re)
+                put(base + U_VEC1 + 2 * word + 1, im)
+            flags |= 4
+        put(base + U_FLAGS, flags)
+        put(base + U_TAG, tag)
+        put(base + U_LOOP, amplifier.loop_delay)
+        return number, nominal
+
+    # Output
+
+    def write(self, folder):
+        words = dict(self.words)
+        words[MEM_PARAM + P_MAGIC] = MAGIC
+        words[MEM_PARAM + P_SAMPLES_A] = len(self.tx[0])
+        words[MEM_PARAM + P_SAMPLES_B] = len(self.tx[1])
+        words[MEM_PARAM + P_COLUMNS] = max(len(self.columns[0]), len(self.columns[1]))
+        words[MEM_PARAM + P_TERMS] = N_TERMS
+        words[MEM_PARAM + P_ORX_LEN] = len(self.orx)
+        words[MEM_PARAM + P_EVENTS] = len(self.events)
+        if self.wrap:
+            words[MEM_PARAM + P_WRAP_END], words[MEM_PARAM + P_WRAP_LEN] = self.wrap
+        for key, value in self.params.items():
+            words[MEM_PARAM + key] = value & 0xFFFFFFFF
+
+        for branch, base in ((0, MEM_TX_A), (1, MEM_TX_B)):
+            if len(self.tx[branch]) > MAX_SAMPLES:
+                raise ValueError(f"{self.name}: too many samples")
+            for k, word in enumerate(self.tx[branch]):
+                words[base + k] = word
+
+        # Expected outputs, one column per bank
+        for branch, base in ((0, MEM_EXP_A), (1, MEM_EXP_B)):
+            for column, slots in enumerate(self.columns[branch]):
+                outputs = self.replay(lambda which, index, s=slots, b=branch:
+                                      s if which == b else IDENTITY)[branch]
+                for k, word in outputs.items():
+                    words[base + MAX_COLUMNS * k + column] = word
+        partners = self.partners()
+        for branch, base in ((0, MEM_PAIR_A), (1, MEM_PAIR_B)):
+            for k, other in partners[branch].items():
+                words[base + k] = 0 if other is None else other + 1
+
+        if len(self.events) > MAX_EVENTS:
+            raise ValueError(f"{self.name}: too many schedule events")
+        for position, word in enumerate(self.events):
+            words[MEM_SCHED + position] = word
+        if len(self.banks) > MAX_BANKS:
+            raise ValueError(f"{self.name}: too many banks")
+        for number, slots in enumerate(self.banks):
+            for slot, (word0, word1) in enumerate(model.bank_registers(slots)):
+                words[MEM_BANK + 16 * number + 2 * slot] = word0
+                words[MEM_BANK + 16 * number + 2 * slot + 1] = word1
+        if len(self.orx) > MAX_SAMPLES:
+            raise ValueError(f"{self.name}: ORx stream too long")
+        for j, (word, valid, tag) in enumerate(self.orx):
+            words[MEM_ORX + j] = word
+            words[MEM_ORX_CTL + j] = valid | (tag << 1)
+
+        path = os.path.join(folder, f"{self.name}.mem")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/gen_cases.py\n")
+            address = None
+            for key in sorted(words):
+                if key != address:
+                    handle.write(f"@{key:05x}\n")
+                handle.write(f"{words[key] & 0xFFFFFFFF:08x}\n")
+                address = key + 1
+        return path
+
+# ---------------------------------------------------------------------------
+# Shared settings
+# ---------------------------------------------------------------------------
+
+LAMBDA = 1 << 16
+THRESH = 32
+MU     = 1
+
+
+def delay_register(delay_a, delay_b):
+    return (delay_a & 0x1FF) | ((delay_b & 0x1FF) << 16)
+
+
+def nominal_delay(amplifier):
+    return amplifier.loop_delay - ARM_TICKS
+
+
+def settings(case, gain_a, gain_b, delay_a, delay_b, lam=LAMBDA, thresh=THRESH, mu=MU):
+    case.params.update({P_GAIN_A: gain_a, P_GAIN_B: gain_b,
+                        P_DELAY: delay_register(delay_a, delay_b),
+                        P_LAMBDA: lam, P_THRESH: thresh, P_MU: mu})
+
+
+def search(label, build, accept, seeds=range(1, 40)):
+    """First seed whose case passes accept(results), so the data stay fixed."""
+    for seed in seeds:
+        case, results = build(seed)
+        if accept(results):
+            return case
+    raise ValueError(f"{label}: no seed gives the wanted update outcome")
+
+
+# ---------------------------------------------------------------------------
+# Run: workload
+# ---------------------------------------------------------------------------
+
+# Both branches at one sample every four cycles for the whole of a branch B
+# update. The stream repeats its last WRAP_LEN samples past the stored end.
+WORKLOAD_BASE   = 1024
+WORKLOAD_WRAP   = 256
+WORKLOAD_LAMBDA = 1 << 12
+WORKLOAD_THRESH = 0
+
+
+def case_workload(seed):
+    case = Case("workload")
+    length = WORKLOAD_BASE + WORKLOAD_WRAP
+    for branch in (0, 1):
+        words = tx_signal(WORKLOAD_BASE, 0.42, 100 * seed + branch)
+        words += words[WORKLOAD_BASE - WORKLOAD_WRAP:]
+        case.add_samples(branch, words)
+    case.locked(0, length)
+    case.wrap = (length, WORKLOAD_WRAP)
+
+    mark = 40
+    z_b = case.live(1, [])
+    case.orx_stream(PA_B, z_b, 0, length, tag=1)
+    delay_a = 200
+    delay_b = nominal_delay(PA_B)
+    settings(case, 0x4000, PA_B.gain_register(), delay_a, delay_b,
+             lam=WORKLOAD_LAMBDA, thresh=WORKLOAD_THRESH)
+    case.params[P_RUN + 0] = mark
+    _, result = case.expect_update(1, mark, 1, PA_B, z_b, model.unpack(PA_B.gain_register()),
+                                   delay_b, WORKLOAD_LAMBDA, WORKLOAD_THRESH, MU, IDENTITY)
+    return case, [result]
+
+
+# ---------------------------------------------------------------------------
+# Run: update
+# ---------------------------------------------------------------------------
+
+# Branch A adapts at the radio rate with both branches on. The new bank swaps
+# in at the second trigger, which starts a second update with it live.
+def case_update(seed):
+    case = Case("update")
+    mark1 = 48
+    end1 = mark1 + model.CAPTURE_LENGTH + 24
+    orx_end1 = end1 + PA_A.loop_delay + 8
+    start2 = orx_end1 + 16
+    mark2 = start2 + 40
+    end2 = mark2 + model.CAPTURE_LENGTH + 24
+    orx_end2 = end2 + PA_A.loop_delay + 8
+
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(end2, 0.42, 200 * seed + branch))
+    case.locked(0, end1)
+    case.clear_taps(0)
+    case.clear_taps(1)
+    case.locked(start2, end2 - start2)
+
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    delay_b = 300
+    settings(case, gain_a, 0x2A001234, delay_a, delay_b)
+    gain = model.unpack(gain_a)
+
+    z_first = case.live(0, [])
+    case.orx_stream(PA_A, z_first, 0, orx_end1, tag=0)
+    _, first = case.expect_update(0, mark1, 0, PA_A, z_first, gain, delay_a,
+                                  LAMBDA, THRESH, MU, IDENTITY)
+    if first.code != model.OK:
+        return case, [first]
+    column = case.add_column(0, first.shadow_bank)
+    z_second = case.live(0, [(mark2, first.shadow_bank)])
+    case.orx_stream(PA_A, z_second, start2, orx_end2 - start2, tag=0)
+    _, second = case.expect_update(0, mark2, 0, PA_A, z_second, gain, delay_a,
+                                   LAMBDA, THRESH, MU, first.shadow_bank)
+    case.params.update({P_RUN + 0: mark1, P_RUN + 1: end1, P_RUN + 2: orx_end1,
+                        P_RUN + 3: start2, P_RUN + 4: mark2, P_RUN + 5: end2,
+                        P_RUN + 6: orx_end2, P_RUN + 7: column})
+    return case, [first, second]
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+
+def ok_with(iterations):
+    return lambda results: all(r.code == model.OK and r.iterations >= iterations for r in results)
+
+
+CASES = {
+    "workload": lambda: search("workload", case_workload, ok_with(20), range(12, 40)),
+    "update":   lambda: search("update", case_update, ok_with(2), range(6, 40)),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the dpd testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (all when none)")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or CASES:
+        case = CASES[name]()
+        path = case.write(args.out)
+        print(f"{name:<20} {os.path.getsize(path):>9} bytes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
