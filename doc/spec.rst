@@ -364,3 +364,353 @@ presetn      40 ns     APB slave resets. The core clears its half of the APB
 
 The ports and the register map are given in the Lauenburg-DPD Interface
 Specification, which is part of this specification.
+
+5 Clock tree and gating
+=======================
+
+clk_core enters at the centre of the north edge. A trunk runs straight down
+the pinless gap between the two covariance macro pairs to one junction at the
+top of the south band (about x = 98 um, y = 47 um in core coordinates). Six
+branches leave the junction, one to each of the five regional clock gates and
+one to the ungated CTRL region. The branches are delay-matched to the longest,
+and the CTRL branch carries a delay equal to that of a gate, so every regional
+tree starts from the same arrival. Below each gate the regional tree is built
+by clock tree synthesis. Clock tree cells are LVT.
+
+5.1 Regions
+-----------
+
+The clock regions and their contents are listed in the following table.
+
+======  ============  =====================================================
+Region  Gate          Contents
+======  ============  =====================================================
+ACT_A   u_cg_act_a    ``u_act_a`` with bank A, its tap memory and the
+                      tx_out_a registers
+ACT_B   u_cg_act_b    ``u_act_b`` with bank B, its tap memory and the
+                      tx_out_b registers
+COV     u_cg_cov      ``u_basis_live``, ``u_basis_regen``, ``u_cov``,
+                      ``u_cov_a0``, ``u_cov_a1``, ``u_cov_b0``, ``u_cov_b1``
+SOLVE   u_cg_solve    ``u_solver``, ``u_vec_0``, ``u_vec_1``
+CAP     u_cg_cap      ``u_capture``, ``u_txref_a``, ``u_txref_b``, read
+                      ports of ``u_orx_a`` and ``u_orx_b``
+CTRL    none          tx_in port registers, ``u_pair``, ``u_ctrl`` with the
+                      registers and sequencer, clk_core synchronizers and
+                      reset synchronizers, gate enable registers
+======  ============  =====================================================
+
+CTRL holds at most 15% of the clk_core flip-flops, so at least 85% sit behind
+a regional gate. clk_orx clocks the ORx port registers, ``u_orx_capture`` and
+the write ports of ``u_orx_a`` and ``u_orx_b``. pclk clocks ``u_apb``.
+
+5.2 Gate enables
+----------------
+
+Each gate is driven by one enable flip-flop in CTRL. The flip-flop is reset to
+1, is placed beside its gate and drives the gate's enable pin with no logic
+after it. Because every enable resets to 1, all regions are clocked while
+rst_core_n is asserted and every synchronous reset takes effect. The next
+value of each enable is given in the following table.
+
+======  ===================================================================
+Region  Enable
+======  ===================================================================
+ACT_A   EN_A or busy_A or (update of branch A in the solve or coefficient
+        update phase) or swap pending for A or APB access to bank A or
+        FORCE_ACT_A
+ACT_B   EN_B or busy_B or (update of branch B in the solve or coefficient
+        update phase) or swap pending for B or APB access to bank B or
+        FORCE_ACT_B
+COV     EN_A or EN_B or busy_A or busy_B or update running or APB
+        covariance access or FORCE_COV
+SOLVE   solve or coefficient update phase or APB vector access or
+        FORCE_SOLVE
+CAP     capture, alignment or build phase or APB capture access or
+        FORCE_CAP
+======  ===================================================================
+
+busy_A is high while a counter is nonzero. Each accepted sample of branch A
+restarts the counter at 31, and it counts down by one every cycle. The 31
+cycles cover the whole path from the TX input register to the tx_out
+register, which is at most 24 cycles (section 2.4), so a disabled branch
+drains before its clock stops and the live basis in COV keeps its clock
+until both branches have drained. busy_B is alike. An APB access term is
+held from the request until the read data is registered in CTRL.
+
+The ACT term for the solve and coefficient update phases keeps the target
+branch's bank clocked for the copy into c and for the shadow load, and the
+swap pending term keeps it clocked until the swap is applied, even when its
+EN bit is 0. u_ctrl raises an enable at least two cycles before it sends a
+start pulse into that region.
+
+5.3 Enable path
+---------------
+
+The enable flip-flop is clocked at a CTRL leaf, late in the tree, while its
+gate samples the enable at the end of a branch, early in the tree. The
+budget at the slow corner with the 5% derate is derived in the following
+table. The leaf arrival is taken at 345 ps, close to the insertion limit, and
+the gate's clock pin at about 120 ps (pin to junction and branch).
+
+==============================================  ========
+Item                                            ps
+==============================================  ========
+Clock period                                    888.9
+Launch leaf, late (345 x 1.05)                  362.3
+Gate clock pin, early (120 x 0.95)              114.0
+Shift from launch to gate (362.3 - 114.0)       248.3
+Setup uncertainty                               25.0
+ICGx1 enable setup at SS                        57.0
+Left for clock-to-output and wire               558.6
+==============================================  ========
+
+The enable path therefore has about 559 ps for the flip-flop and its wire,
+which is why no logic may follow the flip-flop.
+
+5.4 Insertion and skew
+----------------------
+
+Insertion and skew are taken from the routed database with extracted
+parasitics at the slow corner, without the 5% derate, which the timing checks
+apply to every path. Insertion is budgeted in the following table
+against the specification's limit of 350 ps.
+
+==============================================  ========
+Segment                                         ps
+==============================================  ========
+Pin to junction, 84 um on M5 and above          65
+Matched branch to the gate                      50
+Regional gate                                   35
+Regional tree, held to 165 +/- 10 ps            175
+Total                                           325
+Total with the 5% late derate (325 x 1.05)      341
+==============================================  ========
+
+Skew is the spread of arrival over every sink of clk_core, flip-flops and
+macro clock pins together, in gated and ungated regions alike. Its limit of
+80 ps is split as in the following table.
+
+==============================================  ========
+Share                                           ps
+==============================================  ========
+Branch matching at the gates                    10
+Between regional trees                          20
+Early clock at the macro clock pins             25
+Reserve for variation on the uncommon path      12
+Total                                           67
+Margin                                          13
+==============================================  ========
+
+The macro clock pins are taken off the tree before clock tree synthesis and
+hung on the register tree after it, about 25 ps ahead of the flip-flops,
+which eases the macros' input hold of about 50 ps. The TX port registers
+(tx_in in CTRL, tx_out in ACT_A and ACT_B) are placed so that their clock
+arrives within 30 ps of the mean arrival, which the port budgets count from.
+
+clk_orx has its own small tree at the south-west, next to the ORx pins, with
+the same limits (insertion 350 ps, skew 80 ps). pclk has its own tree and no
+limit beyond the sign-off slew.
+
+5.5 Per-region clock table
+--------------------------
+
+The hand-off carries a clock table, produced from the routed database by the
+project's own script. It has one row for each regional gate, one for CTRL
+and one for clk_orx, with the columns listed in the following table. Its
+figures are measured, and the limits of section 5.4 and section 7 are judged
+on them.
+
+=====================  ====================================================
+Column                 Content
+=====================  ====================================================
+Region                 ACT_A, ACT_B, COV, SOLVE, CAP, CTRL, clk_orx
+Gate                   gate instance and its location (x, y in um)
+Gate arrival           clock arrival at the gate's clock pin, ps
+Insertion              earliest and latest sink arrival, ps
+Skew                   spread within the region, ps
+Flip-flops             clock sinks, with the share of all clk_core
+                       flip-flops
+=====================  ====================================================
+
+A last row gives the skew over all clk_core sinks and the gated share of
+clk_core flip-flops.
+
+6 Floorplan
+===========
+
+6.1 Outline and area
+--------------------
+
+The core is a 3:2 rectangle, long side east-west, at a starting utilization
+of 56% (cells, taps and macros over the core area). The area is estimated in
+the following table.
+
+==========================================  ======  ========  ========
+Item                                        Count   um2 each  um2
+==========================================  ======  ========  ========
+Scan flip-flops (SDFHx1)                    9,100   0.3645    3,317
+Other cells, with the macro hold buffers    41,000  0.085     3,485
+Tap cells                                   6,000   0.0292    175
+fakeram_256x128, 16.72 x 84.0 um            4       1,404.5   5,618
+fakeram7_128x64, 16.72 x 21.6 um            2       361.2     722
+fakeregfile_128x64, 8.36 x 33.6 um          2       280.9     562
+fakeregfile_64x64, 8.36 x 28.0 um           2       234.1     468
+Total                                                         14,347
+==========================================  ======  ========  ========
+
+At 56% this needs a core of 25,620 um2, which at 3:2 is about 196 um by
+131 um (25,676 um2, 55.9%). The outline is fixed at RTL freeze from the area
+of the first full synthesis.
+
+6.2 Bands and macros
+--------------------
+
+The core is split into two bands. The north band, 84 um high (the height of
+a covariance macro), holds the adaptation datapath: the basis generators,
+the covariance lanes and macros, and the solver with its vector macros. The
+south band, 47 um high, holds the live path from the TX inputs to the
+actuators, the capture macros and control.
+
+The fakeram and fakeregfile signal pins all lie on one side edge, on M4 (the
+west edge in R0). The four covariance macros stand in two facing pairs along
+the north edge (``u_cov_a0`` MY with ``u_cov_a1`` R0, ``u_cov_b0`` MY with
+``u_cov_b1`` R0). Each pair shares a 20 um channel that carries the lane
+buses and the hold buffers of the macro inputs, and the trunk runs in the
+14 um pinless gap between the pairs. The vector macros stand flush with the
+east edge in R0, with their pins facing the solver. The capture macros stand
+in facing pairs along the south edge at the west (``u_orx_a`` MY with
+``u_orx_b`` R0, ``u_txref_a`` MY with ``u_txref_b`` R0), with 14 um channels,
+under the west end of the live path. The actuators take the south band from
+about x = 84 um to the east edge and the strip above the capture macros.
+
+Macros are placed only in R0, MY, MX or R180, on the placement grid, flush
+with the core edge where they meet it, and abutted or at least 14 um apart,
+because rows under 14 um get no taps.
+
+6.3 Pins
+--------
+
+The pin edges are listed in the following table. Pins on the west and east
+edges are on M4, and pins on the north and south edges on M5.
+
+=====  ==================================================  ================
+Edge   Ports                                               Position
+=====  ==================================================  ================
+West   tx_in_a_data, tx_in_a_valid, tx_in_b_data,          y = 36 to 70 um
+       tx_in_b_valid
+East   tx_out_a_data, tx_out_a_valid, tx_out_b_data,       y = 4 to 44 um
+       tx_out_b_valid
+North  clk_core                                            centre
+South  clk_orx, orx_data, orx_valid, orx_branch            west part
+South  pclk, apb ports, irq, presetn, rst_core_n,          rest of the edge
+       rst_orx_n, frame_trig, scan ports
+=====  ==================================================  ================
+
+6.4 Sketch
+----------
+
+The first placement is sketched below, with x positions in um. The north row
+positions follow from the macro widths and channels.
+
+::
+
+       x =   0      37.6   54.3    74.3   91.0  105.0  121.8   141.8  158.5     187.6 196
+       y=131 +--------+------+-------+------+-----+------+-------+------+---------+----+
+             | u_cov, |cov_a0| lanes |cov_a1|     |cov_b0| lanes |cov_b1|         |vec0|
+             | basis  |  MY  |   A   |  R0  |trunk|  MY  |   B   |  R0  | u_solver| R0 |
+             | regen, |      |       |      | gap |      |       |      |         +----+
+             | basis  |      |       |      |  |  |      |       |      |         |vec1|
+             |  live  |      |       |      |  |  |      |       |      |         | R0 |
+        y=47 +--------+------+-------+------+--o--+------+-------+------+---------+----+
+      tx_in  | u_pair           junction (98, 47)     u_act_a, u_act_b                 | tx_out
+      y=36   |                                                                         | y=4
+      to 70  | [orx_a][ch][orx_b][txref_a][ch][txref_b]          u_ctrl                | to 44
+             |   MY        R0     MY           R0                                      |
+         y=0 +-------------------------------------------------------------------------+
+               south edge: clk_orx and orx_* (west), pclk, apb_*, irq, resets,
+               frame_trig, scan
+
+6.5 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 straps that also reach the macros' M4
+supply pins, and M8 and M9 straps. The supply pins are on M9. Signal routing
+uses M1 to M7, and M8 and M9 carry only power.
+
+7 Implementation targets
+========================
+
+The implementation targets and where each is checked are listed in the
+following table. Sign-off means the installed sign-off command, named by
+group and check. The bench figures are reported by its runs and judged as
+goals.
+
+=========================================  ===================  ==========================================
+Target                                     Value                Checked by
+=========================================  ===================  ==========================================
+Setup uncertainty, clk_core                25 ps                sign-off, timing (sdc)
+Setup uncertainty, clk_orx                 120 ps               sign-off, timing (sdc)
+Setup uncertainty, pclk                    300 ps               sign-off, timing (sdc)
+Hold uncertainty, every clock              8 ps                 sign-off, timing (sdc)
+Setup corner                               SS, 0.63 V, 100 C    sign-off, timing (corners, slack)
+Hold corners                               SS and FF            sign-off, timing (corners, slack)
+On-chip variation                          5%, early and late   sign-off, timing (sdc)
+Derate on typical-only macros              10%                  sign-off, timing (sdc)
+Modes                                      func and shift       sign-off, timing (slack)
+clk_core insertion                         <= 350 ps            clock table (own script)
+clk_core skew, all regions                 <= 80 ps             clock table (own script)
+clk_orx insertion                          <= 350 ps            clock table (own script)
+clk_orx skew                               <= 80 ps             clock table (own script)
+clk_core flip-flops behind a gate          >= 85%               clock table (own script)
+TX port register clock from mean arrival   <= 30 ps             sign-off, timing (clocks)
+Input delay, tx_in                         400 ps               sign-off, timing (sdc, slack)
+Output delay, tx_out                       445 ps               sign-off, timing (sdc, slack)
+Input delay, orx                           1.6 ns               sign-off, timing (sdc, slack)
+Input and output delay, APB and irq        5 ns                 sign-off, timing (sdc, slack)
+TX throughput, each branch                 1 sample / 4 cycles  bench, run workload (goals)
+TX latency                                 <= 24 cycles         bench, run workload (goals)
+Update, trigger to loaded shadow bank      <= 55,000 cycles     bench, run update (goals)
+SLVT cells                                 <= 32% of cells      own script on the final netlist
+LVT cells                                  unrestricted         -
+Starting utilization                       56%                  floorplan check (own script)
+Outline                                    3:2, long side E-W   floorplan check (own script)
+Pin edges, macro orientation, keep-outs    section 6            floorplan check (own script)
+Static IR drop                             <= 2% per rail       sign-off, layout (power, ir)
+SRAM power for IR drop                     4 / 2 / 2 / 1.5 mW   sign-off, layout (ir)
+Signal routing layers                      M1 to M7             sign-off, layout (routing)
+Power layers and supply pins               M8, M9; pins on M9   sign-off, layout (routing, grid)
+Scan chains                                section 8            scan check and scan shift simulation
+=========================================  ===================  ==========================================
+
+The SRAM power figures are for fakeram_256x128, fakeram7_128x64,
+fakeregfile_128x64 and fakeregfile_64x64 in that order. Timing figures that
+rest on the typical-only macro views are estimates.
+
+8 Scan and test
+===============
+
+The design has ten scan chains, and a chain never mixes clocks. The chains
+are listed in the following table.
+
+=============================  ========  ==========================
+Scan in and out                Clock     Flip-flops
+=============================  ========  ==========================
+scan_in[7:0], scan_out[7:0]    clk_core  about 1,100 each
+scan_in[8], scan_out[8]        clk_orx   every clk_orx flip-flop
+scan_in[9], scan_out[9]        pclk      every pclk flip-flop
+=============================  ========  ==========================
+
+The library scan flip-flop (SDFHx1 and its drives) has only a QN output, so
+every stage inverts. A chain of odd length returns its input inverted, and
+the shift simulation accounts for the parity of each chain. No chain ends on
+the first stage of a synchronizer, to avoid a scan output that can go
+metastable in the ``func`` mode. The reset synchronizers use flip-flops with
+an asynchronous reset, which have no scan version, and stay off the chains.
+In scan_mode their outputs follow the reset pins.
+
+The SE pin of every regional clock gate is driven by scan_en, so all regions
+are clocked while a chain shifts. The ``shift`` mode clocks every domain at
+10 ns with scan_mode = 1, and leaves scan_en free with an input delay, so the
+scan enable fan-out and the gates' SE pins are timed. The scan shift
+simulation shifts a pattern through every chain and checks its length and
+parity.

@@ -1,0 +1,333 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Lauenburg-DPD design review record
+.. ---------------------------------------------------------------------------
+
+=================================
+Lauenburg-DPD Design Review
+=================================
+
+1 Review
+========
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Only faults that could be shown with a failing case were kept. A second
+review of the corrected plan, and a review of the block specification and
+the interface specification, followed in the same way. Every change of the
+architecture since the plan is listed too, with its reason.
+
+The results are listed in the following table. Rows R1 to R13 are the first
+review of the plan, S1 to S4 the second, P1 to P11 the review of the
+specification, and A1 to A5 the changes of the architecture. Section numbers
+refer to the Lauenburg-DPD Block Specification unless the Interface
+Specification is named. 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The ORx arm crosses into clk_orx through a synchronizer, so the ORx
+       block starts one clk_orx edge early or late from one capture to the
+       next. A one-sample slip at a 100 MHz carrier leaves an error only
+       about 3 dB below the signal, and the coefficients jump between
+       updates.
+     - high
+     - An alignment phase correlates TX and ORx at lags -2 to +2 and takes
+       the peak. The build sums samples 2 to 253, and both TX captures start
+       on the same cycle (section 2.5).
+     - run phase_sweep
+   * - R2
+     - The solver's c vector is never loaded from the live bank. It is
+       random after power-up, and after a core reset alone it still holds
+       the old c while the bank is the identity, so the first update loads
+       random coefficients or about 2c minus the identity.
+     - high
+     - Each solve starts by copying the target branch's active bank into c
+       (section 2.6).
+     - runs first_update_random, resets_alone
+   * - R3
+     - One gain G and one loop delay D served both branches, while the
+       capture picks the branch by the ORx tag. A 30 degree phase difference
+       between the two feedback paths leaves the error at -5.7 dB and
+       rotates the other branch's linear term.
+     - medium
+     - G and D per branch (GAIN_A, GAIN_B, DELAY), selected by the latched
+       tag.
+     - run update
+   * - R4
+     - The error used the loop delay with the wrong sign and applied it
+       twice, once in the capture start and once in the formula.
+     - medium
+     - The error is taken at the aligned ORx sample, and D only delays the
+       start of the ORx capture (section 2.5).
+     - run update, reference model
+   * - R5
+     - An APB covariance read did not open the COV gate, so the macro got no
+       clock edge and the read returned a stale word or hung.
+     - medium
+     - APB access to a region's memory is a term of that region's enable,
+       held until the read data is registered (section 5.2).
+     - run apb_rules
+   * - R6
+     - Enable registers reset to 0, so SOLVE, CAP and the stopped actuators
+       were never reset and stayed unknown in four-state simulation.
+     - high
+     - Every enable register resets to 1 (section 5.2).
+     - four-state Icarus run, gate-level runs from random starts
+   * - R7
+     - A reset of one domain alone replays or invents a transfer. A presetn
+       pulse after an odd number of accesses gives the core a new request, a
+       core reset during an access later performs a write that was already
+       answered with pslverr, and an ORx reset during a capture fakes a done.
+     - high
+     - Each reset is synchronized into every domain that shares a handshake
+       with it and clears both halves. APB answers pslverr until it has seen
+       the core reset released, an ORx reset aborts a capture with ORX_RESET,
+       and the minimum reset lengths cover the other domains' synchronizers
+       (section 3).
+     - runs resets_alone, resets_together
+   * - R8
+     - Clearing EN_A stopped the actuator clock with samples in flight, so
+       tx_out_a_valid could stay at 1 and stale samples came out when the
+       branch was enabled again.
+     - high
+     - The busy counter keeps the clock until the branch has drained, the
+       valid is low while stopped, and the tap memory is cleared on
+       re-enable (sections 2.4 and 5.2).
+     - run branch_gating
+   * - R9
+     - Holding scan_en at 1 by case analysis in the shift mode makes it
+       constant in every mode, which sign-off rejects, and leaves the scan
+       enable fan-out untimed.
+     - medium
+     - The shift mode sets scan_mode = 1 and leaves scan_en free with an
+       input delay (section 8).
+     - shift-mode timing run, scan shift simulation
+   * - R10
+     - A capture that is mostly blank gives a rank-deficient covariance, and
+       the step denominator can round to zero with a nonzero residual. There
+       was no guard on the division or on the result.
+     - medium
+     - LAMBDA is added to the diagonal, and the DENOM, ALPHA_RANGE,
+       BETA_RANGE and COEF_RANGE aborts leave the shadow bank unchanged
+       (section 2.6).
+     - run blank_capture
+   * - R11
+     - The floorplan did not fit. Under 84 um covariance macros a 124 um
+       core left a 6.4 um band where the ORx macros stood, the south macros
+       had no room at the ends, and the east half of the north row was 6 um
+       short.
+     - high
+     - The floorplan is drawn from the real macro sizes on a 196 by 131 um
+       core with stated channels, the vector macros on the east edge and the
+       capture macros at the south-west (section 6).
+     - floorplan run and check
+   * - R12
+     - An average cell area of 0.11 um2 is below what 9,100 scan flip-flops
+       at 0.3645 um2 allow, so utilization would have been 61 to 63%, and
+       macro input hold adds 2,000 to 6,400 buffers.
+     - medium
+     - The area is derived from flip-flops and other cells separately, with
+       taps and hold buffers, and the outline is fixed from the first full
+       synthesis (section 6.1).
+     - cell count at first synthesis, floorplan run and check
+   * - R13
+     - A tapped trunk cannot give every tap the same delay. Taps spread over
+       77 um give 58 to 85 ps, and with 40 ps between regional trees the skew
+       reaches 98 to 125 ps against 80. Insertion read 362 ps with derate.
+     - high
+     - One junction with six delay-matched branches, regional trees held to
+       165 +/- 10 ps, a stated skew split and TX port registers placed near
+       the mean arrival (section 5).
+     - per-region clock table from the routed database
+   * - S1
+     - With the two TX valids offset, the coupling terms of the live path and
+       of the capture used different partner samples, so the update learned
+       terms that the actuator did not apply.
+     - high
+     - A/B pairs are formed once at the input by u_pair, and whole pairs feed
+       the live basis, both actuators and the capture (section 2.4).
+     - run pairing
+   * - S2
+     - A change of orx_branch during the ORx capture mixed both antennas'
+       feedback into one update.
+     - high
+     - The tag is compared on every valid sample, and a mismatch aborts with
+       TAG_CHANGE (section 2.5).
+     - run orx_cases
+   * - S3
+     - A bank load was lost when its branch was disabled during the update,
+       because the ACT gate closed before the solver wrote the shadow bank.
+     - high
+     - The target branch's ACT gate stays open through the solve and
+       coefficient update phases and while a swap is pending, and the swap
+       is applied at the marked pair (sections 2.7 and 5.2).
+     - run branch_gating
+   * - S4
+     - The live basis clock stopped before the last TX samples had drained
+       through it to the actuators.
+     - high
+     - Both branches' busy counters are terms of the COV enable, and the busy
+       count covers the whole path from the TX input register (section 5.2).
+     - run branch_gating
+   * - P1
+     - A capture at -11 dBFS (0.2 rms in each part) with a third-order PA
+       term of -0.16, and LAMBDA, THRESH and MU at reset, worked through the
+       integer steps of sections 2.5 and 2.6: rho = 75 and sigma = 7 in the
+       first iteration, then rho = 1 and sigma = 0, so the update aborts with
+       DENOM. At -17 dBFS rho is 0 at the start, the loop is skipped and the
+       update ends OK with delta = 0. At -7 dBFS the 20 iterations diverge to
+       a delta of about 13 against 0.05. Solved in floating point, the same A
+       and bv converge well within 20 iterations. bv and the residual lie
+       near 2^-10, so they keep about 14 significant bits in Q8.24, and
+       dot(r, r) >>> 24 keeps about 6.
+     - high
+     - A and bv are R and b scaled by 2^-6 instead of 2^-14, which leaves
+       the solution unchanged and lifts the vectors by 8 bits. LAMBDA resets
+       to 0x40000 and THRESH to 16. In the reference model's closed loop
+       (Gaussian TX at -10 dBFS, third-order and memory PA terms) 160 of 160
+       updates then end OK, with 10.8 iterations on average (section 2.6).
+     - run update, and the reference model's self-test
+   * - P2
+     - The TX capture has no time limit. With ADAPT = 1 and both EN bits 0,
+       or with the TX valids stopping part-way through the capture, the
+       marked pair or the 256th pair never arrives. The update stays in the
+       capture phase with no status code, and every shadow bank and COMMAND
+       write is refused until rst_core_n. With pairs more than 44 cycles
+       apart the 55,000-cycle limit is missed.
+     - high
+     - The TX and ORx captures together get the 8,192-cycle limit, and code
+       7 (CAP_TIMEOUT) covers both (section 2.7).
+     - runs blank_capture, orx_cases
+   * - P3
+     - A capture in which the target branch has no sample gives R = 0 and
+       b = 0. The loop is skipped, every term energy E(t) is 0, and the tie
+       rule keeps terms 0 to N_TERMS-1. A bank that used terms 12 to 19 loses
+       them, and the update still ends OK and sets the swap pending.
+     - medium
+     - A capture whose diagonal D(t) is zero for every term aborts with
+       DENOM before the loop, so the shadow bank is left as it was
+       (section 2.6).
+     - run blank_capture
+   * - P4
+     - An update of branch A is building u_cov_a1 after u_cov_a0 was built
+       last. An APB read of a branch A entry then finds section 2.5 naming
+       a1 (the buffer last written) as current, which is in use and refused,
+       while section 4 of the Interface Specification says the other buffer
+       is readable.
+     - medium
+     - The current buffer is the one of the last completed build, so a read
+       during the build returns the previous buffer (section 2.5).
+     - run apb_rules
+   * - P5
+     - rst_orx_n is held low from before a frame trigger until after it.
+       Section 2.7 gave either ORX_RESET (reset during the capture) or the
+       ORx timeout after 8,192 cycles, since the reset was not asserted
+       during the capture.
+     - medium
+     - rst_orx_n asserted at any time in the capture phase, the arm
+       included, aborts with ORX_RESET (section 3).
+     - runs resets_alone, orx_cases
+   * - P6
+     - After reset, SHADOW_A slot 0 is written with c = 8192, then
+       COMMAND SWAP_A and a frame trigger follow. A read of SHADOW_A slot 0
+       may return 8192 (the shadow keeps its contents) or 16384 (the banks
+       are exchanged). Section 2.7 does not say which.
+     - medium
+     - A swap copies the shadow bank into the active bank, and the shadow
+       keeps its contents (section 2.7).
+     - run apb_rules
+   * - P7
+     - With SWAP_PEND_A = 1 and no update running, COMMAND = SWAP_B is
+       written. Section 2 of the Interface Specification refuses it only for
+       "that bank's branch", which COMMAND does not have, and section 4
+       refuses COMMAND during any swap.
+     - low
+     - COMMAND is refused while an update runs, or when it sets a bit for a
+       branch whose swap is already pending (Interface Specification
+       section 2).
+     - run apb_rules
+   * - P8
+     - COV_SEL selects entry 240, or VEC_SEL word 62, and the data register
+       is read. The entry and word ranges are stated, but not whether such a
+       read is refused or returns the macro word.
+     - low
+     - A read of a covariance entry above 229 or a vector word above 59 is
+       refused (Interface Specification section 2).
+     - run apb_rules
+   * - P9
+     - EN_A and EN_B are cleared with samples of branch A in flight, and a
+       frame trigger follows with SWAP_PEND_A = 1. No pair is issued again,
+       and branch A is not yet drained when the swap is marked, so
+       section 2.7 applies the swap either once A has drained or never.
+     - low
+     - A disabled branch applies the swap once its pipeline has drained,
+       unless a marked pair arrives first (section 2.7).
+     - run branch_gating
+   * - P10
+     - With the 5% derate taken early on one sink and late on another, the
+       uncommon path of about 260 ps (branch, gate and regional tree) adds
+       26 ps, not 12, and the skew window sums to 81 ps against 80.
+     - low
+     - The clock table judges skew on arrivals without derate, where the
+       window sums to 67 ps, and the derate is carried by the slack of every
+       timed path (section 5.4).
+     - per-region clock table from the routed database
+   * - P11
+     - Both branches are enabled and B's valids drift so that one pair holds
+       only A. The capture stores a zero word for B there, while B's live
+       tap memory skips the pair, so the rebuilt x(n-1), e(n-1) and ep(n-1)
+       of the next B sample differ from the live ones.
+     - low
+     - None. An update is exact only for full pairs or a disabled partner,
+       which holds whenever both branches run at the radio rate with
+       valids less than four cycles apart. Advancing the taps on every pair
+       would instead put zeros into the live path. The limit is stated in
+       section 2.4.
+     - run pairing (full pairs only)
+   * - A1
+     - u_pair added in CTRL. The live path and the capture must use the same
+       partner sample for the coupling terms (S1).
+     - change
+     - Pairs formed once at the input and issued at least four cycles apart
+       (section 2.4).
+     - run pairing
+   * - A2
+     - Frame mark added. The pulse marks one pair, at which the pending
+       swaps are applied and the TX capture starts, so the capture holds
+       only samples made with the new bank and the solver's copy of the
+       active bank matches the bank live through the whole capture.
+     - change
+     - Section 2.7.
+     - runs update, branch_gating
+   * - A3
+     - CAP_TIMEOUT added. A stopped clk_orx, an ORx stream with no valid
+       samples or a TX stream that stops left the update in the capture
+       phase for good, with shadow and COMMAND writes refused.
+     - change
+     - The update aborts when the TX or ORx capture is not done within
+       8,192 cycles of the trigger pulse (section 2.7).
+     - run orx_cases
+   * - A4
+     - Block-scaled direction vector in the solver. The product of A and p
+       runs on 18-bit operands, and a fixed shift would drop the leading
+       bits of a large p or all bits of a small one.
+     - change
+     - p is shifted right by s so that its largest part fits 18 bits, and
+       the product is shifted back (section 2.6).
+     - run update
+   * - A5
+     - APB covariance reads refused during the solve. The solve reads the
+       current buffer through the single port of its macro during every
+       matrix-vector product, and an APB read would take port cycles from
+       it.
+     - change
+     - The read is refused with pslverr while the solve uses the buffer
+       (Interface Specification, section 4).
+     - run apb_rules
