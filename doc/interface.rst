@@ -59,7 +59,7 @@ The APB slave follows APB3 with 32-bit words (``apb_paddr[1:0]`` ignored).
 Every register lives in the clk_core domain. An access is passed to the core
 by a toggle request with address, data and direction held stable, and it
 completes with apb_pready high once the acknowledge toggle has come back, so
-an access takes about 6 to 10 pclk cycles. The outcome of each access is
+an access takes 5 to 7 pclk cycles. The outcome of each access is
 exactly one of: performed (pslverr 0), or refused with no effect
 (pslverr 1, read data 0).
 

@@ -155,9 +155,9 @@ update.
 marked pair of the trigger (section 2.7), in ``u_txref_a`` (branch A member)
 and ``u_txref_b`` (branch B member) at the same index n. The ORx capture is
 armed through a toggle handshake. In clk_orx it waits for the first sample
-with orx_valid high, latches orx_branch as the tag, skips D further valid
-samples (D from DELAY for the tagged branch, 0 to 511), and stores the next
-256 valid samples into ``u_orx_a`` or ``u_orx_b`` by the tag. orx_branch is
+with orx_valid high and latches orx_branch as the tag. That sample is not
+stored. It then skips the next D valid samples (D from DELAY for the tagged
+branch, 0 to 511) and stores the 256 valid samples after them into ``u_orx_a`` or ``u_orx_b`` by the tag. orx_branch is
 compared with the tag on every valid sample from the latch to the last stored
 one; a mismatch aborts the update with code TAG_CHANGE. Two samples are
 packed in one 64-bit word, the even index in bits 31:0.
@@ -291,8 +291,8 @@ Coefficient update, ranking, bank load   600
 Total                                    47,352
 =======================================  ========
 
-The TX and ORx captures must both finish within 8,192 clk_core cycles of the
-trigger pulse that started the update, or the update aborts with
+The TX and ORx captures must both finish within 8,192 clk_core cycles of
+edge E+4, at which the captures are started, or the update aborts with
 CAP_TIMEOUT. The limit covers 256 samples at the radio rate after the longest
 loop delay (about 3,600 cycles), and it ends an update whose TX or ORx stream
 has stopped.

@@ -300,9 +300,9 @@ def tx_capture(pairs):
 def orx_capture(valid_samples, delay_a=0, delay_b=0):
     """ORx capture from the (word, branch) samples seen with orx_valid high.
 
-    Returns (tag, block, code). The first valid sample latches the tag and
-    counts as the first of the D skipped samples, so with D = 0 it is
-    stored at index 0. On a tag change the block is None.
+    Returns (tag, block, code). The first valid sample only latches the
+    tag. The next D samples are skipped and the 256 after them stored. On a
+    tag change the block is None.
     """
     if not valid_samples:
         raise ValueError("no ORx samples given")
@@ -310,13 +310,13 @@ def orx_capture(valid_samples, delay_a=0, delay_b=0):
     delay = delay_a if tag == 0 else delay_b
     if not 0 <= delay <= 511:
         raise ValueError(f"ORx delay {delay} outside 0 to 511")
-    needed = delay + CAPTURE_LENGTH
+    needed = 1 + delay + CAPTURE_LENGTH
     if len(valid_samples) < needed:
         raise ValueError(f"{len(valid_samples)} ORx samples given, {needed} needed")
     for word, branch in valid_samples[:needed]:
         if branch != tag:
             return tag, None, TAG_CHANGE
-    block = [word & 0xFFFFFFFF for word, _ in valid_samples[delay:needed]]
+    block = [word & 0xFFFFFFFF for word, _ in valid_samples[1 + delay:needed]]
     return tag, block, OK
 
 

@@ -194,6 +194,8 @@ class Case:
         self.orx = []
         self.update_count = 0
         self.wrap = None
+        self.unknown_partner = (set(), set())
+        self.tx_off = {}
 
     # Samples and live path
 
@@ -352,31 +354,37 @@ class Case:
         """ORx words for stream indices first .. first+count-1.
 
         z_words maps a TX index to the tagged branch's live output, and the
-        amplifier's loop delay places z(k) at ORx index k + delay.
+        amplifier's loop delay places z(k) at ORx index k + delay. tag and
+        valid may be functions of the index.
         """
-        needed = first + count
+        self.orx_extend(first + count)
+        for j in range(first, first + count):
+            k = j - amplifier.loop_delay
+            y = amplifier.response([z_words.get(k - 1, 0), z_words.get(k, 0)])[1]
+            is_valid = 1 if valid is None else valid(j)
+            this_tag = tag(j) if callable(tag) else tag
+            self.orx[j] = (y, is_valid, this_tag)
+
+    def orx_noise(self, first, count, seed, tag=0):
+        self.orx_extend(first + count)
+        words = tx_signal(count, 0.3, seed)
+        for j in range(first, first + count):
+            self.orx[j] = (words[j - first], 1, tag)
+
+    def orx_extend(self, needed):
         while len(self.orx) < needed:
             self.orx.append((0, 0, 0))
-        previous = 0
-        for j in range(first, needed):
-            k = j - amplifier.loop_delay
-            z = z_words.get(k, 0)
-            z_last = z_words.get(k - 1, 0)
-            y = amplifier.response([z_last, z])[1]
-            is_valid = 1 if valid is None else valid(j)
-            self.orx[j] = (y, is_valid, tag)
-            previous = y
-        return previous
 
     # Updates
 
     def expect_update(self, mark_branch, mark_index, branch, amplifier, z_words,
-                      gain, delay, lam, thresh, mu, active_bank, tag=None):
+                      gain, delay, lam, thresh, mu, active_bank, tag=None, per_slip=False):
         """Model result for the capture marked at one TX sample.
 
         The ORx block of nominal start j = mark + loop delay gives lag 0.
         The result is checked to be the same for a start up to two samples
-        either way, apart from the lag.
+        either way, apart from the lag. With per_slip the result of each
+        start goes in a block of its own, from slip -2 to +2.
         """
         tx_a, tx_b = self.capture_blocks(mark_branch, mark_index)
         tag = branch if tag is None else tag
@@ -389,6 +397,13 @@ class Case:
                                          thresh=thresh, mu=mu, active_bank=active_bank,
                                          n_terms=N_TERMS)
         nominal = results[0]
+        if per_slip:
+            first = None
+            for slip in range(-2, 3):
+                number = self.write_update(results[slip], branch, tag, j_nominal + slip,
+                                           mark_index, tx_a, tx_b, amplifier)
+                first = number if first is None else first
+            return first, nominal
         for slip, result in results.items():
             if result.lag != nominal.lag - slip:
                 raise ValueError(f"{self.name}: lag {result.lag} for ORx slip {slip}")
@@ -397,7 +412,10 @@ class Case:
                 raise ValueError(f"{self.name}: result differs for ORx slip {slip}")
         if nominal.lag != 0:
             raise ValueError(f"{self.name}: nominal lag {nominal.lag}")
+        return self.write_update(nominal, branch, tag, j_nominal, mark_index, tx_a, tx_b,
+                                 amplifier), nominal
 
+    def write_update(self, nominal, branch, tag, j_nominal, mark_index, tx_a, tx_b, amplifier):
         number = self.update_count
         self.update_count += 1
         if number >= MAX_UPDATES:
@@ -436,7 +454,7 @@ class Case:
         put(base + U_FLAGS, flags)
         put(base + U_TAG, tag)
         put(base + U_LOOP, amplifier.loop_delay)
-        return number, nominal
+        return number
 
     # Output
 
@@ -471,6 +489,8 @@ class Case:
         for branch, base in ((0, MEM_PAIR_A), (1, MEM_PAIR_B)):
             for k, other in partners[branch].items():
                 words[base + k] = 0 if other is None else other + 1
+            for k in self.unknown_partner[branch]:
+                words[base + k] = 0xFFFFFFFF
 
         if len(self.events) > MAX_EVENTS:
             raise ValueError(f"{self.name}: too many schedule events")
@@ -487,6 +507,8 @@ class Case:
         for j, (word, valid, tag) in enumerate(self.orx):
             words[MEM_ORX + j] = word
             words[MEM_ORX_CTL + j] = valid | (tag << 1)
+        for j, off in self.tx_off.items():
+            words[MEM_ORX_CTL + j] = words.get(MEM_ORX_CTL + j, 0) | (off << 2)
 
         path = os.path.join(folder, f"{self.name}.mem")
         with open(path, "w") as handle:
@@ -612,6 +634,437 @@ def case_update(seed):
     return case, [first, second]
 
 
+def marked_pair(pairs, trigger_cycle):
+    """First scheduled pair issued at or after edge E+5 for a trigger event."""
+    for open_cycle, _, member_a, member_b in pairs:
+        if open_cycle >= trigger_cycle + 2:
+            return member_a, member_b
+    raise ValueError("trigger after the last pair")
+
+
+def segment_params(case, slot, first_event, count, first_a, first_b):
+    base = P_RUN + 4 * slot
+    case.params.update({base: first_event, base + 1: count, base + 2: first_a, base + 3: first_b})
+
+
+def scheduled(case, slot, arrivals, first_a, first_b):
+    first_event = len(case.events)
+    pairs, next_a, next_b = case.schedule(arrivals, first_a, first_b)
+    segment_params(case, slot, first_event, len(case.events) - first_event, first_a, first_b)
+    return pairs, next_a, next_b
+
+
+def merge(arrivals):
+    """Join arrivals of one cycle into one event."""
+    joined = {}
+    for cycle, has_a, has_b, trigger in arrivals:
+        old = joined.get(cycle, (False, False, False))
+        joined[cycle] = (old[0] or has_a, old[1] or has_b, old[2] or trigger)
+    return [(cycle,) + flags for cycle, flags in sorted(joined.items())]
+
+
+# ---------------------------------------------------------------------------
+# Run: pairing
+# ---------------------------------------------------------------------------
+
+# clk_orx runs at five clk_core periods, and pairs start every five cycles.
+# P_RUN holds eight segments of four words: first event, events, first A,
+# first B.
+PAIRING_OFFSETS = (1, 2, 3, 0, -1, -2, -3, 4)
+
+
+def case_pairing(seed):
+    case = Case("pairing")
+    bank_xa = random_bank(seed * 10 + 1, [16, 17, 18, 19, 12, 14, 5])
+    bank_xb = random_bank(seed * 10 + 2, [16, 18, 13, 15, 1, 4, 8])
+    bank_ya = random_bank(seed * 10 + 3, [17, 19, 2, 6, 13, 15, 20])
+    bank_yb = random_bank(seed * 10 + 4, [16, 17, 19, 3, 9, 12, 31])
+    for slots in (bank_xa, bank_xb, bank_ya, bank_yb):
+        case.add_bank(slots)
+    case.add_column(0, bank_xa)
+    case.add_column(1, bank_xb)
+    case.add_column(0, bank_ya)
+    case.add_column(1, bank_yb)
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(3000, 0.42, 300 * seed + branch))
+
+    # Every offset of B against A, with gaps
+    arrivals = []
+    previous = None
+    pair = 0
+    for offset in PAIRING_OFFSETS:
+        for n in range(12):
+            cycle = 5 * pair + 5
+            skip_b = n == 0 and previous is not None and offset < previous - 1
+            arrivals.append((cycle, True, False, False))
+            if not skip_b:
+                arrivals.append((cycle + offset, False, True, False))
+            pair += 1
+        previous = offset
+    for n in range(6):
+        arrivals.append((5 * pair + 5, True, False, False))
+        pair += 1
+    for n in range(6):
+        arrivals.append((5 * pair + 7, False, True, False))
+        pair += 1
+    for n in range(6):
+        arrivals.append((5 * pair + 5, True, False, False))
+        arrivals.append((5 * pair + 7, False, True, False))
+        pair += 1
+    _, next_a, next_b = scheduled(case, 0, merge(arrivals), 0, 0)
+
+    # Frame trigger at every phase against the five-cycle pairs
+    for phase in range(5):
+        arrivals = []
+        for n in range(24):
+            arrivals.append((5 * n + 5, True, False, False))
+            arrivals.append((5 * n + 7, False, True, False))
+        arrivals.append((55 + phase, False, False, True))
+        _, next_a, next_b = scheduled(case, 1 + phase, merge(arrivals), next_a, next_b)
+
+    # Update of branch A with B one, two and three cycles late
+    first_a = next_a
+    arrivals = []
+    count = 300
+    for n in range(count):
+        offset = 1 if n < 90 else 2 if n < 180 else 3
+        arrivals.append((5 * n, True, False, n == 19))
+        arrivals.append((5 * n + offset, False, True, False))
+    pairs, next_a, next_b = scheduled(case, 6, merge(arrivals), next_a, next_b)
+    mark_a, _ = marked_pair(pairs, 5 * 19)
+
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    settings(case, gain_a, 0x4000, delay_a, 400)
+    z_a = case.live(0, [(first_a, bank_ya)])
+    orx_end = first_a + count + PA_A.loop_delay + 8
+    case.orx_stream(PA_A, z_a, first_a, orx_end - first_a, tag=0)
+    _, result = case.expect_update(0, mark_a, 0, PA_A, z_a, model.unpack(gain_a), delay_a,
+                                   LAMBDA, THRESH, MU, bank_ya)
+    if result.code != model.OK:
+        return case, [result]
+    column = case.add_column(0, result.shadow_bank)
+
+    # Swap of the new bank at a trigger after pair 9
+    arrivals = []
+    for n in range(40):
+        arrivals.append((5 * n + 5, True, False, n == 9))
+        arrivals.append((5 * n + 7, False, True, False))
+    scheduled(case, 7, merge(arrivals), next_a, next_b)
+    case.params.update({P_RUN + 32: first_a, P_RUN + 33: orx_end, P_RUN + 34: mark_a,
+                        P_RUN + 35: column})
+    return case, [result]
+
+
+# ---------------------------------------------------------------------------
+# Run: branch_gating
+# ---------------------------------------------------------------------------
+
+# pclk runs at 12 and clk_orx at 5 clk_core periods, so that an APB write
+# lands on the same clk_core cycle every time.
+GATING_POINTS = 7
+GATING_CASE4  = 5
+
+
+def case_branch_gating(seed):
+    case = Case("branch_gating")
+    bank_ga = random_bank(seed * 10 + 5, [16, 17, 18, 19, 4, 8, 13])
+    bank_gb = random_bank(seed * 10 + 6, [1, 2, 4, 5, 8, 12, 14])
+    bank_probe = bank((0, 16384, 0), (16, 9000, -3000))
+    for slots in (bank_ga, bank_gb, bank_probe):
+        case.add_bank(slots)
+    case.add_column(0, bank_ga)
+    case.add_column(1, bank_gb)
+    case.add_column(1, bank_probe)
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(1200, 0.42, 400 * seed + branch))
+
+    def grid(count, offset, trigger_at=None, b_offset=2):
+        arrivals = []
+        for n in range(count):
+            arrivals.append((5 * n + offset, True, False, n == trigger_at))
+            arrivals.append((5 * n + offset + b_offset, False, True, False))
+        return merge(arrivals)
+
+    # A switched off in mid-traffic, then on again with B running
+    _, next_a, next_b = scheduled(case, 0, grid(90, 5), 0, 0)
+    case.unknown_partner[1].update(range(15, 90))
+    case.clear_taps(0)
+    _, next_a, next_b = scheduled(case, 1, grid(30, 5), next_a, next_b)
+
+    # Branch A update, and A switched off while it runs
+    first_a = next_a
+    pairs, next_a, next_b = scheduled(case, 2, grid(300, 0, trigger_at=19, b_offset=1), next_a, next_b)
+    mark_a, _ = marked_pair(pairs, 5 * 19)
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    settings(case, gain_a, 0x4000, delay_a, 400)
+    z_a = case.live(0, [(0, bank_ga)])
+    orx_end = first_a + 300 + PA_A.loop_delay + 8
+    case.orx_stream(PA_A, z_a, first_a, orx_end - first_a, tag=0)
+    _, result = case.expect_update(0, mark_a, 0, PA_A, z_a, model.unpack(gain_a), delay_a,
+                                   LAMBDA, THRESH, MU, bank_ga)
+    if result.code != model.OK:
+        return case, [result]
+    column = case.add_column(0, result.shadow_bank)
+    drain_b = next_b
+    _, next_a, next_b = scheduled(case, 3, grid(30, 5), next_a, next_b)
+    case.unknown_partner[1].update(range(drain_b + 5, drain_b + 30))
+    case.clear_taps(0)
+    _, next_a, next_b = scheduled(case, 4, grid(30, 5), next_a, next_b)
+
+    # Probe points: B's coupling term shows whether A joined the pair
+    probe_a = next_a
+    probe_b = next_b
+    for n in range(GATING_POINTS):
+        case.clear_taps(0)
+        case.pair(probe_a + n, probe_b + 2 * n)
+        case.tx[1][probe_b + 2 * n + 1] = case.tx[1][probe_b + 2 * n]
+        case.pair(None, probe_b + 2 * n + 1)
+    single_a = probe_a + GATING_POINTS
+    for n in range(GATING_CASE4):
+        case.clear_taps(0)
+        case.pair(single_a + n, None)
+    case.params.update({P_RUN + 32: first_a, P_RUN + 33: orx_end, P_RUN + 34: mark_a,
+                        P_RUN + 35: column, P_RUN + 36: probe_a, P_RUN + 37: probe_b,
+                        P_RUN + 38: single_a})
+    return case, [result]
+
+
+# ---------------------------------------------------------------------------
+# Run: resets_alone
+# ---------------------------------------------------------------------------
+
+# Locked streams at the radio rate, one segment of P_RUN per step:
+# first sample, samples, trigger sample.
+RESET_SEGMENTS = ((0, 400, 39), (410, 350, 449), (800, 350, 839),
+                  (1200, 350, 1239), (1600, 1400, -1))
+
+
+def case_resets_alone(seed):
+    case = Case("resets_alone")
+    bank_ra = random_bank(seed * 10 + 7)
+    case.add_bank(bank_ra)
+    case.add_column(0, bank_ra)
+    total = RESET_SEGMENTS[-1][0] + RESET_SEGMENTS[-1][1]
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(total, 0.42, 500 * seed + branch))
+    for slot, (first, count, trigger) in enumerate(RESET_SEGMENTS):
+        case.params.update({P_RUN + 3 * slot: first, P_RUN + 3 * slot + 1: count,
+                            P_RUN + 3 * slot + 2: trigger & 0xFFFFFFFF})
+        if slot in (1, 2, 4):
+            case.core_reset()
+        case.locked(first, count)
+    case.orx_noise(0, total, 500 * seed + 9)
+    settings(case, PA_A.gain_register(), 0x4000, 20, 20)
+    return case, []
+
+
+# ---------------------------------------------------------------------------
+# Run: resets_together
+# ---------------------------------------------------------------------------
+
+def case_resets_together(seed):
+    case = Case("resets_together")
+    length = 512
+    for branch in (0, 1):
+        words = tx_signal(length, 0.42, 600 * seed + branch)
+        case.add_samples(branch, words + words[length - 256:])
+    case.locked(0, length + 256)
+    case.wrap = (length + 256, 256)
+    case.orx_noise(0, length + 256, 600 * seed + 9)
+    settings(case, 0x4000, 0x4000, 0, 0)
+    return case, []
+
+
+# ---------------------------------------------------------------------------
+# Run: orx_cases
+# ---------------------------------------------------------------------------
+
+# P_RUN: five locked segments of first sample, samples and trigger sample
+def case_orx_cases(seed):
+    case = Case("orx_cases")
+    delay_a = 60
+    delay_b = nominal_delay(PA_B) - 1
+    segments = []
+    first = 0
+    for count in (400, 300, 0, 420, 80):
+        segments.append((first, count, first + 29 if count != 80 else first + 19))
+        first += count + 10
+    total = first
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(total, 0.42, 700 * seed + branch))
+    for slot, (first, count, trigger) in enumerate(segments):
+        case.params.update({P_RUN + 3 * slot: first, P_RUN + 3 * slot + 1: count,
+                            P_RUN + 3 * slot + 2: trigger})
+        case.locked(first, count)
+
+    # Capture 1 tagged A, with the tag turning to B inside the capture
+    first, count, trigger = segments[0]
+    flip = trigger + 1 + ARM_TICKS + delay_a + 100
+    case.orx_noise(first, count, 700 * seed + 11)
+    for j in range(flip, first + count):
+        case.orx[j] = (case.orx[j][0], 1, 1)
+
+    # Capture 2 tagged B, cut by rst_orx_n
+    first, count, trigger = segments[1]
+    case.orx_noise(first, count, 700 * seed + 12, tag=1)
+
+    # Capture 4 tagged B, with one idle tick of tag A among the skipped samples
+    first, count, trigger = segments[3]
+    mark = trigger + 1
+    gap = mark + 25
+    z_b = case.live(1, [])
+    case.orx_stream(PA_B, z_b, first, count + PA_B.loop_delay,
+                    tag=lambda j: 0 if j == gap else 1,
+                    valid=lambda j: 0 if j == gap else 1)
+    gain_b = PA_B.gain_register()
+    settings(case, 0x3000F000, gain_b, delay_a, delay_b)
+    _, result = case.expect_update(1, mark, 1, PA_B, z_b, model.unpack(gain_b), delay_b,
+                                   LAMBDA, THRESH, MU, IDENTITY)
+    if result.code != model.OK:
+        return case, [result]
+    column = case.add_column(1, result.shadow_bank)
+    case.params.update({P_RUN + 20: column, P_RUN + 21: first + count + PA_B.loop_delay})
+    return case, [result]
+
+
+# ---------------------------------------------------------------------------
+# Run: apb_rules
+# ---------------------------------------------------------------------------
+
+def case_apb_rules(seed):
+    case = Case("apb_rules")
+    bank_w = random_bank(seed * 10 + 8)
+    bank_v = random_bank(seed * 10 + 9)
+    case.add_bank(bank_w)
+    case.add_bank(bank_v)
+    case.add_column(0, bank_w)
+    case.add_column(1, bank_v)
+    segments = ((0, 100, -1), (100, 400, 119), (500, 100, -1))
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(600, 0.42, 800 * seed + branch))
+    for slot, (first, count, trigger) in enumerate(segments):
+        case.params.update({P_RUN + 3 * slot: first, P_RUN + 3 * slot + 1: count,
+                            P_RUN + 3 * slot + 2: trigger & 0xFFFFFFFF})
+        case.clear_taps(0)
+        case.clear_taps(1)
+        case.locked(first, count)
+
+    # Tag turns to B early in the capture of segment 1
+    first, count, trigger = segments[1]
+    case.orx_noise(0, 600, 800 * seed + 10)
+    for j in range(trigger + 40, first + count):
+        case.orx[j] = (case.orx[j][0], 1, 1)
+    settings(case, 0x4000, 0x4000, 0, 0)
+    return case, []
+
+
+# ---------------------------------------------------------------------------
+# Run: first_update_random
+# ---------------------------------------------------------------------------
+
+def case_first_update_random(seed):
+    case = Case("first_update_random")
+    bank_x = random_bank(seed * 10 + 11, [1, 2, 4, 5, 12, 14, 16])
+    case.add_bank(bank_x)
+    case.add_column(0, bank_x)
+    mark1 = 40
+    end1 = mark1 + model.CAPTURE_LENGTH + 24
+    service = end1 + PA_A.loop_delay + 20
+    start2 = service + 300
+    mark2 = start2 + 40
+    end2 = mark2 + model.CAPTURE_LENGTH + 24
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(end2 + PA_A.loop_delay + 8, 0.42, 900 * seed + branch))
+    case.locked(0, end1)
+    case.clear_taps(0)
+    case.clear_taps(1)
+    case.locked(service, 290)
+    case.core_reset()
+    case.locked(start2, end2 - start2)
+
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    settings(case, gain_a, 0x4000, delay_a, 400)
+    gain = model.unpack(gain_a)
+    z_first = case.live(0, [(0, bank_x)])
+    case.orx_stream(PA_A, z_first, 0, end1 + PA_A.loop_delay + 8)
+    _, first = case.expect_update(0, mark1, 0, PA_A, z_first, gain, delay_a,
+                                  LAMBDA, THRESH, MU, bank_x)
+    z_second = case.live(0, [(0, bank_x), (start2, IDENTITY)])
+    case.orx_stream(PA_A, z_second, start2, end2 + PA_A.loop_delay + 8 - start2)
+    _, second = case.expect_update(0, mark2, 0, PA_A, z_second, gain, delay_a,
+                                   LAMBDA, THRESH, MU, IDENTITY)
+    case.params.update({P_RUN + 0: mark1, P_RUN + 1: end1, P_RUN + 2: end1 + PA_A.loop_delay + 8,
+                        P_RUN + 3: service, P_RUN + 4: start2, P_RUN + 5: mark2,
+                        P_RUN + 6: end2, P_RUN + 7: end2 + PA_A.loop_delay + 8})
+    return case, [first, second]
+
+
+# ---------------------------------------------------------------------------
+# Run: blank_capture
+# ---------------------------------------------------------------------------
+
+BLANK_ON = 16
+
+
+def case_blank_capture(seed):
+    case = Case("blank_capture")
+    mark = 40
+    end = mark + model.CAPTURE_LENGTH + 24
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(end + PA_A.loop_delay + 8, 0.42, 1000 * seed + branch))
+    for k in range(end):
+        on_a = k < mark + BLANK_ON
+        case.pair(k if on_a else None, k)
+        if not on_a:
+            case.tx_off[k] = 1
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    settings(case, gain_a, 0x4000, delay_a, 400)
+    z_a = case.live(0, [])
+    case.orx_stream(PA_A, z_a, 0, end + PA_A.loop_delay + 8)
+    _, result = case.expect_update(0, mark, 0, PA_A, z_a, model.unpack(gain_a), delay_a,
+                                   LAMBDA, THRESH, MU, IDENTITY, per_slip=True)
+    case.params.update({P_RUN + 0: mark, P_RUN + 1: end, P_RUN + 2: end + PA_A.loop_delay + 8})
+    return case, [result]
+
+
+# ---------------------------------------------------------------------------
+# Run: phase_sweep
+# ---------------------------------------------------------------------------
+
+# TX follows a clk_core schedule at the radio rate, and the bench moves it
+# and clk_orx against each other between captures. THRESH stops the solve
+# at once, so each point costs a capture and a build.
+SWEEP_THRESH = 0xFFFFFFFF
+
+
+def case_phase_sweep(seed):
+    case = Case("phase_sweep")
+    mark = 40
+    count = mark + model.CAPTURE_LENGTH + 24
+    for branch in (0, 1):
+        case.add_samples(branch, tx_signal(count, 0.42, 1100 * seed + branch))
+    arrivals = [(k * 4070 // 888, True, True, k == mark - 1) for k in range(count)]
+    pairs, _, _ = scheduled(case, 0, arrivals, 0, 0)
+    mark_a, _ = marked_pair(pairs, (mark - 1) * 4070 // 888)
+    if mark_a != mark:
+        raise ValueError("phase_sweep: marked pair")
+    gain_a = PA_A.gain_register()
+    delay_a = nominal_delay(PA_A)
+    settings(case, gain_a, 0x4000, delay_a, 400, thresh=SWEEP_THRESH)
+    z_a = case.live(0, [])
+    orx_end = count + PA_A.loop_delay + 8
+    case.orx_stream(PA_A, z_a, 0, orx_end)
+    _, result = case.expect_update(0, mark, 0, PA_A, z_a, model.unpack(gain_a), delay_a,
+                                   LAMBDA, SWEEP_THRESH, MU, IDENTITY)
+    case.params.update({P_RUN + 32: orx_end, P_RUN + 33: mark})
+    return case, [result]
+
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -624,6 +1077,16 @@ def ok_with(iterations):
 CASES = {
     "workload": lambda: search("workload", case_workload, ok_with(20), range(12, 40)),
     "update":   lambda: search("update", case_update, ok_with(2), range(6, 40)),
+    "resets_alone":        lambda: case_resets_alone(1)[0],
+    "resets_together":     lambda: case_resets_together(1)[0],
+    "branch_gating":       lambda: search("branch_gating", case_branch_gating, ok_with(2)),
+    "pairing":             lambda: search("pairing", case_pairing, ok_with(2)),
+    "orx_cases":           lambda: search("orx_cases", case_orx_cases, ok_with(2)),
+    "apb_rules":           lambda: case_apb_rules(1)[0],
+    "first_update_random": lambda: search("first_update_random", case_first_update_random, ok_with(2)),
+    "blank_capture":       lambda: case_blank_capture(1)[0],
+    "phase_sweep":         lambda: search("phase_sweep", case_phase_sweep,
+                                          lambda results: results[0].code == model.OK),
 }
 
 

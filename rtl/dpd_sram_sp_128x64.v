@@ -1,0 +1,23 @@
+// ============================================================================
+// dpd_sram_sp_128x64.v  Single-port 128x64 capture memory
+// ============================================================================
+
+module dpd_sram_sp_128x64 (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [6:0]  addr,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata
+);
+
+    fakeram7_128x64 u_ram (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
