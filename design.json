@@ -52,7 +52,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=update",
+      "+test=resets_alone",
+      "+test=resets_together +verilator+rand+reset+2",
+      "+test=branch_gating",
+      "+test=pairing",
+      "+test=orx_cases",
+      "+test=apb_rules",
+      "+test=first_update_random +verilator+rand+reset+2",
+      "+test=blank_capture",
+      "+test=phase_sweep",
+      "+test=solver_codes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,6 +76,7 @@ U_VEC1   = 842
 U_FLAGS  = 882
 U_TAG    = 888
 U_LOOP   = 889
+U_C      = 900
 
 # Schedule event word
 EV_DELTA = 0xFFFF
@@ -378,7 +379,8 @@ class Case:
     # Updates
 
     def expect_update(self, mark_branch, mark_index, branch, amplifier, z_words,
-                      gain, delay, lam, thresh, mu, active_bank, tag=None, per_slip=False):
+                      gain, delay, lam, thresh, mu, active_bank, tag=None, per_slip=False,
+                      lag_free=False):
         """Model result for the capture marked at one TX sample.
 
         The ORx block of nominal start j = mark + loop delay gives lag 0.
@@ -405,12 +407,12 @@ class Case:
                 first = number if first is None else first
             return first, nominal
         for slip, result in results.items():
-            if result.lag != nominal.lag - slip:
+            if result.lag != nominal.lag - slip and not lag_free:
                 raise ValueError(f"{self.name}: lag {result.lag} for ORx slip {slip}")
             if (result.code, result.cov, result.shadow_bank, result.iterations) != \
                     (nominal.code, nominal.cov, nominal.shadow_bank, nominal.iterations):
                 raise ValueError(f"{self.name}: result differs for ORx slip {slip}")
-        if nominal.lag != 0:
+        if nominal.lag != 0 and not lag_free:
             raise ValueError(f"{self.name}: nominal lag {nominal.lag}")
         return self.write_update(nominal, branch, tag, j_nominal, mark_index, tx_a, tx_b,
                                  amplifier), nominal
@@ -439,18 +441,25 @@ class Case:
         for entry, value in enumerate(nominal.cov):
             for part, word in enumerate(model.cov_registers(value)):
                 put(base + U_COV + 3 * entry + part, word)
+        # Flags: 1 covariance, then one bit for each vector that the model
+        # defines (2 delta, 16 r, 32 p, 4 q, 8 c)
         flags = 1 if nominal.cov else 0
-        if nominal.delta:
-            vector0 = model.vector_registers(nominal.delta + nominal.r + nominal.p)
-            for word, (re, im) in enumerate(vector0):
-                put(base + U_VEC0 + 2 * word, re)
-                put(base + U_VEC0 + 2 * word + 1, im)
-            flags |= 2
-        if nominal.q is not None and nominal.iterations > 0:
+        for bit, first, vector in ((2, 0, nominal.delta), (16, 20, nominal.r), (32, 40, nominal.p)):
+            if vector:
+                for word, (re, im) in enumerate(model.vector_registers(vector)):
+                    put(base + U_VEC0 + 2 * (first + word), re)
+                    put(base + U_VEC0 + 2 * (first + word) + 1, im)
+                flags |= bit
+        if nominal.q is not None:
             for word, (re, im) in enumerate(model.vector_registers(nominal.q)):
                 put(base + U_VEC1 + 2 * word, re)
                 put(base + U_VEC1 + 2 * word + 1, im)
             flags |= 4
+        if nominal.c_initial:
+            for word, (re, im) in enumerate(model.vector_registers(nominal.c_initial)):
+                put(base + U_C + 2 * word, re)
+                put(base + U_C + 2 * word + 1, im)
+            flags |= 8
         put(base + U_FLAGS, flags)
         put(base + U_TAG, tag)
         put(base + U_LOOP, amplifier.loop_delay)
@@ -1013,8 +1022,13 @@ def case_blank_capture(seed):
     case = Case("blank_capture")
     mark = 40
     end = mark + model.CAPTURE_LENGTH + 24
+    orx_end = end + PA_A.loop_delay + 8
+    start2 = orx_end + 16
+    mark2 = start2 + 40
+    end2 = mark2 + model.CAPTURE_LENGTH + 24
+    orx_end2 = end2 + PA_A.loop_delay + 8
     for branch in (0, 1):
-        case.add_samples(branch, tx_signal(end + PA_A.loop_delay + 8, 0.42, 1000 * seed + branch))
+        case.add_samples(branch, tx_signal(orx_end2, 0.42, 1000 * seed + branch))
     for k in range(end):
         on_a = k < mark + BLANK_ON
         case.pair(k if on_a else None, k)
@@ -1024,10 +1038,24 @@ def case_blank_capture(seed):
     delay_a = nominal_delay(PA_A)
     settings(case, gain_a, 0x4000, delay_a, 400)
     z_a = case.live(0, [])
-    case.orx_stream(PA_A, z_a, 0, end + PA_A.loop_delay + 8)
+    case.orx_stream(PA_A, z_a, 0, orx_end)
     _, result = case.expect_update(0, mark, 0, PA_A, z_a, model.unpack(gain_a), delay_a,
                                    LAMBDA, THRESH, MU, IDENTITY, per_slip=True)
-    case.params.update({P_RUN + 0: mark, P_RUN + 1: end, P_RUN + 2: end + PA_A.loop_delay + 8})
+
+    # No sample of A at all: DENOM before the first iteration
+    for k in range(start2, end2):
+        case.pair(None, k)
+        case.tx_off[k] = 1
+    z_none = {}
+    case.orx_stream(PA_A, z_none, start2, orx_end2 - start2)
+    active = result.shadow_bank if result.code == model.OK else IDENTITY
+    number, empty = case.expect_update(1, mark2, 0, PA_A, z_none, model.unpack(gain_a), delay_a,
+                                       LAMBDA, THRESH, MU, active, lag_free=True)
+    if empty.code != model.DENOM or empty.iterations != 0:
+        raise ValueError("blank_capture: an empty capture does not give DENOM at once")
+    case.params.update({P_RUN + 0: mark, P_RUN + 1: end, P_RUN + 2: orx_end,
+                        P_RUN + 3: start2, P_RUN + 4: mark2, P_RUN + 5: end2,
+                        P_RUN + 6: orx_end2, P_RUN + 7: number})
     return case, [result]
 
 
@@ -1066,6 +1094,91 @@ def case_phase_sweep(seed):
 
 
 # ---------------------------------------------------------------------------
+# Run: solver_codes
+# ---------------------------------------------------------------------------
+
+# Four captures whose solves abort: DENOM, COEF_RANGE, BETA_RANGE and
+# ALPHA_RANGE. The last has a faint TX against an unrelated ORx, so its lag
+# is not defined and its result is kept for each ORx start. P_RUN holds
+# the segments, then the registers of each (GAIN_A, LAMBDA, THRESH, MU),
+# then the first update block of each and whether it has one per start.
+SOLVER_CASES = (
+    (model.DENOM,       0.42, 1.5, 0,     0, 0, False),
+    (model.COEF_RANGE,  0.42, 1.5, -1024, 0, 0, False),
+    (model.BETA_RANGE,  0.10, 3.0, 256,   0, 0, False),
+    (model.ALPHA_RANGE, 0.003, 1.0, 0,    0, 1, True),
+)
+
+
+def solver_data(slot, seed):
+    """TX words of both branches, ORx words and gain of one slot."""
+    code, rms, scale, lam, thresh, mu, per_slip = SOLVER_CASES[slot]
+    count = SOLVER_COUNT
+    words = [tx_signal(count, rms, 1200 * seed + 10 * slot + branch) for branch in (0, 1)]
+    if per_slip:
+        orx = tx_signal(count + PA_A.loop_delay, 0.3, 1200 * seed + 10 * slot + 7)
+    else:
+        orx = [0] * PA_A.loop_delay + PA_A.response(words[0])
+    g_re, g_im = model.unpack(PA_A.gain_register())
+    gain = (model.sat(round(g_re * scale), 16), model.sat(round(g_im * scale), 16))
+    return words, orx, gain
+
+
+def solver_seed(slot):
+    """First seed whose captures give the slot's code for every ORx start."""
+    code, rms, scale, lam, thresh, mu, per_slip = SOLVER_CASES[slot]
+    mark = SOLVER_MARK
+    for seed in range(1, 60):
+        words, orx, gain = solver_data(slot, seed)
+        tx_a = words[0][mark:mark + model.CAPTURE_LENGTH]
+        tx_b = words[1][mark:mark + model.CAPTURE_LENGTH]
+        codes = set()
+        for slip in range(-2, 3):
+            start = mark + PA_A.loop_delay + slip
+            block = orx[start:start + model.CAPTURE_LENGTH]
+            codes.add(model.update(tx_a, tx_b, block, 0, gain=gain, lam=lam & 0xFFFFFFFF,
+                                   thresh=thresh, mu=mu).code)
+        if codes == {code}:
+            return seed
+    raise ValueError(f"solver_codes: no seed gives code {code}")
+
+
+SOLVER_COUNT = 340
+SOLVER_MARK  = 30
+
+
+def case_solver_codes():
+    case = Case("solver_codes")
+    first = 0
+    for slot, (code, rms, scale, lam, thresh, mu, per_slip) in enumerate(SOLVER_CASES):
+        seed = solver_seed(slot)
+        words, orx, gain = solver_data(slot, seed)
+        for branch in (0, 1):
+            case.tx[branch].extend([0] * (first - len(case.tx[branch])))
+            case.add_samples(branch, words[branch])
+        case.locked(first, SOLVER_COUNT)
+        stop = first + SOLVER_COUNT + PA_A.loop_delay
+        case.orx_extend(stop)
+        for j in range(first, stop):
+            case.orx[j] = (orx[j - first], 1, 0)
+        trigger = first + SOLVER_MARK - 1
+        gain_word = ((gain[1] & 0xFFFF) << 16) | (gain[0] & 0xFFFF)
+        number, result = case.expect_update(0, trigger + 1, 0, PA_A, {}, gain, nominal_delay(PA_A),
+                                            lam & 0xFFFFFFFF, thresh, mu, IDENTITY, per_slip=per_slip)
+        if result.code != code:
+            raise ValueError(f"solver_codes: slot {slot} gives code {result.code}")
+        case.params.update({P_RUN + 3 * slot: first, P_RUN + 3 * slot + 1: SOLVER_COUNT,
+                            P_RUN + 3 * slot + 2: trigger,
+                            P_RUN + 16 + 4 * slot: gain_word, P_RUN + 17 + 4 * slot: lam,
+                            P_RUN + 18 + 4 * slot: thresh, P_RUN + 19 + 4 * slot: mu,
+                            P_RUN + 32 + slot: number, P_RUN + 36 + slot: int(per_slip),
+                            P_RUN + 40 + slot: stop})
+        first = stop + 20
+    settings(case, PA_A.gain_register(), 0x4000, nominal_delay(PA_A), 400)
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1087,6 +1200,7 @@ CASES = {
     "blank_capture":       lambda: case_blank_capture(1)[0],
     "phase_sweep":         lambda: search("phase_sweep", case_phase_sweep,
                                           lambda results: results[0].code == model.OK),
+    "solver_codes":        case_solver_codes,
 }
 
 

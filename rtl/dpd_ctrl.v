@@ -838,8 +838,8 @@ module dpd_ctrl #(
             gain_b_q   <= 32'h0000_4000;
             delay_a_q  <= 9'd0;
             delay_b_q  <= 9'd0;
-            lambda_q   <= 32'h0000_4000;
-            thresh_q   <= 32'd0;
+            lambda_q   <= 32'h0004_0000;
+            thresh_q   <= 32'd16;
             mu_q       <= 3'd1;
             cov_sel_q  <= 9'd0;
             cap_word_q <= 7'd0;

@@ -1,0 +1,274 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst  Lauenburg-DPD testbench and test plan
+.. ---------------------------------------------------------------------------
+
+==========================================
+Lauenburg-DPD Verification Plan
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``dpd_tb`` (``tb/dpd_tb.sv``) drives ``dpd`` at its
+ports only and checks it against the reference model (``model/dpd_model.py``).
+It is written from the Lauenburg-DPD Block Specification and the Lauenburg-DPD
+Interface Specification, not from the RTL. Sign-off builds it with Verilator
+(``--binary --timing``) together with ``rtl/*.v`` and the macro models in
+``sim/``, and runs it once per run in section 2 from the project root.
+
+The expected values come from ``model/gen_cases.py``, which imports the model
+and writes one case file per run, ``tests/cases/RUN.mem``. A case file holds
+the TX and ORx streams, the expected output of every TX sample under each
+bank that can be live, the partner of every sample, the scheduled input
+cycles, the banks written over APB and the model's result of every update
+(status, lag, the 230 covariance entries, the solver vectors and the shadow
+bank). The files are rebuilt with ``python3 model/gen_cases.py``, which takes
+about 40 s. The generator picks each data seed by searching from a fixed
+start for the update outcome that a run needs, so the files do not change
+from one build to the next.
+
+The checks listed in the following table run in every run.
+
+=====================  ===================================================================
+Check                  Rule
+=====================  ===================================================================
+TX outputs             Every ``tx_out_*`` sample equals the model output, in order, within
+                       24 clk_core edges of the edge that sampled its input. A valid with
+                       no sample in flight fails, so the valids are checked in every cycle.
+Pairing                The bench forms pairs by the rule of block section 2.4 and compares
+                       each pair with the model's ``pair_samples``.
+Bank swap              The marked pair is the first pair issued at or after edge E+5. A
+                       pair issued two or more cycles from that edge must use the old or
+                       the new bank as its side of the edge says. Within one cycle either
+                       bank is accepted, but both branches must switch at one pair.
+APB                    Every access completes, and an access whose outcome the run knows
+                       is checked for pslverr and read data. A refused read returns 0.
+Interrupt              ``irq`` must stay low while its causes are masked or cleared, and
+                       must follow IRQ after each update.
+Watchdog               A run stops with BENCH FAIL after 2 ms of simulated time.
+=====================  ===================================================================
+
+The bench drives every input on a clock edge and samples every output on the
+falling edge, and the three clocks never share an edge (clk_core edges fall
+on even picoseconds, clk_orx and pclk edges on odd ones). Checks start only
+once the resets have been released, so gate-level runs from random or
+all-ones states are judged the same way. The last line of a run is
+``BENCH PASS`` or ``BENCH FAIL`` with the error count.
+
+For adaptation, TX sample k is presented on the first clk_core edge after
+clk_orx edge k, so the TX and ORx sample indices stay locked. The ORx stream
+is the live output of the tagged branch through a third-order amplifier with
+one memory tap and a complex gain, delayed by a fixed loop delay (37 samples
+for branch A, 52 for branch B). DELAY is set so that the expected lag is 0.
+After each update the bench reads the first ORx capture word to find where
+the ORx block started, which gives the lag that the alignment must choose,
+and the first and last TX capture words to confirm the marked pair.
+
+2 Runs
+======
+
+The runs, with their plusargs and clocks, are listed in the following table.
+Sign-off adds ``+period_ns=0.88888`` and ``+verilator+seed+1``. clk_core runs
+at 888 ps in every run, and clk_orx at 4,070 ps and pclk at 10,000 ps unless
+the table says otherwise.
+
+=======================  =============================  =====================================================
+Run                      Plusargs                       Content
+=======================  =============================  =====================================================
+workload                 ``+test=workload``             Both branches at one sample every four cycles for
+                                                        the whole of a branch B update with 20 iterations,
+                                                        clk_orx at 3,552 ps. STATUS.PHASE is followed and
+                                                        must show phases 1, 3, 4 and 5 in order. Each phase
+                                                        gets the refusals of interface section 4
+                                                        (shadow writes, COMMAND, capture, vector and
+                                                        covariance reads, active bank reads), each judged
+                                                        between two STATUS reads that show one phase.
+update                   ``+test=update``               Branch A adapts at the radio rate with both branches
+                                                        on. Status, lag, all 230 covariance entries, delta,
+                                                        r, p, q and c, the shadow bank and COUNT are
+                                                        checked, the covariance with both branches off and
+                                                        no update. The next trigger swaps the bank and
+                                                        starts a second update with the new bank live,
+                                                        during whose build the first covariance is read.
+resets_alone             ``+test=resets_alone``         rst_core_n for 40 ns with TX, a capture and an APB
+                                                        write in flight, then a TX sample and an APB write
+                                                        in the first cycle after it, and every reset value.
+                                                        rst_orx_n for 20 ns during a capture (ORX_RESET), a
+                                                        new capture on the next trigger, and rst_orx_n
+                                                        outside a capture. presetn for 40 ns after COMMAND
+                                                        at both parities of the access count, and during a
+                                                        write, then an access in its first cycle.
+resets_together          ``+test=resets_together``      From a random start, all resets together at their
+                         ``+verilator+rand+reset+2``    minimum length. rst_core_n in each pclk cycle of a
+                                                        write, presetn in each pclk cycle of a COMMAND,
+                                                        rst_orx_n in each of the first eight clk_orx cycles
+                                                        after a trigger and in every second clk_orx cycle
+                                                        around the end of a capture, and rst_core_n across
+                                                        the arm and the end of a capture. Each is followed
+                                                        by a check that nothing was replayed or invented.
+branch_gating            ``+test=branch_gating``        EN_A cleared in mid-traffic and set again, EN_A
+                                                        cleared during a branch A update, and the cycle at
+                                                        which an EN_A write takes effect, found with B's
+                                                        coupling term, then A alone switched off one to four
+                                                        cycles after a sample. clk_orx at 4,440 ps and pclk
+                                                        at 10,656 ps, whole multiples of clk_core.
+pairing                  ``+test=pairing``              B one, two and three cycles late and early, in step,
+                                                        four late (its own pair), with gaps, under banks with
+                                                        every coupling term. Swaps at all five trigger
+                                                        phases against five-cycle pairs. A branch A update
+                                                        with B one to three cycles late and a non-identity
+                                                        bank live. clk_orx at 4,440 ps.
+orx_cases                ``+test=orx_cases``            TAG_CHANGE in the middle of a capture, ORX_RESET,
+                                                        CAP_TIMEOUT with ORx silent (8,192 cycles), and a
+                                                        branch B update with its own GAIN and DELAY, an idle
+                                                        ORx cycle of the other tag among the skipped samples,
+                                                        then its swap.
+apb_rules                ``+test=apb_rules``            Reset values, ``paddr[1:0]`` ignored, every read and
+                                                        write register, writes of read-only registers, reads
+                                                        of COMMAND, twelve unmapped addresses, bank slots past
+                                                        N_TERMS, shadow writes and COMMAND with a swap
+                                                        pending, the IRQ enables and write-1-to-clear bits
+                                                        against the ``irq`` pin, refusals during a capture,
+                                                        and the force bits with traffic.
+first_update_random      ``+test=first_update_random``  From random registers and macro contents, a first
+                         ``+verilator+rand+reset+2``    update with a bank written over APB live, then
+                                                        rst_core_n in service and an update from the
+                                                        identity bank.
+blank_capture            ``+test=blank_capture``        Branch A sends 16 samples of the 256 captured pairs.
+                                                        The model gives a regularized result, checked for
+                                                        the ORx start that the capture shows. A second
+                                                        capture without branch A aborts with DENOM before
+                                                        the first iteration.
+phase_sweep              ``+test=phase_sweep``          Four captures, TX moved two clk_core cycles and
+                                                        clk_orx a quarter cycle further each time. The ORx
+                                                        block slips by one sample over the sweep, the lag
+                                                        follows it, and the covariance and bank stay the
+                                                        same. THRESH is all ones, so the solve stops at once.
+solver_codes             ``+test=solver_codes``         Updates that abort with DENOM, COEF_RANGE, BETA_RANGE
+                                                        and ALPHA_RANGE. The shadow bank stays unchanged, no
+                                                        swap is pending, and LAST_ITER, the covariance and
+                                                        the vectors reached are checked.
+=======================  =============================  =====================================================
+
+The whole set takes about 20 s of simulation.
+
+3 Figures
+=========
+
+The bench prints the figures in the following table wherever it measures
+them.
+
+================================  ========================================================  =======
+Line                              Measurement                                               Limit
+================================  ========================================================  =======
+``FIGURE tx_cycles_per_sample``   Mean output spacing of each branch in the workload run,   4
+                                  the larger of the two, from sample 200 to the load
+``FIGURE tx_latency_cycles``      Largest latency seen, from the edge that samples          24
+                                  ``tx_in_*_valid`` to the edge that raises
+                                  ``tx_out_*_valid``
+``FIGURE update_cycles``          clk_core cycles from edge E of the trigger to the rise    55,000
+                                  of ``irq`` for the loaded bank, the longest in the run
+================================  ========================================================  =======
+
+The update figure includes the frame_trig synchronizer and the ``irq``
+synchronizer, so it reads slightly above UPD_CYCLES, which must lie within
+64 cycles below it.
+
+4 Coverage
+==========
+
+The coverage of the specification is given in the following table.
+
+====================================  ==========================================================
+Section                               Runs
+====================================  ==========================================================
+Block 2.1 to 2.3, formats and terms   Every TX output, with banks over all 20 terms and term
+                                      indices 20 and 31
+Block 2.4, pairing and live path      pairing, branch_gating, and every run with traffic
+Block 2.5, capture and covariance     update (all entries), every other update (subsets)
+Block 2.6, solver                     update (vectors), workload (20 iterations), solver_codes
+Block 2.7, sequencer and codes        every update, orx_cases, solver_codes, pairing
+Block 3, resets                       resets_alone, resets_together, first_update_random
+Interface 2 and 3, APB and registers  apb_rules, workload, and every run
+Interface 4, requests that meet       workload, apb_rules, update, branch_gating, orx_cases
+====================================  ==========================================================
+
+The findings of the design review that a bench can show are covered as in
+the following table.
+
+=======  ===================================================================  ======================
+Finding  Case                                                                 Run
+=======  ===================================================================  ======================
+R1       ORx block slipping by one sample against TX between captures         phase_sweep, and the
+                                                                              lag of every update
+R2       Solver c vector not taken from the live bank                         first_update_random,
+                                                                              pairing
+R3       One gain and delay for both branches                                 orx_cases, update
+R4       Sign and double use of the loop delay                                update, orx_cases
+R5       Covariance read with its region's clock stopped                      update
+R6       Regions left unreset by closed clock gates                           section 5
+R7       Handshakes replaying or inventing transfers on a reset of one side   resets_alone,
+                                                                              resets_together
+R8       Branch switched off with samples in flight                           branch_gating
+R9       Scan enable held constant in shift                                   section 5
+R10      Rank-deficient covariance and unguarded division                     blank_capture,
+                                                                              solver_codes
+=======  ===================================================================  ======================
+
+The second review added four cases, covered as in the following table.
+
+====  ===================================================================  ==============
+Case  Content                                                              Run
+====  ===================================================================  ==============
+1     B valids one to three cycles off A, triggers at every phase          pairing
+2     Tag change in the middle of an ORx capture                           orx_cases
+3     EN cleared during an update of that branch                           branch_gating
+4     A alone, EN cleared in the third cycle after a sample                branch_gating
+====  ===================================================================  ==============
+
+5 Not covered by the bench
+==========================
+
+The items in the following table are left to other checks.
+
+=================================  ==========================================================
+Item                               Reason
+=================================  ==========================================================
+R6, unknown state after reset      Verilator is two-state. The gate-level runs of sign-off
+                                   start from random and all-ones states, and the four-state
+                                   simulation from reset is a separate script.
+R9, scan shift                     A timing and scan question, covered by the shift-mode
+                                   timing run and the scan shift simulation.
+Scan ports                         ``scan_mode`` and ``scan_en`` are held at 0.
+Metastability                      Zero-delay simulation resolves every crossing at once.
+                                   The sweeps only show that each cycle of a handshake is
+                                   safe for the order of edges that the bench produces.
+Whole capture memories             Only the first and last words are read back. A wrong
+                                   word in between shows in the covariance.
+r and p after an empty capture     The model leaves them undefined when DENOM comes before
+                                   the first iteration, so only delta and c are compared.
+=================================  ==========================================================
+
+6 Readings of the specification
+===============================
+
+Where the specification leaves a choice, the bench takes the readings in the
+following table.
+
+=======================================  ===============================================================
+Point                                    Reading
+=======================================  ===============================================================
+Undefined register bits                  Compared only in the reset values, which give whole words. A
+                                         read-back after a write is masked to the listed fields, and
+                                         a bank slot's term word to bits 4:0.
+LAST_LAG and LAST_BRANCH                 Checked after a loaded bank only, as block section 2.7
+                                         records only the code for an abort. LAST_ITER is also
+                                         checked after a solver abort (block section 2.6).
+Swap with the branch on and idle         The swap waits for the next pair. Runs that need it at once
+                                         switch the branch off first.
+Covariance read during a build           Performed, returning the last completed build.
+Covariance read during the coefficient   Either outcome is accepted.
+update
+ORx arm latency                          Not specified. The bench finds the ORx start from the
+                                         capture and computes the lag from it.
+=======================================  ===============================================================
