@@ -97,7 +97,10 @@ resets_alone             ``+test=resets_alone``         rst_core_n for 40 ns wit
                                                         new capture on the next trigger, and rst_orx_n
                                                         outside a capture. presetn for 40 ns after COMMAND
                                                         at both parities of the access count, and during a
-                                                        write, then an access in its first cycle.
+                                                        write, then an access in its first cycle. Last,
+                                                        presetn with scan_mode = 1 and an access at the
+                                                        second pclk edge after its release, which must be
+                                                        served.
 resets_together          ``+test=resets_together``      From a random start, all resets together at their
                          ``+verilator+rand+reset+2``    minimum length. rst_core_n in each pclk cycle of a
                                                         write, presetn in each pclk cycle of a COMMAND,
@@ -122,7 +125,14 @@ orx_cases                ``+test=orx_cases``            TAG_CHANGE in the middle
                                                         CAP_TIMEOUT with ORx silent (8,192 cycles), and a
                                                         branch B update with its own GAIN and DELAY, an idle
                                                         ORx cycle of the other tag among the skipped samples,
-                                                        then its swap.
+                                                        then its swap. A second branch B update, built in
+                                                        B's other buffer (``u_cov_b0``), with A on a ring of
+                                                        envelope 6924 (P2 = 0, so B's term 19 is zero), a
+                                                        live bank whose two term 19 slots sum to 40000 and
+                                                        THRESH all ones: the pruned term must not abort with
+                                                        COEF_RANGE. B's first covariance is read during the
+                                                        build, the new one, the vectors and the shadow bank
+                                                        after it.
 apb_rules                ``+test=apb_rules``            Reset values, ``paddr[1:0]`` ignored, every read and
                                                         write register, writes of read-only registers, reads
                                                         of COMMAND, twelve unmapped addresses, bank slots past
@@ -185,8 +195,10 @@ Section                               Runs
 Block 2.1 to 2.3, formats and terms   Every TX output, with banks over all 20 terms and term
                                       indices 20 and 31
 Block 2.4, pairing and live path      pairing, branch_gating, and every run with traffic
-Block 2.5, capture and covariance     update (all entries), every other update (subsets)
-Block 2.6, solver                     update (vectors), workload (20 iterations), solver_codes
+Block 2.5, capture and covariance     update (all entries), every other update (subsets); both
+                                      buffers of A (update) and of B (orx_cases)
+Block 2.6, solver                     update (vectors), workload (20 iterations), solver_codes,
+                                      orx_cases (a pruned term out of range)
 Block 2.7, sequencer and codes        every update, orx_cases, solver_codes, pairing
 Block 3, resets                       resets_alone, resets_together, first_update_random
 Interface 2 and 3, APB and registers  apb_rules, workload, and every run
@@ -239,7 +251,11 @@ R6, unknown state after reset      Verilator is two-state. The gate-level runs o
                                    simulation from reset is a separate script.
 R9, scan shift                     A timing and scan question, covered by the shift-mode
                                    timing run and the scan shift simulation.
-Scan ports                         ``scan_mode`` and ``scan_en`` are held at 0.
+Scan ports                         ``scan_en`` is held at 0. With every region gated only
+                                   when it has nothing to do, clocking it anyway changes no
+                                   port, so the SE pins are left to the scan shift
+                                   simulation. ``scan_mode`` is 0 except for one presetn
+                                   check in resets_alone.
 Metastability                      Zero-delay simulation resolves every crossing at once.
                                    The sweeps only show that each cycle of a handshake is
                                    safe for the order of edges that the bench produces.
@@ -267,6 +283,10 @@ LAST_LAG and LAST_BRANCH                 Checked after a loaded bank only, as bl
 Swap with the branch on and idle         The swap waits for the next pair. Runs that need it at once
                                          switch the branch off first.
 Covariance read during a build           Performed, returning the last completed build.
+presetn in scan_mode                     The synchronizer follows the pin, so the APB side
+                                         is out of reset at the release and serves an access
+                                         whose setup phase is at the second pclk edge after
+                                         it.
 Covariance read during the coefficient   Either outcome is accepted.
 update
 ORx arm latency                          Not specified. The bench finds the ORx start from the

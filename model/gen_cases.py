@@ -164,6 +164,19 @@ def bank(*slots):
 IDENTITY = model.identity_bank(N_TERMS)
 
 
+def ring_signal(count, radius, seed):
+    """Words of one envelope at random phases."""
+    generator = random.Random(seed)
+    out = []
+    while len(out) < count:
+        angle = generator.uniform(0, 2 * math.pi)
+        re = round((radius + 0.5) * math.cos(angle))
+        im = round((radius + 0.5) * math.sin(angle))
+        if model.envelope(re, im) == radius:
+            out.append(model.pack(re, im))
+    return out
+
+
 def random_bank(seed, terms=None, scale=2500):
     """A bank near the identity over the given candidate terms."""
     generator = random.Random(seed)
@@ -890,14 +903,21 @@ def case_resets_together(seed):
 # Run: orx_cases
 # ---------------------------------------------------------------------------
 
-# P_RUN: five locked segments of first sample, samples and trigger sample
+# An envelope of 6924 gives P2 = 0, so with A held there the terms of B on
+# P2(ep), 17 and 19, are zero and keep the coefficients of the live bank
+PRUNED_RADIUS = 6924
+PRUNED_BANK   = ((0, 16384, 0), (19, 20000, 0), (19, 20000, 0))
+PRUNED_THRESH = 0xFFFFFFFF
+
+
+# P_RUN: six locked segments of first sample, samples and trigger sample
 def case_orx_cases(seed):
     case = Case("orx_cases")
     delay_a = 60
     delay_b = nominal_delay(PA_B) - 1
     segments = []
     first = 0
-    for count in (400, 300, 0, 420, 80):
+    for count in (400, 300, 0, 420, 80, 420):
         segments.append((first, count, first + 29 if count != 80 else first + 19))
         first += count + 10
     total = first
@@ -935,7 +955,33 @@ def case_orx_cases(seed):
         return case, [result]
     column = case.add_column(1, result.shadow_bank)
     case.params.update({P_RUN + 20: column, P_RUN + 21: first + count + PA_B.loop_delay})
-    return case, [result]
+
+    # Second update of B, built in its other buffer, with a bank whose two
+    # slots on term 19 sum to 40000. Term 19 has no energy, so it is pruned
+    # and its coefficient out of the 16-bit range aborts nothing. The ring
+    # of A also leaves terms 16 and 18 collinear with 0 and 4, so THRESH
+    # stops the solve at once and c16 is the live bank.
+    _, _, swap_trigger = segments[4]
+    first, count, trigger = segments[5]
+    mark = trigger + 1
+    gap = mark + 25
+    case.tx[0][first:first + count] = ring_signal(count, PRUNED_RADIUS, 700 * seed + 13)
+    pruned = bank(*PRUNED_BANK)
+    pruned_number = case.add_bank(pruned)
+    pruned_column = case.add_column(1, pruned)
+    z_b = case.live(1, [(swap_trigger + 1, result.shadow_bank), (mark, pruned)])
+    case.orx_stream(PA_B, z_b, first, count + PA_B.loop_delay,
+                    tag=lambda j: 0 if j == gap else 1,
+                    valid=lambda j: 0 if j == gap else 1)
+    _, second = case.expect_update(1, mark, 1, PA_B, z_b, model.unpack(gain_b), delay_b,
+                                   LAMBDA, PRUNED_THRESH, MU, pruned)
+    if second.code == model.OK:
+        c_re, _ = second.c16[19]
+        if 19 in second.kept or model.sat(c_re, 16) == c_re:
+            raise ValueError("orx_cases: term 19 is kept or within range")
+    case.params.update({P_RUN + 22: first + count + PA_B.loop_delay, P_RUN + 23: pruned_number,
+                        P_RUN + 24: pruned_column, P_RUN + 25: PRUNED_THRESH})
+    return case, [result, second]
 
 
 # ---------------------------------------------------------------------------
@@ -1194,7 +1240,8 @@ CASES = {
     "resets_together":     lambda: case_resets_together(1)[0],
     "branch_gating":       lambda: search("branch_gating", case_branch_gating, ok_with(2)),
     "pairing":             lambda: search("pairing", case_pairing, ok_with(2)),
-    "orx_cases":           lambda: search("orx_cases", case_orx_cases, ok_with(2)),
+    "orx_cases":           lambda: search("orx_cases", case_orx_cases,
+                                          lambda results: ok_with(2)(results[:1]) and ok_with(0)(results)),
     "apb_rules":           lambda: case_apb_rules(1)[0],
     "first_update_random": lambda: search("first_update_random", case_first_update_random, ok_with(2)),
     "blank_capture":       lambda: case_blank_capture(1)[0],

@@ -2062,6 +2062,20 @@ module dpd_tb;
         rd_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after presetn");
         wait_tx_done();
         sb_drain();
+
+        // In scan_mode the reset synchronizers follow the pins, so the APB
+        // side is out of reset at the release of presetn and serves an access
+        // whose setup phase is at the second pclk edge after it
+        scan_mode = 1'b1;
+        pclk_cycles(2);
+        #(1ns);
+        apb_reset(40000);
+        pclk_cycles(1);
+        wr(R_THRESH, 32'h77);
+        scan_mode = 1'b0;
+        pclk_cycles(4);
+        rd_expect(R_THRESH, 32'h77, 32'hFFFF_FFFF, "THRESH written just after presetn in scan_mode");
+        rd_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after scan_mode");
     endtask
 
     // ------------------------------------------------------------------------
@@ -2256,6 +2270,54 @@ module dpd_tb;
         wait_tx_done();
         sb_drain();
         check_bank(R_BANK_B, MEM_UPDATE + U_SHADOW, "active bank B after the swap");
+
+        // Second B update, built in B's other buffer, with A on a ring that
+        // zeroes B's term 19 and a live bank whose two term 19 slots sum past
+        // the 16-bit range. The pruned term aborts nothing.
+        write_bank(1, param(P_RUN + 23));
+        command_swap(1'b0, 1'b1, 0, param(P_RUN + 24));
+        wr(R_THRESH, param(P_RUN + 25));
+        ctrl_write(EN_A | EN_B | ADAPT);
+        locked_segment(5, param(P_RUN + 22));
+        check_mark(1, reset_seg(5, 2) + 1);
+        core_cycles(200);
+        check_bank(R_BANK_B, MEM_BANK + 16 * param(P_RUN + 23), "active bank B with the pruned term");
+
+        // B's first covariance stays readable while the other buffer is built
+        begin
+            logic [31:0] status;
+            logic [31:0] last;
+            logic [31:0] data;
+            bit          err;
+            int          judged;
+            status = 32'h0;
+            while (status[2:0] != 3'd3 && cyc - upd_edge < UPDATE_LIMIT)
+                rd(R_STATUS, status);
+            judged = 0;
+            foreach (cov_list[i]) begin
+                wr(R_COV_SEL, 32'h100 | 32'(cov_list[i]));
+                rd(R_STATUS, status);
+                apb_read(R_COV_DATA0, data, err);
+                rd(R_STATUS, last);
+                if (status[2:0] == 3'd3 && last[2:0] == 3'd3) begin
+                    judged++;
+                    if (err)
+                        fail($sformatf("B covariance entry %0d refused during the next B build", cov_list[i]));
+                    else
+                        expect_equal(data, mem[MEM_UPDATE + U_COV + 3 * cov_list[i]],
+                                     $sformatf("B covariance entry %0d read during the next B build", cov_list[i]));
+                end
+            end
+            if (judged == 0)
+                fail("no B covariance read fell inside the second B build");
+        end
+        update_result(1, 0);
+        wait_tx_done();
+        sb_drain();
+        foreach (cov_list[i])
+            check_cov_entry(1, cov_list[i]);
+        check_vectors(1);
+        rd_expect(R_STATUS, 32'h0000_0010, 32'h0000_0018, "swap pending on B after the second update");
     endtask
 
     int cov_list [8] = '{0, 1, 19, 20, 209, 210, 211, 229};
