@@ -2,11 +2,9 @@
 // dpd_cmac_lane.v  Complex multiply-accumulate lane
 // ============================================================================
 
-// Term mode accumulates conj(a) * b for one covariance entry. Matrix mode
-// takes a 32-bit matrix word, multiplies its signed high half in the cycle
-// after the load and its unsigned low half in the cycle after that, and
-// accumulates the high product shifted by 16. The caller holds the 18-bit
-// vector element on mv_ps over both cycles.
+// A matrix word is multiplied in two halves, the signed high half in the
+// cycle after mv_load and the unsigned low half in the next, so the caller
+// holds mv_ps over both cycles.
 
 module dpd_cmac_lane (
     input  wire        clk,
@@ -113,6 +111,7 @@ module dpd_cmac_lane (
         .a      (op_a_re),
         .b      (op_b_re),
         .negate (1'b0),
+        .bias   (16'd0),
         .sum    (rr_sum),
         .carry  (rr_carry)
     );
@@ -125,6 +124,7 @@ module dpd_cmac_lane (
         .a      (op_a_im),
         .b      (op_b_im),
         .negate (negate_im),
+        .bias   (16'd0),
         .sum    (ii_sum),
         .carry  (ii_carry)
     );
@@ -137,6 +137,7 @@ module dpd_cmac_lane (
         .a      (op_a_re),
         .b      (op_b_im),
         .negate (1'b0),
+        .bias   (16'd0),
         .sum    (ri_sum),
         .carry  (ri_carry)
     );
@@ -149,6 +150,7 @@ module dpd_cmac_lane (
         .a      (op_a_im),
         .b      (op_b_re),
         .negate (~negate_im),
+        .bias   (16'd0),
         .sum    (ir_sum),
         .carry  (ir_carry)
     );
@@ -189,27 +191,24 @@ module dpd_cmac_lane (
     wire [73:0] re_level_2;
     wire [73:0] im_level_1;
     wire [73:0] im_level_2;
-    wire [36:0] re_value;
-    wire [36:0] im_value;
 
     assign re_level_1 = compress(rr_sum, rr_carry, ii_sum);
     assign re_level_2 = compress(re_level_1[36:0], re_level_1[73:37], ii_carry);
     assign im_level_1 = compress(ri_sum, ri_carry, ir_sum);
     assign im_level_2 = compress(im_level_1[36:0], im_level_1[73:37], ir_carry);
-    assign re_value   = re_level_2[36:0] + re_level_2[73:37];
-    assign im_value   = im_level_2[36:0] + im_level_2[73:37];
 
-    // The high-half product is aligned here, so the accumulator stage has
-    // only its adder and the clear mux.
-    reg [52:0] sum_re;
-    reg [52:0] sum_im;
+    // The two rows are registered before their adder
+    reg [73:0] rows_re;
+    reg [73:0] rows_im;
     reg        valid_2;
     reg        first_2;
+    reg        shift_2;
 
     always @(posedge clk) begin
-        sum_re  <= shift_1 ? {re_value, 16'd0} : {{16{re_value[36]}}, re_value};
-        sum_im  <= shift_1 ? {im_value, 16'd0} : {{16{im_value[36]}}, im_value};
+        rows_re <= re_level_2;
+        rows_im <= im_level_2;
         first_2 <= first_1;
+        shift_2 <= shift_1;
     end
 
     always @(posedge clk) begin
@@ -217,6 +216,33 @@ module dpd_cmac_lane (
             valid_2 <= 1'b0;
         end else begin
             valid_2 <= valid_1;
+        end
+    end
+
+    wire [36:0] re_value;
+    wire [36:0] im_value;
+
+    assign re_value = rows_re[36:0] + rows_re[73:37];
+    assign im_value = rows_im[36:0] + rows_im[73:37];
+
+    // The high-half product is aligned here, so the accumulator stage has
+    // only its adder and the clear mux.
+    reg [52:0] sum_re;
+    reg [52:0] sum_im;
+    reg        valid_3;
+    reg        first_3;
+
+    always @(posedge clk) begin
+        sum_re  <= shift_2 ? {re_value, 16'd0} : {{16{re_value[36]}}, re_value};
+        sum_im  <= shift_2 ? {im_value, 16'd0} : {{16{im_value[36]}}, im_value};
+        first_3 <= first_2;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= valid_2;
         end
     end
 
@@ -231,8 +257,8 @@ module dpd_cmac_lane (
     assign add_im = {{3{sum_im[52]}}, sum_im};
 
     always @(posedge clk) begin
-        if (valid_2) begin
-            if (first_2) begin
+        if (valid_3) begin
+            if (first_3) begin
                 acc_re <= add_re;
                 acc_im <= add_im;
             end else begin

@@ -122,7 +122,7 @@ module dpd_cov (
     // ------------------------------------------------------------------------
 
     reg         tx_active;
-    reg  [7:0]  tx_k;
+    reg  [7:0]  tx_sample;
     reg         tx_preroll;
     reg  [6:0]  tx_pass;
     reg  [6:0]  tx_last_pass;
@@ -145,7 +145,7 @@ module dpd_cov (
             tx_req_2 <= tx_req_1;
             if (stream_start) begin
                 tx_active <= 1'b1;
-            end else if (tx_active && tx_k == 8'd255 && !tx_preroll && tx_pass == tx_last_pass) begin
+            end else if (tx_active && tx_sample == 8'd255 && !tx_preroll && tx_pass == tx_last_pass) begin
                 tx_active <= 1'b0;
             end
         end
@@ -153,13 +153,13 @@ module dpd_cov (
 
     always @(posedge clk) begin
         if (stream_start) begin
-            tx_k         <= STREAM_START;
+            tx_sample    <= STREAM_START;
             tx_preroll   <= 1'b1;
             tx_pass      <= 7'd0;
             tx_last_pass <= align_start ? ALIGN_PASSES - 7'd1 : BUILD_PASSES - 7'd1;
         end else if (tx_active) begin
-            tx_k <= tx_k + 8'd1;
-            if (tx_k == 8'd255) begin
+            tx_sample <= tx_sample + 8'd1;
+            if (tx_sample == 8'd255) begin
                 tx_preroll <= 1'b0;
                 if (!tx_preroll) begin
                     tx_pass <= tx_pass + 7'd1;
@@ -170,9 +170,9 @@ module dpd_cov (
 
     always @(posedge clk) begin
         if (tx_active) begin
-            cap_rd_tx_addr <= tx_k[7:1];
+            cap_rd_tx_addr <= tx_sample[7:1];
         end
-        tx_half   <= tx_k[0];
+        tx_half   <= tx_sample[0];
         tx_half_1 <= tx_half;
         tx_half_2 <= tx_half_1;
     end
@@ -198,7 +198,7 @@ module dpd_cov (
     // Samples leave the basis in a gapless stream, so the ORx word read for
     // sample k + 5 at the basis output reaches the ORx taps three cycles
     // later, together with sample k + 3 at the sample taps.
-    reg  [7:0]  out_k;
+    reg  [7:0]  out_sample;
     reg         out_preroll;
     reg         tap_valid;
     reg  [7:0]  tap_n;
@@ -211,7 +211,7 @@ module dpd_cov (
     reg         orx_half_2;
     wire [7:0]  orx_sample;
 
-    assign orx_sample = out_k + ORX_LEAD;
+    assign orx_sample = out_sample + ORX_LEAD;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -231,16 +231,16 @@ module dpd_cov (
 
     always @(posedge clk) begin
         if (stream_start) begin
-            out_k       <= STREAM_START;
+            out_sample  <= STREAM_START;
             out_preroll <= 1'b1;
         end else if (regen_valid) begin
-            out_k <= out_k + 8'd1;
-            if (out_k == 8'd255) begin
+            out_sample <= out_sample + 8'd1;
+            if (out_sample == 8'd255) begin
                 out_preroll <= 1'b0;
             end
         end
         if (regen_valid) begin
-            tap_n           <= out_k;
+            tap_n           <= out_sample;
             tap_preroll     <= out_preroll;
             cap_rd_orx_addr <= orx_sample[7:1];
         end
@@ -383,23 +383,23 @@ module dpd_cov (
     // ------------------------------------------------------------------------
 
     // A pass sums samples 2 to 253. Flags follow the terms through the
-    // term former (3 cycles) and the lane (3 cycles).
-    reg  [2:0]  sum_valid;
-    reg  [2:0]  sum_first;
-    reg  [5:0]  sum_last;
+    // term former (4 cycles) and the lane (4 cycles).
+    reg  [3:0]  sum_valid;
+    reg  [3:0]  sum_first;
+    reg  [7:0]  sum_last;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            sum_valid <= 3'd0;
-            sum_last  <= 6'd0;
+            sum_valid <= 4'd0;
+            sum_last  <= 8'd0;
         end else begin
-            sum_valid <= {sum_valid[1:0], tap_valid && !tap_preroll && tap_n >= 8'd2 && tap_n <= 8'd253};
-            sum_last  <= {sum_last[4:0], tap_valid && !tap_preroll && tap_n == 8'd253};
+            sum_valid <= {sum_valid[2:0], tap_valid && !tap_preroll && tap_n >= 8'd2 && tap_n <= 8'd253};
+            sum_last  <= {sum_last[6:0], tap_valid && !tap_preroll && tap_n == 8'd253};
         end
     end
 
     always @(posedge clk) begin
-        sum_first <= {sum_first[1:0], tap_n == 8'd2};
+        sum_first <= {sum_first[2:0], tap_n == 8'd2};
     end
 
     // ------------------------------------------------------------------------
@@ -410,8 +410,8 @@ module dpd_cov (
     reg  [1:0]  lane_load;
     reg         load_first;
     reg         load_conj;
-    reg  [31:0] conv_re;
-    reg  [31:0] conv_im;
+    reg  [31:0] matrix_re;
+    reg  [31:0] matrix_im;
     reg  [17:0] ps_lane0_re;
     reg  [17:0] ps_lane0_im;
     reg  [17:0] ps_lane1_re;
@@ -429,13 +429,13 @@ module dpd_cov (
         .term_a_im  (term_0a_im),
         .term_b_re  (term_0b_re),
         .term_b_im  (term_0b_im),
-        .term_valid (sum_valid[2]),
-        .term_first (sum_first[2]),
+        .term_valid (sum_valid[3]),
+        .term_first (sum_first[3]),
         .mv_load    (lane_load[0]),
         .mv_first   (load_first),
         .mv_conj    (load_conj),
-        .mv_a_re    (conv_re),
-        .mv_a_im    (conv_im),
+        .mv_a_re    (matrix_re),
+        .mv_a_im    (matrix_im),
         .mv_ps_re   (ps_lane0_re),
         .mv_ps_im   (ps_lane0_im),
         .acc_re     (acc0_re),
@@ -450,13 +450,13 @@ module dpd_cov (
         .term_a_im  (term_1a_im),
         .term_b_re  (term_1b_re),
         .term_b_im  (term_1b_im),
-        .term_valid (sum_valid[2]),
-        .term_first (sum_first[2]),
+        .term_valid (sum_valid[3]),
+        .term_first (sum_first[3]),
         .mv_load    (lane_load[1]),
         .mv_first   (load_first),
         .mv_conj    (load_conj),
-        .mv_a_re    (conv_re),
-        .mv_a_im    (conv_im),
+        .mv_a_re    (matrix_re),
+        .mv_a_im    (matrix_im),
         .mv_ps_re   (ps_lane1_re),
         .mv_ps_im   (ps_lane1_im),
         .acc_re     (acc1_re),
@@ -486,7 +486,7 @@ module dpd_cov (
             result_1 <= 1'b0;
             write_en <= 1'b0;
         end else begin
-            result_0 <= sum_last[5];
+            result_0 <= sum_last[7];
             result_1 <= result_0;
             write_en <= stream_build & (result_0 | result_1);
         end
@@ -516,62 +516,96 @@ module dpd_cov (
     // ------------------------------------------------------------------------
 
     // M = |Re C| + |Im C|, with each magnitude as the ones' complement plus
-    // the sign bit, both sign bits entering the same adder.
+    // the sign bit, both sign bits entering the same adder. A candidate
+    // takes four steps: magnitudes, sum, compare and update. Lane 1 is
+    // measured one cycle after its write slot, so that each compare sees the
+    // update of the candidate before it.
+    reg         result_2;
     reg  [1:0]  lag_pass;
+    reg         magnitude_valid;
+    reg         magnitude_first;
+    reg  [2:0]  magnitude_lag;
+    reg  [47:0] magnitude_re;
+    reg  [47:0] magnitude_im;
+    reg  [1:0]  magnitude_sign;
     reg         metric_valid;
     reg         metric_first;
     reg  [2:0]  metric_lag;
     reg  [48:0] metric;
+    reg         metric_better;
     reg  [48:0] best_metric;
-    wire [47:0] mag_re;
-    wire [47:0] mag_im;
+    reg  [2:0]  align_end;
+    wire [47:0] measure_re;
+    wire [47:0] measure_im;
     wire        candidate;
 
-    assign mag_re = result_re ^ {48{result_re[47]}};
-    assign mag_im = result_im ^ {48{result_im[47]}};
-    assign candidate = stream_align && (result_0 || (result_1 && lag_pass != 2'd2));
+    assign measure_re = result_0 ? acc0_re[47:0] : acc1_re[47:0];
+    assign measure_im = result_0 ? acc0_im[47:0] : acc1_im[47:0];
+    assign candidate = stream_align && (result_0 || (result_2 && lag_pass != 2'd2));
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            metric_valid <= 1'b0;
-            align_done   <= 1'b0;
+            result_2        <= 1'b0;
+            magnitude_valid <= 1'b0;
+            metric_valid    <= 1'b0;
+            metric_better   <= 1'b0;
+            align_end       <= 3'd0;
+            align_done      <= 1'b0;
         end else begin
-            metric_valid <= candidate;
-            align_done   <= stream_align && result_1 && lag_pass == 2'd2;
+            result_2        <= result_1;
+            magnitude_valid <= candidate;
+            metric_valid    <= magnitude_valid;
+            metric_better   <= metric_valid && (metric_first || metric > best_metric);
+            align_end       <= {align_end[1:0], stream_align && result_2 && lag_pass == 2'd2};
+            align_done      <= align_end[2];
         end
     end
 
+    // Step 1: magnitudes
     always @(posedge clk) begin
         if (align_start) begin
             lag_pass <= 2'd0;
-        end else if (stream_align && result_1) begin
+        end else if (stream_align && result_2) begin
             lag_pass <= lag_pass + 2'd1;
         end
         if (candidate) begin
-            metric       <= {1'b0, mag_re} + {1'b0, mag_im} + {48'd0, result_re[47]} + {48'd0, result_im[47]};
-            metric_first <= result_0 && lag_pass == 2'd0;
-            case ({lag_pass, result_1})
-                3'b000:  metric_lag <= 3'd2;
-                3'b001:  metric_lag <= 3'd1;
-                3'b010:  metric_lag <= 3'd3;
-                3'b011:  metric_lag <= 3'd0;
-                default: metric_lag <= 3'd4;
+            magnitude_re    <= measure_re ^ {48{measure_re[47]}};
+            magnitude_im    <= measure_im ^ {48{measure_im[47]}};
+            magnitude_sign  <= {measure_im[47], measure_re[47]};
+            magnitude_first <= result_0 && lag_pass == 2'd0;
+            case ({lag_pass, result_2})
+                3'b000:  magnitude_lag <= 3'd2;
+                3'b001:  magnitude_lag <= 3'd1;
+                3'b010:  magnitude_lag <= 3'd3;
+                3'b011:  magnitude_lag <= 3'd0;
+                default: magnitude_lag <= 3'd4;
             endcase
         end
     end
 
-    // Candidates arrive in the order 0, -1, +1, -2, +2, so a tie keeps the
-    // earlier lag.
+    // Step 2: sum
+    always @(posedge clk) begin
+        if (magnitude_valid) begin
+            metric       <= {1'b0, magnitude_re} + {1'b0, magnitude_im} + {48'd0, magnitude_sign[0]} + {48'd0, magnitude_sign[1]};
+            metric_first <= magnitude_first;
+            metric_lag   <= magnitude_lag;
+        end
+    end
+
+    // Step 3 registers the compare in metric_better. Step 4 takes the
+    // candidate, which metric still holds since candidates are two cycles
+    // apart. Candidates arrive in the order 0, -1, +1, -2, +2, so a tie
+    // keeps the earlier lag.
     always @(posedge clk) begin
         if (!rst_n) begin
             lag_index <= 3'd2;
-        end else if (metric_valid && (metric_first || metric > best_metric)) begin
+        end else if (metric_better) begin
             lag_index <= metric_lag;
         end
     end
 
     always @(posedge clk) begin
-        if (metric_valid && (metric_first || metric > best_metric)) begin
+        if (metric_better) begin
             best_metric <= metric;
         end
     end
@@ -751,15 +785,15 @@ module dpd_cov (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rd_valid <= 4'd0;
-            rd_ent   <= 4'd0;
+            rd_valid  <= 4'd0;
+            rd_ent    <= 4'd0;
             rd_energy <= 3'd0;
-            apb_pipe <= 2'd0;
+            apb_pipe  <= 2'd0;
         end else begin
-            rd_valid <= {rd_valid[2:0], dp_read};
-            rd_ent   <= {rd_ent[2:0], ent_rd & ~mv_active};
+            rd_valid  <= {rd_valid[2:0], dp_read};
+            rd_ent    <= {rd_ent[2:0], ent_rd & ~mv_active};
             rd_energy <= {rd_energy[1:0], ent_rd & ~mv_active & (ent_idx < B_ENTRY)};
-            apb_pipe <= {apb_pipe[0], apb_rd_en};
+            apb_pipe  <= {apb_pipe[0], apb_rd_en};
         end
     end
 
@@ -828,17 +862,17 @@ module dpd_cov (
     always @(posedge clk) begin
         if (rd_valid[2]) begin
             if (rd_diag[2]) begin
-                conv_re <= saturate32(diag_re, 1'b0);
-                conv_im <= 32'd0;
+                matrix_re <= saturate32(diag_re, 1'b0);
+                matrix_im <= 32'd0;
             end else begin
-                conv_re <= saturate32(rd_energy[2] ? energy_re : word_re, 1'b0);
-                conv_im <= saturate32(word_im, rd_below[2]);
+                matrix_re <= saturate32(rd_energy[2] ? energy_re : word_re, 1'b0);
+                matrix_im <= saturate32(word_im, rd_below[2]);
             end
         end
     end
 
-    assign ent_re = conv_re;
-    assign ent_im = conv_im;
+    assign ent_re = matrix_re;
+    assign ent_im = matrix_im;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -886,11 +920,11 @@ module dpd_cov (
     // Row results
     // ------------------------------------------------------------------------
 
-    // A lane's row sum is final five cycles after its last load, for one
+    // A lane's row sum is final six cycles after its last load, for one
     // cycle, before the next row's first product replaces it.
-    reg  [4:0]  row_end;
-    reg  [4:0]  row_end_lane;
-    reg  [4:0]  row_end_row [0:4];
+    reg  [5:0]  row_end;
+    reg  [5:0]  row_end_lane;
+    reg  [4:0]  row_end_row [0:5];
     reg  [45:0] shifted_re;
     reg  [45:0] shifted_im;
     reg         shifted_valid;
@@ -905,22 +939,22 @@ module dpd_cov (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            row_end <= 5'd0;
+            row_end <= 6'd0;
         end else begin
-            row_end <= {row_end[3:0], rd_valid[3] & ~rd_ent[3] & rd_last[3]};
+            row_end <= {row_end[4:0], rd_valid[3] & ~rd_ent[3] & rd_last[3]};
         end
     end
 
     always @(posedge clk) begin
-        row_end_lane   <= {row_end_lane[3:0], rd_lane[3]};
+        row_end_lane   <= {row_end_lane[4:0], rd_lane[3]};
         row_end_row[0] <= rd_row[3];
-        for (s = 1; s < 5; s = s + 1) begin
+        for (s = 1; s < 6; s = s + 1) begin
             row_end_row[s] <= row_end_row[s-1];
         end
     end
 
-    assign row_re = row_end_lane[4] ? acc1_re : acc0_re;
-    assign row_im = row_end_lane[4] ? acc1_im : acc0_im;
+    assign row_re = row_end_lane[5] ? acc1_re : acc0_re;
+    assign row_im = row_end_lane[5] ? acc1_im : acc0_im;
     assign right_shift = 5'd24 - {1'b0, shift};
     assign {row_re_top_unused, row_re_shifted} = $signed(row_re) >>> right_shift;
     assign {row_im_top_unused, row_im_shifted} = $signed(row_im) >>> right_shift;
@@ -931,17 +965,17 @@ module dpd_cov (
             q_valid       <= 1'b0;
             mv_done       <= 1'b0;
         end else begin
-            shifted_valid <= row_end[4];
+            shifted_valid <= row_end[5];
             q_valid       <= shifted_valid;
             mv_done       <= q_valid && q_idx == 5'd19;
         end
     end
 
     always @(posedge clk) begin
-        if (row_end[4]) begin
+        if (row_end[5]) begin
             shifted_re  <= row_re_shifted;
             shifted_im  <= row_im_shifted;
-            shifted_row <= row_end_row[4];
+            shifted_row <= row_end_row[5];
         end
         if (shifted_valid) begin
             q_re  <= saturate_q(shifted_re);

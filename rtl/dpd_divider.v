@@ -2,9 +2,8 @@
 // dpd_divider.v  Serial divider for the solver step sizes
 // ============================================================================
 
-// quotient = floor(numerator * 2^24 / denominator), one bit a cycle over 32
-// cycles, for numerator >= 0 and denominator > 0. overflow is set when the
-// true quotient is 2^31 or more.
+// quotient = floor(numerator * 2^24 / denominator) for numerator >= 0 and
+// denominator > 0. overflow marks a true quotient of 2^31 or more.
 
 module dpd_divider (
     input  wire        clk,
@@ -19,6 +18,7 @@ module dpd_divider (
 
     reg        busy;
     reg [4:0]  step;
+    reg [45:0] divisor;
     reg [45:0] remainder;
     reg [31:0] low_bits;
     wire [46:0] shifted;
@@ -28,7 +28,7 @@ module dpd_divider (
     // remainder, and a seed that is not below the denominator already means
     // a quotient of 2^32 or more.
     assign shifted    = {remainder, low_bits[31]};
-    assign difference = shifted - {1'b0, denominator};
+    assign difference = shifted - {1'b0, divisor};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -47,6 +47,7 @@ module dpd_divider (
     always @(posedge clk) begin
         if (start) begin
             step      <= 5'd0;
+            divisor   <= denominator;
             remainder <= {8'd0, numerator[45:8]};
             low_bits  <= {numerator[7:0], 24'd0};
             overflow  <= {8'd0, numerator[45:8]} >= denominator;

@@ -2,10 +2,10 @@
 // dpd_mult18.v  Booth multiplier first stage, carry-save product
 // ============================================================================
 
-// b is Booth-coded over 18 bits, a is a signed multiplicand of AW bits. sum
-// + carry equals a * b, or -a * b with negate set, modulo 2^W. The caller
-// adds the two rows in its own next stage, so the carry-propagate adder
-// sits in the second pipeline stage together with whatever follows.
+// sum + carry equals a * b + bias, or -a * b + bias with negate set, modulo
+// 2^W. The caller adds the two rows in its next stage, so the second
+// pipeline stage of the product is the caller's own. bias must stay below
+// bit 16, where it fits into free bits of the constant row.
 
 module dpd_mult18 #(
     parameter AW = 18,
@@ -15,6 +15,7 @@ module dpd_mult18 #(
     input  wire [AW-1:0] a,
     input  wire [17:0]   b,
     input  wire          negate,
+    input  wire [15:0]   bias,
     output reg  [W-1:0]  sum,
     output reg  [W-1:0]  carry
 );
@@ -75,7 +76,7 @@ module dpd_mult18 #(
         end
     endgenerate
 
-    assign row[9] = neg[8] ? CONSTANT_NEG : CONSTANT;
+    assign row[9] = (neg[8] ? CONSTANT_NEG : CONSTANT) | {{(W-16){1'b0}}, bias};
 
     // ------------------------------------------------------------------------
     // Reduction to two rows

@@ -1,11 +1,9 @@
 // ============================================================================
-// dpd_mult32.v  Two-stage signed 32x32 Booth multiplier
+// dpd_mult32.v  Pipelined signed 32x32 Booth multiplier
 // ============================================================================
 
 // The product of the operands presented in one cycle is in product three
-// cycles later. The operands are registered first, so the caller's operand
-// select has a cycle of its own. The next stage reduces the Booth rows to
-// two and the last one adds them.
+// cycles later, since the operands are registered first.
 
 module dpd_mult32 (
     input  wire        clk,

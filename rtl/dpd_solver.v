@@ -217,7 +217,6 @@ module dpd_solver #(
     wire [5:0] pupd_im;
     wire [5:0] scan_read;
     wire [5:0] scan_coef;
-    wire [5:0] scan_diag;
     wire       scan_sq_re;
     wire       scan_sq_im;
     wire       scan_e_lo;
@@ -250,7 +249,6 @@ module dpd_solver #(
     assign pupd_im     = event_at(count, 8'd4,  2'd1, TERMS);
     assign scan_read   = event_at(count, 8'd0,  2'd2, TERMS);
     assign scan_coef   = event_at(count, 8'd3,  2'd2, TERMS);
-    assign scan_diag   = event_at(count, 8'd3,  2'd2, TERMS);
     assign scan_sq_re  = event_hit(count, 8'd4,  2'd2, TERMS);
     assign scan_sq_im  = event_hit(count, 8'd5,  2'd2, TERMS);
     assign scan_e_lo   = event_hit(count, 8'd10, 2'd2, TERMS);
@@ -288,7 +286,7 @@ module dpd_solver #(
 
     reg  [63:0] r_reg;
     reg  [63:0] p_reg;
-    reg  [63:0] d_reg;
+    reg  [63:0] delta_reg;
     reg  [63:0] q_reg;
     reg  [63:0] c_reg;
     reg  [36:0] bank_reg;
@@ -441,7 +439,7 @@ module dpd_solver #(
             p_reg <= {ent_im, ent_re};
         end
         if (rd0_dest_2 == D_D) begin
-            d_reg <= vec0_rdata;
+            delta_reg <= vec0_rdata;
         end
         if (rd1_dest_2 == D_Q) begin
             q_reg <= vec1_rdata;
@@ -475,10 +473,8 @@ module dpd_solver #(
     wire [23:0] coef_im;
     wire        coef_in_range;
 
-    assign coef_re = round_coef(c_reg[31:0], d_reg[31:0], mu);
-    assign coef_im = round_coef(c_reg[63:32], d_reg[63:32], mu);
-    assign coef_in_range = (coef_re[23:15] == 9'd0 || coef_re[23:15] == 9'h1ff)
-                        && (coef_im[23:15] == 9'd0 || coef_im[23:15] == 9'h1ff);
+    assign coef_re = round_coef(c_reg[31:0], delta_reg[31:0], mu);
+    assign coef_im = round_coef(c_reg[63:32], delta_reg[63:32], mu);
     assign count_term = in_scan ? scan_read[4:0] : load_read[4:0];
 
     reg  [23:0] c16_re;
@@ -486,13 +482,18 @@ module dpd_solver #(
     reg  [4:0]  c16_term;
     reg         c16_ok;
 
+    // The range check takes the cycle after the rounding. c16_ok is first
+    // read with the second square, two cycles after the rounding.
+    assign coef_in_range = (c16_re[23:15] == 9'd0 || c16_re[23:15] == 9'h1ff)
+                        && (c16_im[23:15] == 9'd0 || c16_im[23:15] == 9'h1ff);
+
     always @(posedge clk) begin
         if (in_scan && scan_coef[5]) begin
             c16_re   <= coef_re;
             c16_im   <= coef_im;
             c16_term <= scan_coef[4:0];
-            c16_ok   <= coef_in_range;
         end
+        c16_ok <= coef_in_range;
     end
 
     // ------------------------------------------------------------------------
@@ -657,8 +658,15 @@ module dpd_solver #(
     reg  [5:0]  tag_2;
     reg  [31:0] addend_1;
     reg  [31:0] addend;
+    reg         update_subtract;
+    reg  [40:0] update_sum;
+    reg         update_negate;
+    reg         update_valid;
+    reg         update_high;
+    reg         update_p;
+    reg  [5:0]  update_addr;
 
-    assign mult_idle = !issue && !valid_0 && !valid_1 && !valid_2;
+    assign mult_idle = !issue && !valid_0 && !valid_1 && !valid_2 && !update_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -688,38 +696,66 @@ module dpd_solver #(
         addr_2 <= addr_1;
         tag_2  <= tag_1;
         if (kind_0 == K_DELTA) begin
-            addend_1 <= high_0 ? d_reg[63:32] : d_reg[31:0];
+            addend_1 <= high_0 ? delta_reg[63:32] : delta_reg[31:0];
         end else begin
             addend_1 <= high_0 ? r_reg[63:32] : r_reg[31:0];
         end
-        addend <= addend_1;
+        addend <= (kind_1 == K_R) ? ~addend_1 : addend_1;
     end
 
-    // Vector update: sat32(addend +/- (product >>> 24))
-    wire [40:0] step_value;
-    wire [40:0] update_sum;
+    // Vector update: sat32(addend +/- (product >>> 24)). r subtracts as
+    // r - s = ~(~r + s), so the adder has no inversion in front of it; the
+    // sum is registered and inverted and saturated after the register.
+    wire [40:0] update_result;
     wire [31:0] update_value;
 
-    assign step_value = {product[63], product[63:24]};
-    assign update_sum = kind_2 == K_R ? {{9{addend[31]}}, addend} - step_value
-                                      : {{9{addend[31]}}, addend} + step_value;
-    assign update_value = (update_sum[40:31] == 10'd0 || update_sum[40:31] == 10'h3ff) ? update_sum[31:0]
-                        : update_sum[40] ? 32'h8000_0000 : 32'h7fff_ffff;
+    always @(posedge clk) begin
+        update_subtract <= kind_1 == K_R;
+    end
+
+    assign update_result = update_sum ^ {41{update_negate}};
+    assign update_value = (update_result[40:31] == 10'd0 || update_result[40:31] == 10'h3ff) ? update_result[31:0]
+                        : update_result[40] ? 32'h8000_0000 : 32'h7fff_ffff;
 
     wire        result_dot;
     wire        result_update;
     reg  [31:0] update_low;
+    reg         acc_clear;
 
     assign result_dot    = valid_2 && kind_2 == K_DOT;
     assign result_update = valid_2 && (kind_2 == K_R || kind_2 == K_DELTA || kind_2 == K_P);
 
     always @(posedge clk) begin
-        if (entering && (next_phase == PH_BV || next_phase == PH_RHO || next_phase == PH_PS)) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= result_update;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (result_update) begin
+            update_sum    <= {{9{addend[31]}}, addend} + {product[63], product[63:24]};
+            update_negate <= update_subtract;
+            update_high   <= high_2;
+            update_p      <= kind_2 == K_P;
+            update_addr   <= addr_2;
+        end
+    end
+
+    // No product lands in the first cycle of a phase, so the clear of the
+    // dot product can wait for that cycle.
+    always @(posedge clk) begin
+        acc_clear <= entering && (next_phase == PH_BV || next_phase == PH_RHO || next_phase == PH_PS);
+    end
+
+    always @(posedge clk) begin
+        if (acc_clear) begin
             acc <= 70'd0;
         end else if (result_dot) begin
             acc <= acc + {{6{product[63]}}, product};
         end
-        if (result_update && !high_2) begin
+        if (update_valid && !update_high) begin
             update_low <= update_value;
         end
     end
@@ -926,9 +962,9 @@ module dpd_solver #(
             wr0_addr = bv_addr;
             wr0_data = p_reg;
         end
-        if (result_update && high_2) begin
+        if (update_valid && update_high) begin
             wr0_en   = 1'b1;
-            wr0_addr = addr_2;
+            wr0_addr = update_addr;
             wr0_data = {update_value, update_low};
         end
         if (in_mv && q_valid) begin
@@ -1122,7 +1158,7 @@ module dpd_solver #(
             magnitudes <= 31'd0;
         end else if (in_bv && bv_follow) begin
             magnitudes <= magnitudes | magnitude(p_reg);
-        end else if (result_update && high_2 && kind_2 == K_P) begin
+        end else if (update_valid && update_high && update_p) begin
             magnitudes <= magnitudes | magnitude({update_value, update_low});
         end
     end
@@ -1204,7 +1240,7 @@ module dpd_solver #(
         end else begin
             ps_we    <= in_ps && ps_write[5];
             mv_start <= in_ps && count == 8'd3;
-            ent_rd   <= (in_diag && diag_read[5]) || (in_bv && bv_read[5]) || (in_scan && scan_diag[5]);
+            ent_rd   <= (in_diag && diag_read[5]) || (in_bv && bv_read[5]) || (in_scan && scan_coef[5]);
         end
     end
 
@@ -1223,8 +1259,8 @@ module dpd_solver #(
         if (in_bv && bv_read[5]) begin
             ent_idx <= B_BASE + {3'd0, bv_read[4:0]};
         end
-        if (in_scan && scan_diag[5]) begin
-            ent_idx <= diagonal_entry(scan_diag[4:0]);
+        if (in_scan && scan_coef[5]) begin
+            ent_idx <= diagonal_entry(scan_coef[4:0]);
         end
     end
 

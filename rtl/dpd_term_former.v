@@ -2,11 +2,9 @@
 // dpd_term_former.v  Basis terms and error for the covariance lanes
 // ============================================================================
 
-// Four units form the lane operands from the sample and envelope taps: the
-// a and b term of lane 0 and of lane 1. In the error mode the two b units
-// instead form G * yo and the error eps, b unit 0 the real part and b unit 1
-// the imaginary part, and both lanes take eps as their b operand. In the
-// alignment mode a b unit passes yo(n + L) through with P0.
+// In the error mode the two b units share the error: b unit 0 forms its
+// real part and b unit 1 its imaginary part, and both lanes take eps as
+// their b operand.
 
 module dpd_term_former (
     input  wire        clk,
@@ -185,12 +183,14 @@ module dpd_term_former (
     // Unit order: lane 0 a, lane 0 b, lane 1 a, lane 1 b
     reg         error_1;
     reg         error_2;
+    reg         error_3;
     wire [17:0] unit_re [0:3];
     wire [17:0] unit_im [0:3];
 
     always @(posedge clk) begin
         error_1 <= mode_error;
         error_2 <= error_1;
+        error_3 <= error_2;
     end
 
     generate
@@ -261,11 +261,16 @@ module dpd_term_former (
                 end
             end
 
-            // Products
+            // Products, with the rounding constants as bias: 2^14 for a term,
+            // and 2^13 + 2^14 for the error, whose -x(n) * 2^14 row below is
+            // the ones' complement
+            wire        error_1_here;
             wire [35:0] re_sum;
             wire [35:0] re_carry;
             wire [35:0] im_sum;
             wire [35:0] im_carry;
+
+            assign error_1_here = (B_UNIT == 1) && error_1;
 
             dpd_mult18 #(
                 .AW (16),
@@ -275,6 +280,7 @@ module dpd_term_former (
                 .a      (re_a),
                 .b      (re_b),
                 .negate (1'b0),
+                .bias   (error_1_here ? 16'h6000 : 16'h4000),
                 .sum    (re_sum),
                 .carry  (re_carry)
             );
@@ -287,19 +293,26 @@ module dpd_term_former (
                 .clk    (clk),
                 .a      (im_a),
                 .b      (im_b),
-                .negate ((B_UNIT == 1) && (LANE == 0) && error_1),
+                .negate (error_1_here && (LANE == 0)),
+                .bias   (error_1_here ? 16'h0000 : 16'h4000),
                 .sum    (im_sum),
                 .carry  (im_carry)
             );
 
-            // Round and saturate
+            // Round. The b units add the error rows and the plain product
+            // side by side and select at the end, so the mode select does
+            // not lead into the adder.
             wire        error_here;
             wire [21:0] error_x;
-            wire [35:0] rows [0:5];
-            wire [35:14] re_value;
+            wire [35:0] rows [0:2];
+            wire [35:14] error_value;
+            wire [35:15] re_value;
             wire [35:15] im_value;
-            wire [13:0]  re_low_unused;
+            wire [13:0]  error_low_unused;
+            wire [14:0]  re_low_unused;
             wire [14:0]  im_low_unused;
+            reg  [21:0]  round_re;
+            reg  [21:0]  round_im;
 
             assign error_here = (B_UNIT == 1) && error_2;
 
@@ -308,28 +321,30 @@ module dpd_term_former (
             assign error_x = (LANE == 0) ? {{6{x_tap[2][15]}}, x_tap[2][15:0]}
                                          : {{6{x_tap[2][31]}}, x_tap[2][31:16]};
 
-            assign rows[0] = re_sum;
-            assign rows[1] = re_carry;
-            assign rows[2] = error_here ? im_sum : 36'd0;
-            assign rows[3] = error_here ? im_carry : 36'd0;
-            assign rows[4] = error_here ? {~error_x, 14'd0} : 36'd0;
-            assign rows[5] = error_here ? 36'h6000 : 36'h4000;
+            assign rows[0] = im_sum;
+            assign rows[1] = im_carry;
+            assign rows[2] = {~error_x, 14'd0};
 
-            wire [71:0] level_1a;
-            wire [71:0] level_1b;
+            wire [71:0] level_1;
             wire [71:0] level_2;
             wire [71:0] level_3;
 
-            assign level_1a = compress(rows[0], rows[1], rows[2]);
-            assign level_1b = compress(rows[3], rows[4], rows[5]);
-            assign level_2  = compress(level_1a[35:0], level_1a[71:36], level_1b[35:0]);
-            assign level_3  = compress(level_2[35:0], level_2[71:36], level_1b[71:36]);
+            assign level_1 = compress(re_sum, re_carry, rows[0]);
+            assign level_2 = compress(level_1[35:0], level_1[71:36], rows[1]);
+            assign level_3 = compress(level_2[35:0], level_2[71:36], rows[2]);
 
-            assign {re_value, re_low_unused} = level_3[35:0] + level_3[71:36];
-            assign {im_value, im_low_unused} = im_sum + im_carry + 36'h4000;
+            assign {error_value, error_low_unused} = level_3[35:0] + level_3[71:36];
+            assign {re_value, re_low_unused} = re_sum + re_carry;
+            assign {im_value, im_low_unused} = im_sum + im_carry;
 
-            assign unit_re[g] = error_here ? saturate(re_value[35:14]) : saturate({re_value[35], re_value[35:15]});
-            assign unit_im[g] = saturate({im_value[35], im_value[35:15]});
+            always @(posedge clk) begin
+                round_re <= error_here ? error_value : {re_value[35], re_value};
+                round_im <= {im_value[35], im_value};
+            end
+
+            // Saturate
+            assign unit_re[g] = saturate(round_re);
+            assign unit_im[g] = saturate(round_im);
         end
     endgenerate
 
@@ -366,7 +381,7 @@ module dpd_term_former (
         lane0_a_im <= unit_im[0];
         lane1_a_re <= unit_re[2];
         lane1_a_im <= unit_im[2];
-        if (error_2) begin
+        if (error_3) begin
             lane0_b_re <= unit_re[1];
             lane0_b_im <= unit_re[3];
             lane1_b_re <= unit_re[1];
