@@ -5,7 +5,12 @@
 // A sample that arrives with in_valid in cycle t leaves with out_valid in
 // cycle t + 9. Slots go through the lanes in four groups, group 0 in
 // cycle t straight from the basis outputs and groups 1 to 3 from the tap
-// registers, so a new sample may follow every fourth cycle.
+// registers, so a new sample may follow every fourth cycle. With the pair
+// wait of 1 to 4 edges and the basis latency of 10, the TX latency from
+// the tx_in register to tx_out_valid is 20 to 23 edges.
+//
+// The coupling terms use P1 and P2 of the partner only, so in_partner_p3
+// has no load.
 
 module dpd_actuator #(
     parameter N_TERMS = 8
@@ -133,15 +138,17 @@ module dpd_actuator #(
     reg [36:0] solver_word;
     reg [36:0] apb_word;
 
+    integer r;
+
     always @(*) begin
         solver_word = 37'd0;
         apb_word    = 37'd0;
-        for (s = 0; s < N_TERMS; s = s + 1) begin
-            if (solver_rd_slot == s[3:0]) begin
-                solver_word = active[s];
+        for (r = 0; r < N_TERMS; r = r + 1) begin
+            if (solver_rd_slot == r[3:0]) begin
+                solver_word = active[r];
             end
-            if (apb_rd_slot == s[3:0]) begin
-                apb_word = apb_rd_shadow ? shadow[s] : active[s];
+            if (apb_rd_slot == r[3:0]) begin
+                apb_word = apb_rd_shadow ? shadow[r] : active[r];
             end
         end
     end
@@ -155,9 +162,9 @@ module dpd_actuator #(
     // Tap memory
     // ------------------------------------------------------------------------
 
-    // The taps are cleared by the first sample after the enable rises, so
-    // a sample already on its way keeps its own history. The flag is set
-    // by reset as well.
+    // The clear is applied as the first sample after the enable rise is
+    // loaded, not at the rise itself, so a sample never sees its taps change
+    // between its slot groups. Reset sets the flag as well.
     reg        enable_q;
     reg        clear_pending;
 
@@ -171,65 +178,65 @@ module dpd_actuator #(
         end
     end
 
-    // Current sample and the two before it
-    reg [31:0] cur_x;
-    reg [17:0] cur_p1;
-    reg [17:0] cur_p2;
-    reg [17:0] cur_p3;
-    reg [17:0] cur_partner_p1;
-    reg [17:0] cur_partner_p2;
-    reg [31:0] prev_x;
-    reg [17:0] prev_p1;
-    reg [17:0] prev_p2;
-    reg [17:0] prev_p3;
-    reg [17:0] prev_partner_p1;
-    reg [17:0] prev_partner_p2;
-    reg [31:0] prev2_x;
-    reg [17:0] prev2_p1;
-    reg [17:0] prev2_p2;
-    reg [17:0] prev2_p3;
+    // Latest sample and the two before it
+    reg [31:0] tap0_x;
+    reg [17:0] tap0_p1;
+    reg [17:0] tap0_p2;
+    reg [17:0] tap0_p3;
+    reg [17:0] tap0_partner_p1;
+    reg [17:0] tap0_partner_p2;
+    reg [31:0] tap1_x;
+    reg [17:0] tap1_p1;
+    reg [17:0] tap1_p2;
+    reg [17:0] tap1_p3;
+    reg [17:0] tap1_partner_p1;
+    reg [17:0] tap1_partner_p2;
+    reg [31:0] tap2_x;
+    reg [17:0] tap2_p1;
+    reg [17:0] tap2_p2;
+    reg [17:0] tap2_p3;
 
-    // History as seen by the arriving sample
-    wire [31:0] hist_x;
-    wire [17:0] hist_p1;
-    wire [17:0] hist_p2;
-    wire [17:0] hist_p3;
-    wire [17:0] hist_partner_p1;
-    wire [17:0] hist_partner_p2;
-    wire [31:0] hist2_x;
-    wire [17:0] hist2_p1;
-    wire [17:0] hist2_p2;
-    wire [17:0] hist2_p3;
+    // Taps as the arriving sample finds them
+    wire [31:0] next_tap1_x;
+    wire [17:0] next_tap1_p1;
+    wire [17:0] next_tap1_p2;
+    wire [17:0] next_tap1_p3;
+    wire [17:0] next_tap1_partner_p1;
+    wire [17:0] next_tap1_partner_p2;
+    wire [31:0] next_tap2_x;
+    wire [17:0] next_tap2_p1;
+    wire [17:0] next_tap2_p2;
+    wire [17:0] next_tap2_p3;
 
-    assign hist_x          = clear_pending ? 32'd0   : cur_x;
-    assign hist_p1         = clear_pending ? ZERO_P1 : cur_p1;
-    assign hist_p2         = clear_pending ? ZERO_P2 : cur_p2;
-    assign hist_p3         = clear_pending ? ZERO_P3 : cur_p3;
-    assign hist_partner_p1 = clear_pending ? ZERO_P1 : cur_partner_p1;
-    assign hist_partner_p2 = clear_pending ? ZERO_P2 : cur_partner_p2;
-    assign hist2_x         = clear_pending ? 32'd0   : prev_x;
-    assign hist2_p1        = clear_pending ? ZERO_P1 : prev_p1;
-    assign hist2_p2        = clear_pending ? ZERO_P2 : prev_p2;
-    assign hist2_p3        = clear_pending ? ZERO_P3 : prev_p3;
+    assign next_tap1_x          = clear_pending ? 32'd0   : tap0_x;
+    assign next_tap1_p1         = clear_pending ? ZERO_P1 : tap0_p1;
+    assign next_tap1_p2         = clear_pending ? ZERO_P2 : tap0_p2;
+    assign next_tap1_p3         = clear_pending ? ZERO_P3 : tap0_p3;
+    assign next_tap1_partner_p1 = clear_pending ? ZERO_P1 : tap0_partner_p1;
+    assign next_tap1_partner_p2 = clear_pending ? ZERO_P2 : tap0_partner_p2;
+    assign next_tap2_x          = clear_pending ? 32'd0   : tap1_x;
+    assign next_tap2_p1         = clear_pending ? ZERO_P1 : tap1_p1;
+    assign next_tap2_p2         = clear_pending ? ZERO_P2 : tap1_p2;
+    assign next_tap2_p3         = clear_pending ? ZERO_P3 : tap1_p3;
 
     always @(posedge clk) begin
         if (start) begin
-            cur_x           <= in_x;
-            cur_p1          <= in_p1;
-            cur_p2          <= in_p2;
-            cur_p3          <= in_p3;
-            cur_partner_p1  <= in_partner_p1;
-            cur_partner_p2  <= in_partner_p2;
-            prev_x          <= hist_x;
-            prev_p1         <= hist_p1;
-            prev_p2         <= hist_p2;
-            prev_p3         <= hist_p3;
-            prev_partner_p1 <= hist_partner_p1;
-            prev_partner_p2 <= hist_partner_p2;
-            prev2_x         <= hist2_x;
-            prev2_p1        <= hist2_p1;
-            prev2_p2        <= hist2_p2;
-            prev2_p3        <= hist2_p3;
+            tap0_x          <= in_x;
+            tap0_p1         <= in_p1;
+            tap0_p2         <= in_p2;
+            tap0_p3         <= in_p3;
+            tap0_partner_p1 <= in_partner_p1;
+            tap0_partner_p2 <= in_partner_p2;
+            tap1_x          <= next_tap1_x;
+            tap1_p1         <= next_tap1_p1;
+            tap1_p2         <= next_tap1_p2;
+            tap1_p3         <= next_tap1_p3;
+            tap1_partner_p1 <= next_tap1_partner_p1;
+            tap1_partner_p2 <= next_tap1_partner_p2;
+            tap2_x          <= next_tap2_x;
+            tap2_p1         <= next_tap2_p1;
+            tap2_p2         <= next_tap2_p2;
+            tap2_p3         <= next_tap2_p3;
         end
     end
 
@@ -237,7 +244,7 @@ module dpd_actuator #(
     // Lane operands
     // ------------------------------------------------------------------------
 
-    // Group 0 reads the arriving sample and the history before it moves
+    // Group 0 reads the arriving sample and the taps before they shift
     wire [31:0] x_now;
     wire [31:0] x_prev;
     wire [31:0] x_prev2;
@@ -255,22 +262,22 @@ module dpd_actuator #(
     wire [17:0] partner_prev_p1;
     wire [17:0] partner_prev_p2;
 
-    assign x_now           = start ? in_x            : cur_x;
-    assign x_prev          = start ? hist_x          : prev_x;
-    assign x_prev2         = start ? hist2_x         : prev2_x;
-    assign own_now_p1      = start ? in_p1           : cur_p1;
-    assign own_now_p2      = start ? in_p2           : cur_p2;
-    assign own_now_p3      = start ? in_p3           : cur_p3;
-    assign own_prev_p1     = start ? hist_p1         : prev_p1;
-    assign own_prev_p2     = start ? hist_p2         : prev_p2;
-    assign own_prev_p3     = start ? hist_p3         : prev_p3;
-    assign own_prev2_p1    = start ? hist2_p1        : prev2_p1;
-    assign own_prev2_p2    = start ? hist2_p2        : prev2_p2;
-    assign own_prev2_p3    = start ? hist2_p3        : prev2_p3;
-    assign partner_now_p1  = start ? in_partner_p1   : cur_partner_p1;
-    assign partner_now_p2  = start ? in_partner_p2   : cur_partner_p2;
-    assign partner_prev_p1 = start ? hist_partner_p1 : prev_partner_p1;
-    assign partner_prev_p2 = start ? hist_partner_p2 : prev_partner_p2;
+    assign x_now           = start ? in_x                 : tap0_x;
+    assign x_prev          = start ? next_tap1_x          : tap1_x;
+    assign x_prev2         = start ? next_tap2_x          : tap2_x;
+    assign own_now_p1      = start ? in_p1                : tap0_p1;
+    assign own_now_p2      = start ? in_p2                : tap0_p2;
+    assign own_now_p3      = start ? in_p3                : tap0_p3;
+    assign own_prev_p1     = start ? next_tap1_p1         : tap1_p1;
+    assign own_prev_p2     = start ? next_tap1_p2         : tap1_p2;
+    assign own_prev_p3     = start ? next_tap1_p3         : tap1_p3;
+    assign own_prev2_p1    = start ? next_tap2_p1         : tap2_p1;
+    assign own_prev2_p2    = start ? next_tap2_p2         : tap2_p2;
+    assign own_prev2_p3    = start ? next_tap2_p3         : tap2_p3;
+    assign partner_now_p1  = start ? in_partner_p1        : tap0_partner_p1;
+    assign partner_now_p2  = start ? in_partner_p2        : tap0_partner_p2;
+    assign partner_prev_p1 = start ? next_tap1_partner_p1 : tap1_partner_p1;
+    assign partner_prev_p2 = start ? next_tap1_partner_p2 : tap1_partner_p2;
 
     // ------------------------------------------------------------------------
     // Slot groups and lanes
@@ -353,53 +360,68 @@ module dpd_actuator #(
     // ------------------------------------------------------------------------
 
     // Lane results of group g arrive in cycle t + 4 + g. The sum starts
-    // from 2^13, the rounding half of rnd(sum, 14).
+    // from 2^13, the rounding half of rnd(sum, 14), and stays in carry-save
+    // form until the output stage, so no carry runs through the loop.
     localparam [37:0] HALF_14 = 38'd1 << 13;
 
-    reg  [37:0] acc_re;
-    reg  [37:0] acc_im;
+    reg  [37:0] acc_re_sum;
+    reg  [37:0] acc_re_carry;
+    reg  [37:0] acc_im_sum;
+    reg  [37:0] acc_im_carry;
     wire        first;
     wire        adding;
-    wire [37:0] base_re;
-    wire [37:0] base_im;
+    wire [37:0] base_re_sum;
+    wire [37:0] base_re_carry;
+    wire [37:0] base_im_sum;
+    wire [37:0] base_im_carry;
     wire [37:0] sum_re;
     wire [37:0] carry_re;
     wire [37:0] sum_im;
     wire [37:0] carry_im;
 
-    assign first   = flight[3];
-    assign adding  = |flight[6:3];
-    assign base_re = first ? HALF_14 : acc_re;
-    assign base_im = first ? HALF_14 : acc_im;
+    assign first         = flight[3];
+    assign adding        = |flight[6:3];
+    assign base_re_sum   = first ? HALF_14 : acc_re_sum;
+    assign base_re_carry = first ? 38'd0   : acc_re_carry;
+    assign base_im_sum   = first ? HALF_14 : acc_im_sum;
+    assign base_im_carry = first ? 38'd0   : acc_im_carry;
 
     dpd_csa_tree #(
-        .N (2 * LANES + 1),
+        .N (2 * LANES + 2),
         .W (38)
     ) u_sum_re (
-        .rows  ({w_re_carry, w_re_sum, base_re}),
+        .rows  ({w_re_carry, w_re_sum, base_re_carry, base_re_sum}),
         .sum   (sum_re),
         .carry (carry_re)
     );
 
     dpd_csa_tree #(
-        .N (2 * LANES + 1),
+        .N (2 * LANES + 2),
         .W (38)
     ) u_sum_im (
-        .rows  ({w_im_carry, w_im_sum, base_im}),
+        .rows  ({w_im_carry, w_im_sum, base_im_carry, base_im_sum}),
         .sum   (sum_im),
         .carry (carry_im)
     );
 
     always @(posedge clk) begin
         if (adding) begin
-            acc_re <= sum_re + carry_re;
-            acc_im <= sum_im + carry_im;
+            acc_re_sum   <= sum_re;
+            acc_re_carry <= carry_re;
+            acc_im_sum   <= sum_im;
+            acc_im_carry <= carry_im;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Round, saturate, output register
+    // Resolve, round, saturate, output register
     // ------------------------------------------------------------------------
+
+    wire [37:0] acc_re;
+    wire [37:0] acc_im;
+
+    assign acc_re = acc_re_sum + acc_re_carry;
+    assign acc_im = acc_im_sum + acc_im_carry;
 
     // acc >>> 14 fits 16 bits when bits 37 to 29 agree
     wire [15:0] y_re;

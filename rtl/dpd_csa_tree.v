@@ -32,10 +32,10 @@ module dpd_csa_tree #(
     endfunction
 
     function integer depth_of;
-        input integer n_rows;
+        input integer count;
         integer n;
         begin
-            n = n_rows;
+            n = count;
             depth_of = 0;
             while (n > 2) begin
                 n = (n / 3) * 2 + (n % 3);

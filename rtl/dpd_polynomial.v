@@ -3,8 +3,8 @@
 // ============================================================================
 
 // Ten register stages, no reset. The square root runs radix-4 over
-// stages 2 to 7, one step a stage once the remainder is wider than nine
-// bits, and its final remainder gives e*e without a multiplier.
+// stages 2 to 7, two steps a stage in stages 2 and 3 and one from then on,
+// and its final remainder gives e*e without a multiplier.
 
 module dpd_polynomial (
     input  wire        clk,
@@ -295,8 +295,7 @@ module dpd_polynomial (
     // 19661 = 2^14 + 2^11 + 2^10 + 2^7 + 2^6 + 2^3 + 2^2 + 2^0
     wire [30:0] scaled_sum;
     wire [30:0] scaled_carry;
-    wire        scaled_fraction;
-    wire [15:0] scaled;
+    wire [30:0] scaled;
 
     dpd_csa_tree #(
         .N (8),
@@ -314,9 +313,7 @@ module dpd_polynomial (
         .carry (scaled_carry)
     );
 
-    // Only the carry out of the fifteen dropped bits is needed from below
-    assign scaled_fraction = scaled_sum[14:0] > ~scaled_carry[14:0];
-    assign scaled = scaled_sum[30:15] + scaled_carry[30:15] + {15'd0, scaled_fraction};
+    assign scaled = scaled_sum + scaled_carry;
 
     reg [16:0] s8_e2;
     reg [15:0] s8_envelope;
@@ -326,7 +323,7 @@ module dpd_polynomial (
     always @(posedge clk) begin
         s8_e2       <= e2;
         s8_envelope <= s7_envelope;
-        s8_scaled   <= scaled;
+        s8_scaled   <= scaled[30:15];
         s8_p1       <= {2'b00, s7_envelope} - 18'd16384;
     end
 
@@ -387,8 +384,7 @@ module dpd_polynomial (
 
     wire [32:0] p3_sum;
     wire [32:0] p3_carry;
-    wire        p3_fraction;
-    wire [17:0] p3_next;
+    wire [32:0] p3_total;
 
     dpd_csa_tree #(
         .N (6),
@@ -404,14 +400,13 @@ module dpd_polynomial (
         .carry (p3_carry)
     );
 
-    assign p3_fraction = p3_sum[14:0] > ~p3_carry[14:0];
-    assign p3_next = p3_sum[32:15] + p3_carry[32:15] + {17'd0, p3_fraction};
+    assign p3_total = p3_sum + p3_carry;
 
     always @(posedge clk) begin
         envelope <= s9_envelope;
         p1       <= s9_p1;
         p2       <= s9_p2;
-        p3       <= p3_next;
+        p3       <= p3_total[32:15];
     end
 
 endmodule

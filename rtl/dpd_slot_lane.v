@@ -175,19 +175,18 @@ module dpd_slot_lane (
     // v = sat18(rnd(c * P, 15))
     // ------------------------------------------------------------------------
 
-    // Only the carry out of the fifteen dropped bits is needed from below
-    wire        cp_re_fraction;
-    wire        cp_im_fraction;
+    wire [33:0] cp_re;
+    wire [33:0] cp_im;
     wire [18:0] v_re_wide;
     wire [18:0] v_im_wide;
     wire [17:0] v_re_next;
     wire [17:0] v_im_next;
 
-    assign cp_re_fraction = cp_re_sum_q[14:0] > ~cp_re_carry_q[14:0];
-    assign cp_im_fraction = cp_im_sum_q[14:0] > ~cp_im_carry_q[14:0];
+    assign cp_re = cp_re_sum_q + cp_re_carry_q;
+    assign cp_im = cp_im_sum_q + cp_im_carry_q;
 
-    assign v_re_wide = cp_re_sum_q[33:15] + cp_re_carry_q[33:15] + {18'd0, cp_re_fraction};
-    assign v_im_wide = cp_im_sum_q[33:15] + cp_im_carry_q[33:15] + {18'd0, cp_im_fraction};
+    assign v_re_wide = cp_re[33:15];
+    assign v_im_wide = cp_im[33:15];
 
     assign v_re_next = (v_re_wide[18] == v_re_wide[17]) ? v_re_wide[17:0]
                      : {v_re_wide[18], {17{~v_re_wide[18]}}};
