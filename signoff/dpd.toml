@@ -41,3 +41,51 @@ sdc  = ["constraints/dpd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dpd_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift mode
+# ----------------------------------------------------------------------------
+
+# The locked budgets hold in func only. Shift mode keeps the same port delays
+# so that every output stays constrained, and each needs an entry here, or
+# the sdc check finds delays that no entry gives. Scan ports carry 0 ns in
+# func and 2 ns in shift.
+
+[[timing.port]]
+name      = "tx_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "tx_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "orx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.0]

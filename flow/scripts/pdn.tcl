@@ -1,0 +1,64 @@
+# ============================================================================
+# pdn.tcl  Power grid from M1 rails to M9 pins
+# ============================================================================
+
+source flow/settings.tcl
+source flow/scripts/session.tcl
+open_stage $build_dir/2_1_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+
+# M5 straps, also over the macros to reach their M4 supply pins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $m5_pitch -offset $m5_offset
+
+# Top straps
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+    -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+    -pitch $m9_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# pdngen's default V6 array puts cuts 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $m5_m8_cut_pitch $m5_m8_cut_pitch]
+
+# pdngen's default V8 array breaks the deck's cut spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks and database
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build_dir/reports/grid_$net.txt
+}
+
+write_db $build_dir/2_2_pdn.odb

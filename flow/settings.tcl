@@ -1,0 +1,156 @@
+# ============================================================================
+# settings.tcl  Flow settings by stage
+# ============================================================================
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Design and paths
+# ----------------------------------------------------------------------------
+
+set design_name      dpd
+set flow_home        [setting_from_env FLOW_HOME /opt/orfs/flow]
+set platform_dir     $flow_home/platforms/asap7
+set build_dir        [setting_from_env BUILD_DIR build/dpd]
+set rtl_dir          [setting_from_env RTL_DIR rtl]
+set num_cores        [setting_from_env NUM_CORES 4]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT is the main flavour and gives flops, clock gates and buffers. SLVT is
+# allowed for logic on critical paths.
+set main_vt          L
+set other_vts        {SL}
+set lib_dir          $platform_dir/lib/NLDM
+set lef_dir          $platform_dir/lef
+set tech_lef         $lef_dir/asap7_tech_1x_201209.lef
+set site_name        asap7sc7p5t
+
+proc stdcell_libs {vt corner} {
+    set dir $::lib_dir
+    set code [dict get {SS SS TT TT FF FF} $corner]
+    return [list \
+        $dir/asap7sc7p5t_AO_${vt}VT_${code}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_${vt}VT_${code}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_${vt}VT_${code}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_${vt}VT_${code}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib]
+}
+
+proc stdcell_lef {vt} {
+    return $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# The macro abstracts come with a typical view only.
+set macro_masters    {fakeram7_128x64 fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64}
+set macro_libs       {}
+set macro_lefs       {}
+foreach master $macro_masters {
+    lappend macro_libs $lib_dir/$master.lib
+    lappend macro_lefs $lef_dir/$master.lef
+}
+
+set slow_libs        [concat [stdcell_libs $main_vt SS] [stdcell_libs SL SS] $macro_libs]
+set all_lefs         [concat [list $tech_lef [stdcell_lef $main_vt]] [stdcell_lef SL] $macro_lefs]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func         constraints/dpd_func.sdc
+set sdc_shift        constraints/dpd_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 is the only flop with Q and has no scan twin, so flops are kept to
+# the DFFHQN kinds that the scan swap turns into SDFH.
+set synth_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set synth_period_ps  888.88
+set synth_driver     BUFx2_ASAP7_75t_$main_vt
+set synth_load_ff    3.898
+set synth_tie_high   {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low    {TIELOx1_ASAP7_75t_L L}
+set synth_buffer     {BUFx2_ASAP7_75t_L A Y}
+# ABC maps with the clock period as its delay target, so paths shorter than
+# the longest are not relaxed past the period during area recovery.
+set synth_abc_script flow/scripts/abc_delay.script
+set synth_lcu_map    $flow_home/platforms/common/lcu_kogge_stone.v
+set synth_latch_map  $platform_dir/yoSys/cells_latch_$main_vt.v
+
+# Instances that must survive synthesis under their RTL names.
+set keep_instances {
+    u_cg_act_a u_cg_act_b u_cg_cov u_cg_solve u_cg_cap
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization 0.56
+set core_aspect      1.5
+set core_margin      2.16
+set tap_distance     25
+set tap_master       TAPCELL_ASAP7_75t_$main_vt
+
+# Row keep-out around each macro, also the halo for the placer.
+set macro_halo       2.16
+set macro_pin_pitch  0.048
+
+# Channels between macros, from the floorplan plan.
+set lane_channel     20.0
+set trunk_gap        14.0
+set capture_channel  14.0
+set min_macro_gap    14.0
+
+# Pins: horizontal layer on the west and east edges, vertical on north and south.
+set pin_layer_hor    M4
+set pin_layer_ver    M5
+set tx_in_window     {36.0 70.0}
+set tx_out_window    {4.0 44.0}
+
+# Scan swap: plain rising-edge flops become SDFH of the same drive.
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable_port scan_en
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.3
+set m8_width         1.6
+set m8_spacing       0.8
+set m8_pitch         10.8
+set m8_offset        2.0
+set m9_width         1.6
+set m9_spacing       0.8
+set m9_pitch         10.8
+set m9_offset        2.0
+set m5_m8_cut_pitch  0.078
+set m8_m9_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.62
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
