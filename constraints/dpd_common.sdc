@@ -95,7 +95,8 @@ set_input_delay 0.0 -clock clk_core $async_inputs
 
 # Every crossing is a toggle with held data, a two-flop synchronizer or an
 # asynchronous pin. Each is bounded to one clk_core period, which is shorter
-# than the synchronizer delay of any receiving domain.
+# than the synchronizer delay of any receiving domain. Bounds into a domain
+# end on D pins, so that scan_en keeps its own budget into the SE pins.
 set crossing_bound 888.88
 
 # APB request: the toggle, address, data and direction are launched on pclk
@@ -109,14 +110,14 @@ set_false_path -hold -from $apb_request -to [get_clocks clk_core]
 
 # APB acknowledge: the toggle enters a synchronizer, and read data and error
 # are held in the core until the next request.
-set apb_acknowledge [get_cells {u_apb.u_sync_ack.meta_q_reg u_apb.prdata[*]_reg u_apb.pslverr_reg}]
+set apb_acknowledge [get_pins {u_apb.u_sync_ack.meta_q_reg/D u_apb.prdata[*]_reg/D u_apb.pslverr_reg/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $apb_acknowledge
 
 # APB acknowledge: the pclk side samples the data only after the toggle.
 set_false_path -hold -from [get_clocks clk_core] -to $apb_acknowledge
 
 # Interrupt: a level into a two-flop synchronizer on pclk.
-set irq_sync [get_cells u_apb.u_sync_irq.meta_q_reg]
+set irq_sync [get_pins u_apb.u_sync_irq.meta_q_reg/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $irq_sync
 
 # Interrupt: a level with no hold relation to pclk.
@@ -124,7 +125,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $irq_sync
 
 # ORx arm: the toggle enters a synchronizer on clk_orx, and the delays are
 # held in the core until the next arm and taken only on the arm event.
-set orx_arm [get_cells {u_orx_capture.u_sync_arm.meta_q_reg u_orx_capture.delay_a_q[*]_reg u_orx_capture.delay_b_q[*]_reg}]
+set orx_arm [get_pins {u_orx_capture.u_sync_arm.meta_q_reg/D u_orx_capture.delay_a_q[*]_reg/D u_orx_capture.delay_b_q[*]_reg/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $orx_arm
 
 # ORx arm: clk_orx samples the delays only after the toggle.
