@@ -71,7 +71,10 @@ which is the project's sign-off. The test command, which CI runs, is
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench,mutants`, the flow through global placement with the
 constraint and floorplan checks, and `signoff run --early` on the placed
-database, and closes with a line `ci: N passed, N failed`.
+database, and closes with a line `ci: N passed, N failed`. On a clean clone of
+commit 2227120 it passed all six steps in 35 minutes (function 8, flow 19,
+constraint checks 3, early sign-off 5), which is over the 20-minute aim, and
+gave the same placed timing as run place2 at 4 threads.
 
 The flow stages are `make synth`, `make floorplan`, `make pdn` and
 `make place`, each writing a database under `build/dpd/`. A stage is rerun
