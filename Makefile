@@ -6,6 +6,7 @@ DESIGN     ?= dpd
 BUILD_DIR  ?= build/$(DESIGN)
 RTL_DIR    ?= rtl
 NUM_CORES  ?= 4
+ROUTE_CORES ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 
 export BUILD_DIR RTL_DIR NUM_CORES FLOW_HOME
@@ -18,8 +19,8 @@ STAMP_DIR  := $(BUILD_DIR)/stamps
 LOG_DIR    := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-sdc early \
-        cts route finish clean FORCE
+.PHONY: all synth floorplan pdn place scan tree cts grt route finish gds ci-flow \
+        check-floorplan check-sdc early clean FORCE
 
 all: place
 
@@ -28,6 +29,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 SETTINGS         := flow/settings.tcl
+BACKEND_SETTINGS := flow/settings_backend.tcl
 RTL_FILES        := $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv))
 SDC_FILES        := $(sort $(wildcard constraints/*.sdc))
 TOOL_VERSIONS    := $(shell $(YOSYS) -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
@@ -36,6 +38,14 @@ SYNTH_INPUTS     := $(SETTINGS) flow/scripts/synth.tcl flow/scripts/abc_delay.sc
 FLOORPLAN_INPUTS := $(SETTINGS) flow/scripts/session.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
 PDN_INPUTS       := $(SETTINGS) flow/scripts/session.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     := $(SETTINGS) flow/scripts/session.tcl flow/scripts/place.tcl $(SDC_FILES)
+SCAN_INPUTS      := $(SETTINGS) flow/scripts/session.tcl flow/scripts/scan_stitch.tcl
+TREE_INPUTS      := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+                    flow/scripts/cts_tree.tcl $(SDC_FILES)
+CTS_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+                    flow/scripts/cts.tcl $(SDC_FILES)
+GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl $(SDC_FILES)
+ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
+FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -47,7 +57,7 @@ PLACE_INPUTS     := $(SETTINGS) flow/scripts/session.tcl flow/scripts/place.tcl 
 define content_stamp
 $(STAMP_DIR)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) NUM_CORES=$(NUM_CORES)"; } > $$@.new
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) NUM_CORES=$(NUM_CORES)$(if $(3), $(3))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -55,6 +65,12 @@ $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,pdn,$(PDN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,scan,$(SCAN_INPUTS)))
+$(eval $(call content_stamp,tree,$(TREE_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,grt,$(GRT_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -85,11 +101,52 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sha256 $(BUILD_DIR)/2_2_pdn.odb
 	$(OPENROAD) flow/scripts/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/place_timing.txt
 
-# Clock tree, routing and the final views follow as 4_cts.odb, 5_route.odb
-# and 6_final.odb with 6_final.gds, each on the stage before it.
-cts route finish:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+scan: $(BUILD_DIR)/3_scan.odb
+tree: $(BUILD_DIR)/4_1_tree.odb
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/scan.sha256 $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) flow/scripts/scan_stitch.tcl > $(LOG_DIR)/3_scan.log 2>&1 || { tail -20 $(LOG_DIR)/3_scan.log; exit 1; }
+	@grep '^chain' $(BUILD_DIR)/reports/scan_chains.txt
+
+$(BUILD_DIR)/4_1_tree.odb: $(STAMP_DIR)/tree.sha256 $(BUILD_DIR)/3_scan.odb
+	$(OPENROAD) flow/scripts/cts_tree.tcl > $(LOG_DIR)/4_1_tree.log 2>&1 || { tail -20 $(LOG_DIR)/4_1_tree.log; exit 1; }
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha256 $(BUILD_DIR)/4_1_tree.odb
+	$(OPENROAD) flow/scripts/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; exit 1; }
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha256 $(BUILD_DIR)/4_cts.odb
+	$(OPENROAD) flow/scripts/global_route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_grt.log; exit 1; }
+
+# The detailed router repeats exactly only at a fixed thread count.
+$(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
+	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/detail_route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_2_route.odb
+	$(OPENROAD) flow/scripts/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
+
+# KLayout finds the LEF files relative to the DEF, so the technology file is
+# written beside it.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram_256x128 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The macro abstracts have no layout, so their cells stay empty in the GDS.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -112,6 +169,18 @@ ci-flow: place check-sdc check-floorplan
 
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/dpd.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
+
+# Every result from the committed files to GDS, the sign-off command on the
+# final database and the project's own checks. The whole run takes hours.
+.PHONY: signoff own-checks
+own-checks: $(BUILD_DIR)/6_final.gds
+	bash scripts/own_checks.sh
+
+signoff: $(BUILD_DIR)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/dpd.toml || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
