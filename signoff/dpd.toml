@@ -89,3 +89,59 @@ input_ns  = [0.0, 0.0]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_orx_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous assert, released by a reset synchronizer in each domain that uses the reset"
+
+# scan_mode = 1 bypasses the reset synchronizers, so in shift the pins drive
+# the synchronous resets of every domain directly. This entry is taken on its
+# reason and is not verified by structure.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_orx_n", "presetn"]
+modes  = ["shift"]
+reason = "reset synchronizers bypassed by scan_mode, so the pins reset every domain under tester control"
+
+# Two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["frame_trig", "u_apb.req_toggle_reg", "u_ctrl.apb_ack_toggle_reg",
+          "u_ctrl.orx_arm_toggle_reg", "u_orx_capture.done_toggle_reg",
+          "u_ctrl.irq_core_reg"]
+reason = "frame trigger pin, APB request and acknowledge toggles, ORx arm and done toggles and the interrupt level, each into a two-flop synchronizer"
+
+# Held handshake data
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr*_reg", "u_apb.req_wdata*_reg", "u_apb.req_write_reg",
+          "u_ctrl.apb_ack_rdata*_reg", "u_ctrl.apb_ack_error_reg",
+          "u_ctrl.orx_delay_a*_reg", "u_ctrl.orx_delay_b*_reg",
+          "u_orx_capture.done_tag_reg", "u_orx_capture.done_tag_error_reg"]
+reason = "held until the next toggle and sampled only after the synchronized toggle has changed"
+
+# The ORx register files u_orx_a and u_orx_b are written on clk_orx and read
+# on clk_core. That crossing lies inside the macro, which the check does not
+# search, so an entry for it would match nothing. The core reads a capture
+# only after the done toggle is synchronized, which every update in the bench
+# depends on.
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The flops become scan flops at the floorplan and the chains are stitched
+# after placement, so the netlists are compared with scan_en at 0 and the
+# chain ports are left out.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout"
