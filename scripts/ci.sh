@@ -27,7 +27,7 @@ step() {
 
 # Function
 step model        python3 model/dpd_model.py --selftest
-step function     signoff run signoff/dpd.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function     signoff run signoff/dpd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # Flow through global placement
 step flow         make place

@@ -2183,6 +2183,28 @@ module dpd_tb;
                 fail($sformatf("rst_orx_n %0d ORx cycles after the trigger did not abort the capture", i));
         end
 
+        // rst_orx_n from edge E+1 to E+4, while the capture is armed
+        for (int i = 1; i <= 4; i++) begin
+            longint first_edge;
+            first_edge = cyc + 2;
+            fork
+                trigger();
+                begin
+                    while (cyc < first_edge + i)
+                        @(core_edge);
+                    #(100ps);
+                    orx_reset(20000);
+                end
+            join
+            orx_cycles(40);
+            core_cycles(40);
+            rd(R_STATUS, value);
+            if (value[2:0] != 3'd0 || irq_seen !== 1'b1)
+                fail($sformatf("rst_orx_n from edge E+%0d: STATUS %08h, the armed capture did not abort", i, value));
+            else
+                expect_abort(CODE_ORX_RESET, 100);
+        end
+
         // Capture length, then rst_orx_n in each second ORx cycle around its end
         trigger();
         capture_ticks(t_hi, t_lo);
