@@ -32,7 +32,7 @@ check vt_share     env VT_INPUT=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_v
 check utilization  env UTIL_ODB=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_utilization.tcl
 check gated_share  env GATED_INPUT=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_gated_share.tcl
 check clock_table  env CLOCK_ODB=$BUILD_DIR/6_final.odb $OPENROAD scripts/clock_table.tcl
-check scan_shift   python3 scripts/scan_shift.py
+check scan_shift   python3 scripts/scan_shift.py --odb $BUILD_DIR/6_final.odb
 
 # Four-state reset checks on the RTL and the final netlist
 check reset_x_rtl  python3 scripts/check_reset_x.py

@@ -55,6 +55,15 @@ proc region_arrival {root_name} {
     return [list [expr {$total / [llength $pins]}] $earliest $latest [llength $pins]]
 }
 
+set region_roots {
+    ACT_A {u_cg_act_a.u_icg GCLK clk_act_a}
+    ACT_B {u_cg_act_b.u_icg GCLK clk_act_b}
+    COV   {u_cg_cov.u_icg GCLK clk_cov}
+    SOLVE {u_cg_solve.u_icg GCLK clk_solve}
+    CAP   {u_cg_cap.u_icg GCLK clk_cap}
+    CTRL  {clk_ctrl_gate Y clk_ctrl}
+}
+
 proc region_report {label} {
     set means {}
     dict for {region root} $::region_roots {
@@ -66,8 +75,9 @@ proc region_report {label} {
     return $means
 }
 
-estimate_parasitics -placement
+# Clock nets get placement parasitics only while their clocks propagate.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set means [region_report "tree"]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 
@@ -148,10 +158,8 @@ write_db $build_dir/4_cts.odb
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $report_dir/cts_paths_max.txt

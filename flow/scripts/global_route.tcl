@@ -29,8 +29,8 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_c
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-report_worst_slack -max -corner slow -digits 1
-report_worst_slack -min -corner fast -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
@@ -48,10 +48,8 @@ write_db $build_dir/5_1_grt.odb
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $report_dir/grt_paths_max.txt
