@@ -695,16 +695,20 @@ are listed in the following table.
 =============================  ========  ==========================
 Scan in and out                Clock     Flip-flops
 =============================  ========  ==========================
-scan_in[7:0], scan_out[7:0]    clk_core  about 1,100 each
+scan_in[7:0], scan_out[7:0]    clk_core  one eighth of them each
 scan_in[8], scan_out[8]        clk_orx   every clk_orx flip-flop
 scan_in[9], scan_out[9]        pclk      every pclk flip-flop
 =============================  ========  ==========================
 
 The library scan flip-flop (SDFHx1 and its drives) has only a QN output, so
 every stage inverts. A chain of odd length returns its input inverted, and
-the shift simulation accounts for the parity of each chain. No chain ends on
-the first stage of a synchronizer, to avoid a scan output that can go
-metastable in the ``func`` mode. The reset synchronizers use flip-flops with
+the shift simulation accounts for the parity of each chain. The clk_core
+flip-flops are split into eight stripes of equal count across the core, and
+each chain runs north through the west half of its stripe and back south
+through the east half, so both ends lie near the scan pins. The first stage
+of a synchronizer stands in its chain right ahead of its second stage and
+never at a chain's end, so its output reaches no other register and no scan
+output can go metastable in the ``func`` mode. The reset synchronizers use flip-flops with
 an asynchronous reset, which have no scan version, and stay off the chains.
 In scan_mode their outputs follow the reset pins.
 

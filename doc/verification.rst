@@ -105,7 +105,8 @@ resets_together          ``+test=resets_together``      From a random start, all
                          ``+verilator+rand+reset+2``    minimum length. rst_core_n in each pclk cycle of a
                                                         write, presetn in each pclk cycle of a COMMAND,
                                                         rst_orx_n in each of the first eight clk_orx cycles
-                                                        after a trigger and in every second clk_orx cycle
+                                                        after a trigger, at core edges E+1 to E+4 while the
+                                                        capture is armed, and in every second clk_orx cycle
                                                         around the end of a capture, and rst_core_n across
                                                         the arm and the end of a capture. Each is followed
                                                         by a check that nothing was replayed or invented.

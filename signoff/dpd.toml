@@ -145,3 +145,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored (Interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an access starts on psel in the setup or the access phase and ends only on the core's acknowledge, 5 to 7 pclk later, so penable carries nothing the slave needs"

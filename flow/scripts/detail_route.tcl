@@ -10,11 +10,7 @@ open_stage $build_dir/5_1_grt.odb
 set report_dir $build_dir/reports
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
-    -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 write_db $build_dir/5_2_route.odb
 check_antennas -report_file $report_dir/route_antenna.rpt
