@@ -10,9 +10,10 @@ Lauenburg-DPD Integration Notes
 ========
 
 Lauenburg-DPD is delivered as one hard block in ASAP7, level ``dpd`` with top
-module ``dpd``, clocked at 1.125 GHz. It contains about 50,000 placed cells
-and 10 SRAM macros on an estimated core of 196 um by 131 um, which is fixed at
-RTL freeze. One instance serves one cross-polarized antenna pair, and the chip
+module ``dpd``, clocked at 1.125 GHz. It contains about 130,000 placed cells
+and 10 SRAM macros on a core of 268.974 um by 181.440 um (die 273.294 um by
+185.760 um), which was derived from the synthesized area at 56% utilization
+and is fixed at RTL freeze. One instance serves one cross-polarized antenna pair, and the chip
 carries four. Its function is given in the Lauenburg-DPD Block Specification
 and its ports and registers in the Lauenburg-DPD Interface Specification.
 
@@ -38,6 +39,10 @@ Clock table      gate location, insertion and skew of each clock
 
 The SRAM macros have typical-only timing views, so every Liberty figure that
 rests on them is an estimate.
+
+The flow builds the GDS, the final netlist and database, and the SDC today.
+The LEF abstract, the Liberty views and the SPEF are not written by the flow
+yet.
 
 3 Clocks and resets
 ===================
@@ -124,8 +129,9 @@ drop, which must be budgeted at chip level.
 The block has ten scan chains, and no chain mixes clocks. Chains 0 to 7
 (scan_in[7:0] to scan_out[7:0]) are on clk_core, chain 8 on clk_orx and
 chain 9 on pclk. The library scan flip-flop has only an inverting output, so a
-chain of odd length returns its input inverted. The chain lengths follow from
-the hand-off netlist.
+chain of odd length returns its input inverted. The clk_core chains hold
+2,054 to 2,057 flip-flops, chain 8 holds 152 and chain 9 holds 86. The order
+of each chain is written by the flow to ``build/dpd/reports/scan_chains.txt``.
 
 In the ``shift`` mode every clock runs at 10 ns, scan_mode is held at 1 and
 scan_en is free with an input delay, so the scan enable fan-out inside the

@@ -9,7 +9,12 @@ open_stage $build_dir/5_2_route.odb
 
 set report_dir $build_dir/reports
 
-filler_placement $fill_cells
+# Rows of SLVT cells take fill of their own flavour.
+set fill_masters $fill_cells
+foreach cell $fill_cells {
+    lappend fill_masters [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 foreach net {VDD VSS} {
