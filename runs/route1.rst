@@ -2,9 +2,9 @@
 .. route1.rst  First pass through clock tree, routing and GDS
 .. ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run route1: first pass to GDS and a whole sign-off run
-=====================================================
+======================================================
 
 This run took the placed database of run ci1 (RTL of commit 2cbf980, flow
 through placement of commit 2227120) through the new stages of commits
@@ -138,3 +138,88 @@ late derate, ps).
 The gates are clocked within 22.2 ps of each other after routing (14.2 ps
 at placement). The COV gate is the latest, because its branch buffer was
 sized down during matching and its branch runs longest on the routed wires.
+
+6 Whole sign-off run
+====================
+
+``signoff run signoff/dpd.toml -j 12 --record`` ran on the final database,
+netlist and GDS in both modes at every corner. Its lines for the checks
+that missed are the following.
+
+::
+
+    OPEN  slack        35 of 42 items passed
+      fail setup/func/SS: -0.029889 ns, u_cov.u_lane0.phase_high_reg/QN to
+           u_cov.u_lane0.u_mult_ir.sum[14]_reg/D; 54 of 34243 endpoints miss, by 0.6146 ns in all
+      fail hold/func/FF: -0.006191 ns, scan_in[2] to u_capture.txref_b_wdata[24]_reg/SI;
+           3 of 34234 endpoints miss
+      fail hold/func/SS: -0.000789 ns, scan_in[6] to u_act_b.acc_im_carry[4]_reg/SI
+    OPEN  electrical   11 of 13 items passed
+      fail slew/func/SS: 22 pins over; worst u_ctrl.gate_solve_reg/SI 0.3509 ns (at most 0.32)
+    OPEN  clocks       18 of 22 items passed
+      fail port_skew/func/SS/clk_core: 0.05597 ns (at most 0.044444),
+           u_capture.rd_orx[5]_reg/CLK at 0.4624, mean 0.4065; 2 of 147 port registers over
+      fail slew/func/TT: 88.321 ps (at most 60), u_orx_capture.in_data_q[23]_reg/CLK; 22 of 16691 pins over
+    OPEN  sdc          20 of 22 items passed
+      fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 7 more: [0, 0] ns
+           against the mean clock arrival at SS (max above 0)
+    OPEN  drc          3 of 5 items passed
+      fail rule/M6.W.2: 388 of 'Max. vertical width of M6 : 640nm' at (159.06, 79.76) ...
+      fail rule/V7.M7.EN.1: 78 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    OPEN  power        4 of 5 items passed
+      fail period/clk_orx: the workload test=workload runs clk_orx at 3.552 ns, and the
+           mode func signs it off at 4.069 ns; pass the bench that period in power.workload
+    OPEN  ir           0 of 1 items passed
+      error run: the workload's power is not known
+
+Every other check passed, or failed only because its pending row had become
+stale: gatesim (every run on both netlists from four starts), equiv,
+structure (with the three unread APB inputs listed), crossings, placement,
+macros, grid, routing, antenna, lvs, corners, parasitics, constrained and
+exceptions. Lock, design, bench, coverage, mutants and size passed. The
+pending list was brought to the run's misses after it.
+
+The misses have these causes, and each is the next work.
+
+- Setup: the COV tree spreads 109 ps, and the worst paths are captured
+  47 ps early inside one lane. An ECO stage on the routed database
+  (repair_timing on the extracted parasitics, incremental routing) is not
+  written yet.
+- Hold on scan_in: the port budget of the scan inputs is 0 ns in func, so the
+  first flop of each chain is timed against the full clock latency. Those
+  budgets also fail the sdc check, so they must become real shift budgets.
+- Slew on gate_solve_reg/SI and 21 other pins: the tree stage moves each
+  gate's enable register beside its gate after the chains were stitched by
+  location, which stretches two chain links. The registers must move before
+  the stitching.
+- Port skew on rd_orx[5]: the first flop of chain 0 is a port register
+  through scan_in[0]. It is clocked 56 ps after the mean arrival.
+- Clock pin slew on clk_orx: the tree builder left leaves of clk_orx over
+  60 ps at TT. The clk_orx tree needs the slew limit, which the SDC does not
+  set.
+- DRC: the grid joins M5 to M8 with via stacks through M6 and M7, whose M6
+  landing shapes are wider than the 640 nm rule allows. The grid needs M6
+  and M7 straps or a via stack rule.
+- Power: the workload ties clk_orx to four clk_core periods. With
+  +orx_ps=4070 on the final netlist (run power2, ``--only bench,power,ir``)
+  the workload reported 4.583 cycles per sample against its limit of 4, so
+  the bench was left unchanged and the cause is still open.
+
+The project's own checks on the final database gave the following results.
+
+=================  ======  =========================================================
+Check              Result  Figure
+=================  ======  =========================================================
+check_vt_share     pass    4.35% SLVT of 140,233 cells
+check_utilization  pass    55.44% starting, 57.40% final
+check_gated_share  pass    94.55% of clk_core flip-flops behind a gate
+clock_table        FAIL    insertion 528.9 ps, skew 130.0 ps (section 5)
+scan_shift         pass    ten of ten chains, 1,176 s
+check_reset_x RTL  pass    531 samples
+check_reset_x net  FAIL    scan_out unknown after reset, 488 errors in 531 samples
+=================  ======  =========================================================
+
+The gate-level X check fails because scan_out now follows the last flop of
+each chain, which has no reset, while the check counts scan_out as a control
+output. Either scan_out is held low outside shift or the check's list
+changes with a reason. It stays in as a listed miss.
