@@ -172,12 +172,26 @@ that missed are the following.
     OPEN  ir           0 of 1 items passed
       error run: the workload's power is not known
 
+The rtl check (5 of 6 items) found 503 of 17,128 registers whose next
+states do not match the RTL: 74 differ, which are slot 1 of the shadow bank
+in both actuators, and 429 have no partner. Yosys names the flattened arrays
+by bit index (u_act_a.active[0][37] is slot 1, bit 0), so the pairing is
+suspect. This has not been examined yet. The run ended as follows.
+
+::
+
+    SIGNOFF FAIL dpd (not signed off): 7 passed; failed: gatesim, equiv, structure,
+    crossings, placement, macros, grid, routing, antenna, lvs, corners, parasitics,
+    constrained, exceptions, record; open: rtl, power, ir, drc, slack, clocks,
+    electrical, sdc; not applicable: frozen, rebuilt, levels, faults
+
 Every other check passed, or failed only because its pending row had become
 stale: gatesim (every run on both netlists from four starts), equiv,
 structure (with the three unread APB inputs listed), crossings, placement,
 macros, grid, routing, antenna, lvs, corners, parasitics, constrained and
-exceptions. Lock, design, bench, coverage, mutants and size passed. The
-pending list was brought to the run's misses after it.
+exceptions. Lock, design, bench, coverage, mutants, size and goals passed, and record
+wrote the run's 15 figures to runs/signoff.csv. The pending list was brought
+to the run's misses after it.
 
 The misses have these causes, and each is the next work.
 
