@@ -110,3 +110,9 @@ max = 24
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 55000
+
+# outline fixed at RTL freeze: 56% starting utilization in a 3:2 rectangle,
+# die 273.294 um x 185.760 um
+[[goal]]
+figure = "die_area_um2"
+max = 50768
