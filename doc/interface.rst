@@ -63,6 +63,19 @@ an access takes 5 to 7 pclk cycles. The outcome of each access is
 exactly one of: performed (pslverr 0), or refused with no effect
 (pslverr 1, read data 0).
 
+The slave starts an access when it samples apb_psel high while it is idle,
+in the setup or the access phase, and it does not use apb_penable. The
+address, data and direction are taken at that edge. apb_pready is high for
+one cycle at the end of each access, and the slave starts no access on the
+edge that completes one. apb_psel can therefore stay high from one transfer
+into the setup phase of the next, or fall for one or more idle cycles
+between transfers. In either case every transfer is served on its own, with
+the same data, pslverr and length as a single transfer. The register
+handshake is the only path to a register, so the APB side holds no register
+of its own. The one outcome it gives by itself is the refusal while the
+core is in reset, which has no wait state (2 pclk cycles) and also holds for
+transfers in a row.
+
 An access is refused when
 
 - the core is in reset, or the APB side has not yet seen the core reset

@@ -56,7 +56,13 @@ all-ones states are judged the same way. The last line of a run is
 ``BENCH PASS`` or ``BENCH FAIL`` with the error count.
 
 For adaptation, TX sample k is presented on the first clk_core edge after
-clk_orx edge k, so the TX and ORx sample indices stay locked. The ORx stream
+clk_orx edge k, so the TX and ORx sample indices stay locked. The workload
+run is the exception. It presents a sample on each branch every four
+clk_core cycles, because a stream locked to clk_orx at 4,070 ps would run
+at only one sample every 4.583 cycles and would measure the bench's pace
+rather than the block's throughput. Its ORx index follows the TX index up to
+the sample that raises frame_trig and counts on from there, so the capture
+holds the same ORx block as in a locked stream. The ORx stream
 is the live output of the tagged branch through a third-order amplifier with
 one memory tap and a complex gain, delayed by a fixed loop delay (37 samples
 for branch A, 52 for branch B). DELAY is set so that the expected lag is 0.
@@ -75,9 +81,10 @@ the table says otherwise.
 =======================  =============================  =====================================================
 Run                      Plusargs                       Content
 =======================  =============================  =====================================================
-workload                 ``+test=workload``             Both branches at one sample every four cycles for
-                                                        the whole of a branch B update with 20 iterations,
-                                                        clk_orx at 3,552 ps. STATUS.PHASE is followed and
+workload                 ``+test=workload``             Both branches at one sample every four cycles,
+                                                        paced by clk_core, for the whole of a branch B
+                                                        update with 20 iterations, at the clocks of the
+                                                        func mode. STATUS.PHASE is followed and
                                                         must show phases 1, 3, 4 and 5 in order. Each phase
                                                         gets the refusals of interface section 4
                                                         (shadow writes, COMMAND, capture, vector and
@@ -140,7 +147,13 @@ apb_rules                ``+test=apb_rules``            Reset values, ``paddr[1:
                                                         N_TERMS, shadow writes and COMMAND with a swap
                                                         pending, the IRQ enables and write-1-to-clear bits
                                                         against the ``irq`` pin, refusals during a capture,
-                                                        and the force bits with traffic.
+                                                        and the force bits with traffic. Last, transfers in
+                                                        a row to registers and bank slots, with psel held
+                                                        high into the next setup phase and with one idle
+                                                        cycle between transfers, each checked for pslverr,
+                                                        read data and 5 to 7 pclk. The same with rst_core_n
+                                                        asserted, where the APB side refuses each transfer
+                                                        in 2 pclk, then reset values read in a row.
 first_update_random      ``+test=first_update_random``  From random registers and macro contents, a first
                          ``+verilator+rand+reset+2``    update with a bank written over APB live, then
                                                         rst_core_n in service and an update from the
@@ -173,7 +186,8 @@ them.
 Line                              Measurement                                               Limit
 ================================  ========================================================  =======
 ``FIGURE tx_cycles_per_sample``   Mean output spacing of each branch in the workload run,   4
-                                  the larger of the two, from sample 200 to the load
+                                  the larger of the two, from sample 200 to the load,
+                                  with a sample presented every four cycles
 ``FIGURE tx_latency_cycles``      Largest latency seen, from the edge that samples          24
                                   ``tx_in_*_valid`` to the edge that raises
                                   ``tx_out_*_valid``
@@ -293,3 +307,26 @@ update
 ORx arm latency                          Not specified. The bench finds the ORx start from the
                                          capture and computes the lag from it.
 =======================================  ===============================================================
+
+7 Checks shown to fail
+======================
+
+The checks added for the workload pace and for APB transfers in a row were
+each run once on a bad input, made as a copy outside the repository. The
+bad inputs and the lines seen are listed in the following table. Each run
+ended with BENCH FAIL.
+
+=========  ===============================================  ===================================================
+Run        Bad input                                        Lines seen
+=========  ===============================================  ===================================================
+workload   TX presented every five cycles                   ``throughput 5.000 cycles per sample, limit 4``
+workload   ORx index not following TX up to the trigger     ``update 0: LAST_CODE 1, expected 0``
+apb_rules  ``dpd_apb`` held in its done state while         ``psel held high, transfer 1 (read of 010) got no
+           apb_psel is high                                 pready in 400 cycles``
+apb_rules  a read of LAMBDA expecting one more, and an      ``read data c3c33333, expected c3c33334``,
+           unmapped read expecting pslverr 0                ``read of 034: pslverr 1, expected 0``
+=========  ===============================================  ===================================================
+
+With the held done state, every apb_rules check before the transfers in a
+row still passed, so only those transfers show a slave that needs apb_psel
+to fall between accesses.

@@ -651,6 +651,8 @@ module dpd_tb;
     int     trig_count      = 0;
     bit     trig_busy       = 1'b0;
     longint trig_raised_edge = 0;
+    int     tx_pace         = 0;
+    longint pace_due        = 0;
 
     task automatic tx_edge();
         bit          valid [2];
@@ -660,6 +662,12 @@ module dpd_tb;
         valid = '{1'b0, 1'b0};
         k     = '{0, 0};
         raise = 1'b0;
+
+        // Locked stream paced by clk_core
+        if (tx_mode == TX_LOCKED && tx_pace > 0 && cyc >= pace_due) begin
+            lock_pending = 1'b1;
+            pace_due     = cyc + tx_pace;
+        end
 
         if (single_req) begin
             single_req = 1'b0;
@@ -778,8 +786,14 @@ module dpd_tb;
             if (tx_mode == TX_SCHED)
                 sched_go = 1'b1;
         end
-        if (tx_mode == TX_LOCKED)
+        if (tx_mode == TX_LOCKED && tx_pace == 0)
             lock_pending = 1'b1;
+
+        // A TX stream paced by clk_core outruns clk_orx, so the ORx index
+        // follows the TX index up to the trigger sample and then counts on.
+        // The capture then sees the same ORx block as in a locked stream.
+        if (orx_on && tx_mode == TX_LOCKED && tx_pace > 0 && lock_next <= lock_trig_k + 1)
+            orx_next = lock_next;
 
         if (orx_on) begin
             j       = orx_index(orx_next);
@@ -802,7 +816,8 @@ module dpd_tb;
     int stream_trigger = 0;
 
     // Start a stream on the next clk_orx edge. TX sample k goes out on the
-    // first clk_core edge after the edge that sends ORx sample k.
+    // first clk_core edge after the edge that sends ORx sample k, or every
+    // tx_pace clk_core cycles when that is set.
     task automatic stream_locked(input longint first, input longint tx_count, input bit use_a,
                                  input bit use_b, input longint orx_first, input longint orx_stop,
                                  input longint trig_k);
@@ -904,11 +919,17 @@ module dpd_tb;
     logic [31:0] apb_rsp_rdata   = 32'h0;
     bit          apb_rsp_err     = 1'b0;
     bit          apb_rsp_aborted = 1'b0;
+    bit          burst_req       = 1'b0;
 
     initial begin
         int waited;
         forever begin
-            wait (apb_req);
+            wait (apb_req || burst_req);
+            if (burst_req) begin
+                burst_drive();
+                burst_req = 1'b0;
+                continue;
+            end
             apb_rsp_rdata   = 32'h0;
             apb_rsp_err     = 1'b0;
             apb_rsp_aborted = 1'b0;
@@ -953,6 +974,128 @@ module dpd_tb;
             apb_req = 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // APB transfers in a row
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        bit          write;
+        logic [11:0] addr;
+        logic [31:0] wdata;
+        bit          idle_before;
+        bit          want_err;
+        logic [31:0] want;
+        logic [31:0] mask;
+        int          min_cycles;
+        int          max_cycles;
+    } burst_t;
+
+    burst_t burst_list [$];
+    string  burst_what = "";
+
+    // Next setup phase on the completion edge with psel held high, or
+    // after one idle cycle with psel low
+    task automatic burst_drive();
+        int          waited;
+        int          cycles;
+        logic [31:0] rdata;
+        logic        err;
+        burst_t      t;
+
+        @(posedge pclk);
+        for (int i = 0; i < burst_list.size(); i++) begin
+            t = burst_list[i];
+            if (i > 0 && t.idle_before) begin
+                apb_psel    <= 1'b0;
+                apb_penable <= 1'b0;
+                apb_paddr   <= 12'($urandom);
+                apb_pwdata  <= $urandom;
+                apb_pwrite  <= 1'($urandom);
+                @(posedge pclk);
+            end
+
+            apb_psel    <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite  <= t.write;
+            apb_paddr   <= t.addr;
+            apb_pwdata  <= t.write ? t.wdata : $urandom;
+            @(posedge pclk);
+            apb_penable <= 1'b1;
+
+            waited = 0;
+            forever begin
+                @(negedge pclk);
+                if (apb_pready === 1'b1)
+                    break;
+                waited++;
+                if (waited > apb_timeout)
+                    break;
+            end
+            if (waited > apb_timeout) begin
+                fail($sformatf("%s, transfer %0d (%s of %03h) got no pready in %0d cycles", burst_what, i,
+                               t.write ? string'("write") : string'("read"), t.addr, apb_timeout));
+                break;
+            end
+            rdata  = apb_prdata;
+            err    = apb_pslverr;
+            cycles = waited + 2;
+            apb_count++;
+            burst_outcome(i, t, rdata, err, cycles);
+            @(posedge pclk);
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_paddr   <= 12'($urandom);
+        apb_pwdata  <= $urandom;
+        apb_pwrite  <= 1'($urandom);
+    endtask
+
+    function automatic void burst_outcome(input int i, input burst_t t, input logic [31:0] rdata,
+                                          input logic err, input int cycles);
+        string access;
+        access = $sformatf("%s, transfer %0d, %s", burst_what, i,
+                           t.write ? $sformatf("write of %08h to %03h", t.wdata, t.addr)
+                                   : $sformatf("read of %03h", t.addr));
+        if (err !== 1'b0 && err !== 1'b1)
+            fail($sformatf("%s: apb_pslverr unknown", access));
+        else if (err !== t.want_err)
+            fail($sformatf("%s: pslverr %0d, expected %0d (read data %08h)", access, err, t.want_err, rdata));
+        else if (err && !t.write && rdata !== 32'h0)
+            fail($sformatf("%s: refused with read data %08h, not 0", access, rdata));
+        else if (!err && !t.write && (rdata & t.mask) !== (t.want & t.mask))
+            fail($sformatf("%s: read data %08h, expected %08h (mask %08h)", access, rdata, t.want, t.mask));
+        if (cycles < t.min_cycles || cycles > t.max_cycles)
+            fail($sformatf("%s: %0d pclk cycles, expected %0d to %0d", access, cycles, t.min_cycles,
+                           t.max_cycles));
+    endfunction
+
+    function automatic void burst_add(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                      input bit idle_before, input bit want_err, input logic [31:0] mask,
+                                      input int min_cycles, input int max_cycles);
+        burst_t t;
+        t.write       = write;
+        t.addr        = addr;
+        t.wdata       = write ? data : 32'h0;
+        t.idle_before = idle_before;
+        t.want_err    = want_err;
+        t.want        = write ? 32'h0 : data;
+        t.mask        = mask;
+        t.min_cycles  = min_cycles;
+        t.max_cycles  = max_cycles;
+        burst_list.push_back(t);
+    endfunction
+
+    task automatic burst_run(input string what);
+        if (apb_busy)
+            fail("bench plan: overlapping APB accesses");
+        apb_busy   = 1'b1;
+        burst_what = what;
+        burst_req  = 1'b1;
+        wait (!burst_req);
+        burst_list.delete();
+        apb_busy   = 1'b0;
+    endtask
 
     function automatic void apb_outcome();
         string access;
@@ -1546,6 +1689,9 @@ module dpd_tb;
         reset_all(100000, 100000, 100000);
         rd_expect(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
         configure(EN_A | EN_B | ADAPT, DONE_EN | ABORT_EN);
+
+        // TX at its full rate, which clk_orx at 4.069 ns cannot pace
+        tx_pace = 4;
         stream_locked(0, -1, 1'b1, 1'b1, 0, -1, mark - 1);
 
         // Steady state from sample 200 until the update is loaded
@@ -2523,6 +2669,61 @@ module dpd_tb;
         ctrl_write(FORCE_ALL);
         rd_expect(R_CTRL, FORCE_ALL, 32'hFFFF_FFFF, "CTRL with force bits only");
         ctrl_write(32'h0);
+
+        apb_in_a_row();
+    endtask
+
+    // Transfers in a row, first with psel held high from one transfer into
+    // the next, then with one idle cycle between them
+    task automatic apb_in_a_row();
+        logic [31:0] base;
+        logic [31:0] shadow_word;
+        logic [11:0] shadow_slot;
+
+        shadow_slot = R_SHADOW_B + 12'h8;
+        shadow_word = mem[MEM_BANK + 32 + 2];
+        for (int idle = 0; idle < 2; idle++) begin
+            base = idle ? 32'h0F0F_0000 : 32'hC3C3_0000;
+            burst_add(1'b1, R_GAIN_A,    base | 32'h1111,    idle, 1'b0, 32'h0,         5, 7);
+            burst_add(1'b0, R_GAIN_A,    base | 32'h1111,    idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b1, R_GAIN_B,    base | 32'h2222,    idle, 1'b0, 32'h0,         5, 7);
+            burst_add(1'b1, R_LAMBDA,    base | 32'h3333,    idle, 1'b0, 32'h0,         5, 7);
+            burst_add(1'b0, R_GAIN_B,    base | 32'h2222,    idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b0, R_LAMBDA,    base | 32'h3333,    idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b0, R_ID,        ID_VALUE,           idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b0, 12'h034,     32'h0,              idle, 1'b1, 32'h0,         5, 7);
+            burst_add(1'b1, R_ID,        32'hFFFF_FFFF,      idle, 1'b1, 32'h0,         5, 7);
+            burst_add(1'b0, R_GAIN_A,    base | 32'h1111,    idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b1, shadow_slot, base | 32'h4444,    idle, 1'b0, 32'h0,         5, 7);
+            burst_add(1'b0, shadow_slot, base | 32'h4444,    idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b0, R_BANK_A,    mem[MEM_BANK + 16], idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_add(1'b1, shadow_slot, shadow_word,        idle, 1'b0, 32'h0,         5, 7);
+            burst_add(1'b0, shadow_slot, shadow_word,        idle, 1'b0, 32'hFFFF_FFFF, 5, 7);
+            burst_run(idle ? "idle cycle between transfers" : "psel held high");
+        end
+        check_bank(R_SHADOW_B, MEM_BANK + 32, "shadow B after transfers in a row");
+
+        // The APB side refuses every access by itself while the core is in
+        // reset, with no wait state
+        sb_core_reset_start();
+        rst_core_n  = 1'b0;
+        irq_enables = 0;
+        pclk_cycles(4);
+        for (int idle = 0; idle < 2; idle++) begin
+            burst_add(1'b0, R_ID,     32'h0,         idle, 1'b1, 32'h0, 2, 2);
+            burst_add(1'b1, R_GAIN_A, 32'h1234_5678, idle, 1'b1, 32'h0, 2, 2);
+            burst_add(1'b0, R_GAIN_A, 32'h0,         idle, 1'b1, 32'h0, 2, 2);
+            burst_add(1'b1, 12'h034,  32'h1,         idle, 1'b1, 32'h0, 2, 2);
+            burst_run(idle ? "core in reset, idle cycle between transfers" : "core in reset, psel held high");
+        end
+        rst_core_n = 1'b1;
+        sb_core_reset_end();
+        in_core_reset = 1'b0;
+        pclk_cycles(6);
+        burst_add(1'b0, R_ID,        ID_VALUE,          1'b0, 1'b0, 32'hFFFF_FFFF, 5, 7);
+        burst_add(1'b0, R_GAIN_A,    32'h4000,          1'b0, 1'b0, 32'hFFFF_FFFF, 5, 7);
+        burst_add(1'b0, shadow_slot, mem[MEM_BANK + 2], 1'b0, 1'b0, 32'hFFFF_FFFF, 5, 7);
+        burst_run("after the core reset, psel held high");
     endtask
 
     logic [11:0] ro_list [14] = '{R_ID, R_STATUS, R_UPD_CYCLES, R_COUNT, R_COV_DATA0, R_COV_DATA1,
@@ -2843,7 +3044,6 @@ module dpd_tb;
         if ($value$plusargs("watchdog_ns=%d", value))
             watchdog_ns = value;
         case (test_name)
-            "workload":      orx_ps = 4 * core_ps;
             "pairing":       orx_ps = 5 * core_ps;
             "branch_gating": begin
                 orx_ps  = 5 * core_ps;
