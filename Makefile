@@ -6,7 +6,7 @@ DESIGN     ?= dpd
 BUILD_DIR  ?= build/$(DESIGN)
 RTL_DIR    ?= rtl
 NUM_CORES  ?= 4
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 
 export BUILD_DIR RTL_DIR NUM_CORES FLOW_HOME
@@ -19,7 +19,7 @@ STAMP_DIR  := $(BUILD_DIR)/stamps
 LOG_DIR    := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan tree cts grt route finish gds ci-flow \
+.PHONY: all synth floorplan pdn place scan tree cts grt route eco finish gds ci-flow \
         check-floorplan check-sdc early clean FORCE
 
 all: place
@@ -38,13 +38,15 @@ SYNTH_INPUTS     := $(SETTINGS) flow/scripts/synth.tcl flow/scripts/abc_delay.sc
 FLOORPLAN_INPUTS := $(SETTINGS) flow/scripts/session.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
 PDN_INPUTS       := $(SETTINGS) flow/scripts/session.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     := $(SETTINGS) flow/scripts/session.tcl flow/scripts/place.tcl $(SDC_FILES)
-SCAN_INPUTS      := $(SETTINGS) flow/scripts/session.tcl flow/scripts/scan_stitch.tcl
+SCAN_INPUTS      := $(SETTINGS) flow/scripts/session.tcl flow/scripts/clock_tree.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES)
 TREE_INPUTS      := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
                     flow/scripts/cts_tree.tcl $(SDC_FILES)
 CTS_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
                     flow/scripts/cts.tcl $(SDC_FILES)
 GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
+ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl \
+                    $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 
 # ----------------------------------------------------------------------------
@@ -57,8 +59,9 @@ FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
 define content_stamp
 $(STAMP_DIR)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) NUM_CORES=$(NUM_CORES)$(if $(3), $(3))"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2); echo "$(TOOL_VERSIONS) NUM_CORES=$(NUM_CORES)$(if $(3), $(3))"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
@@ -70,6 +73,7 @@ $(eval $(call content_stamp,tree,$(TREE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 
 # ----------------------------------------------------------------------------
@@ -106,6 +110,7 @@ tree: $(BUILD_DIR)/4_1_tree.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -127,7 +132,13 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/detail_route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
 
-$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_2_route.odb
+# Repair on extracted parasitics and detailed routing of the changed nets
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
+	ROUTE_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco_summary.txt
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_3_eco.odb
 	$(OPENROAD) flow/scripts/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
 
 # KLayout finds the LEF files relative to the DEF, so the technology file is
@@ -176,10 +187,14 @@ early: $(BUILD_DIR)/3_place.odb
 own-checks: $(BUILD_DIR)/6_final.gds
 	bash scripts/own_checks.sh
 
+# The own checks run beside the sign-off command, whose rtl check alone
+# takes most of an hour.
 signoff: $(BUILD_DIR)/6_final.gds
 	status=0; \
+	bash scripts/own_checks.sh > $(LOG_DIR)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/dpd.toml || status=1; \
-	bash scripts/own_checks.sh || status=1; \
+	wait $$own || status=1; \
+	cat $(LOG_DIR)/own_checks.log; \
 	exit $$status
 
 clean:

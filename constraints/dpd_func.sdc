@@ -27,8 +27,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan flops load D and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan ports have no function here, so their budgets only keep the ports timed.
-set scan_input_delay  0.0
-set scan_output_delay 0.0
+# Scan ports keep the budgets of the TX ports. With scan_en at 0 no SI is
+# selected and the chain ends are gated low, so these paths carry no data.
+set scan_input_delay  400.0
+set scan_output_delay 445.0
 
 source [file join [file dirname [info script]] dpd_common.sdc]

@@ -135,6 +135,14 @@ set m5_width         0.12
 set m5_spacing       0.072
 set m5_pitch         5.4
 set m5_offset        0.3
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         10.8
+set m6_offset        1.0
+set m7_width         0.544
+set m7_spacing       0.096
+set m7_pitch         10.8
+set m7_offset        1.0
 set m8_width         1.6
 set m8_spacing       0.8
 set m8_pitch         10.8
@@ -143,7 +151,7 @@ set m9_width         1.6
 set m9_spacing       0.8
 set m9_pitch         10.8
 set m9_offset        2.0
-set m5_m8_cut_pitch  0.078
+set via_cut_pitch    0.078
 set m8_m9_cut_pitch  0.114
 
 # ----------------------------------------------------------------------------

@@ -258,6 +258,86 @@ foreach region $region_names {
 lappend lines ""
 
 # ----------------------------------------------------------------------------
+# Worst sink of each region, stage by stage
+# ----------------------------------------------------------------------------
+
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "no clock arrival at $name"
+    }
+    return $arrival
+}
+
+proc worst_sink {region clock} {
+    set worst ""
+    set worst_latency -1e9
+    foreach iterm [concat [dict get $::found($region) flops] [dict get $::found($region) macros]] {
+        set latency [lindex [pin_latency $iterm] 1]
+        if {$latency > $worst_latency} {
+            set worst_latency $latency
+            set worst $iterm
+        }
+    }
+    return $worst
+}
+
+# Each stage is a driver of the path: its cell delay from input to output,
+# and the wire delay from its output to the next input.
+proc clock_stages {sink} {
+    set stages {}
+    set load $sink
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$load getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        if {$driver eq ""} {
+            set stages [linsert $stages 0 [list "[$net getName] (port)" - 0 0 0 [pin_arrival $load_name] [llength [$net getITerms]]]]
+            break
+        }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set input_name "[$inst getName]/$input"
+        set output_name "[$inst getName]/[[$driver getMTerm] getName]"
+        set box [$inst getBBox]
+        set cell [expr {[pin_arrival $output_name] - [pin_arrival $input_name]}]
+        set wire [expr {[pin_arrival $load_name] - [pin_arrival $output_name]}]
+        set stages [linsert $stages 0 [list [$inst getName] [[$inst getMaster] getName] \
+            [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
+            $cell $wire [llength [$net getITerms]]]]
+        set load [$inst findITerm $input]
+    }
+    return $stages
+}
+
+foreach region $region_names {
+    set clock [expr {$region eq "clk_orx" ? "clk_orx" : "clk_core"}]
+    set sink [worst_sink $region $clock]
+    if {$sink eq ""} {
+        continue
+    }
+    lappend lines "Worst sink of $region: [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    set stage_columns "  %-44s %-22s %15s %7s %7s %5s"
+    lappend lines [format $stage_columns Stage Cell "x, y um" "cell ps" "wire ps" Pins]
+    foreach stage [clock_stages $sink] {
+        lassign $stage name cell x y cell_delay wire_delay pins
+        if {$cell eq "-"} {
+            lappend lines [format $stage_columns $name - - - [format %.1f $wire_delay] $pins]
+            continue
+        }
+        lappend lines [format $stage_columns [string range $name 0 43] [string range $cell 0 21] \
+            [format "%.1f, %.1f" $x $y] [format %.1f $cell_delay] \
+            [format %.1f $wire_delay] $pins]
+    }
+    lappend lines ""
+}
+
+# ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
 

@@ -31,8 +31,9 @@ check() {
 check vt_share     env VT_INPUT=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_vt_share.tcl
 check utilization  env UTIL_ODB=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_utilization.tcl
 check gated_share  env GATED_INPUT=$BUILD_DIR/6_final.odb $OPENROAD scripts/check_gated_share.tcl
-# The clock table reads the SS parasitics that the sign-off run extracted.
-check clock_table  env CLOCK_ODB=$BUILD_DIR/6_final.odb SPEF_FILE=build/signoff/dpd/parasitics/SS.spef \
+# The clock table reads the parasitics that the ECO stage extracted from the
+# routed wires with the platform's rules, since fill adds no wire.
+check clock_table  env CLOCK_ODB=$BUILD_DIR/6_final.odb SPEF_FILE=$BUILD_DIR/eco/eco.spef \
                        $OPENROAD scripts/clock_table.tcl
 check scan_shift   python3 scripts/scan_shift.py --odb $BUILD_DIR/6_final.odb
 

@@ -48,8 +48,8 @@ sdc  = ["constraints/dpd_shift.sdc"]
 
 # The locked budgets hold in func only. Shift mode keeps the same port delays
 # so that every output stays constrained, and each needs an entry here, or
-# the sdc check finds delays that no entry gives. Scan ports carry 0 ns in
-# func and 2 ns in shift.
+# the sdc check finds delays that no entry gives. Scan ports carry the TX
+# budgets in func and 2 ns in shift.
 
 [[timing.port]]
 name      = "tx_in_*"
@@ -84,11 +84,23 @@ input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = "scan_in*"
-input_ns  = [0.0, 0.0]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = "scan_out*"
-output_ns = [0.0, 0.0]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.445]
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -20,38 +20,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
-proc sink_center {iterms} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set count [llength $iterms]
-    return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
-}
-
-# A point that falls on a macro moves to the nearest side outside its halo.
-proc clear_of_macros {x y} {
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] / double($::dbu) - 3.0}]
-        set y0 [expr {[$box yMin] / double($::dbu) - 3.0}]
-        set x1 [expr {[$box xMax] / double($::dbu) + 3.0}]
-        set y1 [expr {[$box yMax] / double($::dbu) + 3.0}]
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                           [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-        }
-    }
-    return [list $x $y]
-}
-
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -86,43 +54,19 @@ set regions {
 }
 set core_net [$block findNet clk_core]
 
-# Each gate and its enable register move to the centre of the gate's sinks.
+# The gates and their enable registers were placed at their regions before
+# the chains were stitched.
 dict for {region gate_name} $regions {
     set gate [$block findInst $gate_name]
     if {$gate eq "NULL"} {
         error "no regional gate $gate_name"
     }
-    set sinks [[$gate findITerm GCLK] getNet]
-    lassign [clear_of_macros {*}[sink_center [$sinks getITerms]]] x y
-    $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    # The scan flops have QN only, so an inverter may stand between the
-    # enable register and the gate.
-    set enable_cells {}
-    set net [[$gate findITerm ENA] getNet]
-    while {1} {
-        set driver [clock_driver $net]
-        if {$driver eq ""} {
-            error "$gate_name: enable has no driver"
-        }
-        lappend enable_cells $driver
-        set driver_master [[$driver getMaster] getName]
-        if {[string match SDFH* $driver_master]} {
-            break
-        }
-        if {![string match INV* $driver_master] || [llength $enable_cells] > 2} {
-            error "$gate_name: enable is not driven by a register"
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    set offset 2.0
-    foreach cell $enable_cells {
-        $cell setLocation [expr {int(($x - $offset) * $dbu)}] [expr {int($y * $dbu)}]
-        set offset [expr {$offset + 2.0}]
-    }
-    set enable_driver [lindex $enable_cells end]
+    set box [$gate getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
     dict set gate_location $region [list $x $y]
-    puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks  enable %s" $region $gate_name $x $y \
-        [llength [$sinks getITerms]] [$enable_driver getName]]
+    puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" $region $gate_name $x $y \
+        [llength [[[$gate findITerm GCLK] getNet] getITerms]]]
 }
 
 # CTRL has no gate. A buffer in its place gives its tree the same start.
@@ -161,10 +105,12 @@ if {$cov_bottom > 1e8} {
 }
 set junction_y [expr {$cov_bottom - 6.0}]
 
+set trunk_buffer BUFx16f_ASAP7_75t_$main_vt
+# The trunk buffer at the pin drives the trunk wire and the branch buffers
+# at the junction, with no repeater between.
 set trunk_net [new_net clk_trunk]
-set junction_net [new_net clk_junction]
-new_buffer clk_trunk_buffer BUFx12f_ASAP7_75t_$main_vt $trunk_x $trunk_top $core_net $trunk_net
-new_buffer clk_junction_buffer BUFx12f_ASAP7_75t_$main_vt $trunk_x $junction_y $trunk_net $junction_net
+new_buffer clk_trunk_buffer $trunk_buffer $trunk_x $trunk_top $core_net $trunk_net
+set junction_net $trunk_net
 
 set branch_step 2.0
 set branch_index 0
@@ -188,7 +134,7 @@ if {[llength [$core_net getITerms]] != 1} {
 }
 
 detailed_placement
-foreach name {clk_trunk_buffer clk_junction_buffer} {
+foreach name {clk_trunk_buffer} {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -249,12 +195,24 @@ set arrivals [branch_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts "branch arrivals with delay buffers (ps): $arrivals"
 
-set branch_sizes {BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2}
+# A weak branch buffer on a long wire is fast on one RC estimate and slow on
+# the next, so branch buffers stay strong and the fine match is made by the
+# last delay buffer beside the gate, or by the branch buffer where a branch
+# has none.
+set branch_sizes {BUFx16f BUFx12f BUFx8 BUFx6f}
+set delay_sizes {BUFx6f BUFx4 BUFx3 BUFx2}
 foreach region {ACT_A ACT_B COV SOLVE CAP CTRL} {
     set buffer [$block findInst clk_branch_buffer_[string tolower $region]]
+    set sizes $branch_sizes
+    set end_net [[$block findITerm [branch_end $region]] getNet]
+    set last_delay [clock_driver $end_net]
+    if {[string match *_delay_buffer* [$last_delay getName]]} {
+        set buffer $last_delay
+        set sizes $delay_sizes
+    }
     set best_master ""
     set best_error 1e9
-    foreach size $branch_sizes {
+    foreach size $sizes {
         $buffer swapMaster [master ${size}_ASAP7_75t_$main_vt]
         set error [expr {abs($latest - [branch_arrival $region])}]
         if {$error < $best_error} {
@@ -271,10 +229,24 @@ puts [format "branch spread %.1f ps" $spread]
 detailed_placement
 unset_propagated_clock [all_clocks]
 
+# Trunk and branches keep double spacing on every clock layer. Double width
+# is not legal on ASAP7, whose width tables on M4 to M7 skip it and whose
+# deck rejects even multiples of the least width.
+create_ndr -name clock_trunk -spacing {M4:M7 0.064}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(core|trunk|junction|branch_)} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Regional trees
 # ----------------------------------------------------------------------------
 
+# The tree builder clusters the leaves itself. Fixed clusters of 20 within
+# 40 um (run route2, tree stage) gave BUFx16f leaves of 56 ps and no fewer
+# levels in COV. A second run of the tree builder in one session stops with
+# CTS-0065, so every tap is built in this one.
 set tap_nets {clk_act_a clk_act_b clk_cov clk_solve clk_cap clk_ctrl clk_orx pclk}
 clock_tree_synthesis \
     -clk_nets $tap_nets \
@@ -283,6 +255,11 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels
 report_cts
+
+# The tree builder leaves the few registers of clk_orx on the long wires of
+# its upper levels (run route1: 88 ps of clock-pin slew at TT against 60), so
+# each such net gets leaf buffers beside its registers.
+puts "clk_orx leaf buffers: [add_leaf_buffers clk_orx 8 BUFx4_ASAP7_75t_$main_vt]"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree

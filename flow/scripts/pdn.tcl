@@ -29,6 +29,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
     -pitch $m5_pitch -offset $m5_offset
 
+# M6 and M7 straps carry the current between M5 and M8, each no wider than
+# the deck's 640 nm, so that no stacked via needs a wide landing on them.
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+    -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset $m7_offset
+
 # Top straps
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch $m8_pitch -offset $m8_offset
@@ -37,8 +44,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen's default V6 array puts cuts 34 nm apart, and the deck wants 45.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $m5_m8_cut_pitch $m5_m8_cut_pitch]
+
+# pdngen's default V5 to V7 arrays put cuts 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
 
 # pdngen's default V8 array breaks the deck's cut spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/scripts/session.tcl
+source flow/scripts/clock_tree.tcl
 open_stage $build_dir/3_place.odb
 
 set report_dir $build_dir/reports
@@ -14,12 +15,14 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 
-# The clock root of a net, through clock gates and buffers.
+# The clock root of a net and the first clock gate on the way, through
+# clock gates and buffers.
 proc clock_root {net} {
+    set gate ""
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [list [$bterm getName] $gate]
             }
         }
         set driver ""
@@ -34,6 +37,9 @@ proc clock_root {net} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$gate eq ""} {
+                set gate [$inst getName]
+            }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -43,6 +49,39 @@ proc clock_root {net} {
     }
     return ""
 }
+
+# ----------------------------------------------------------------------------
+# Regional gates and enable registers
+# ----------------------------------------------------------------------------
+
+# Each gate and its enable register move to the centre of the gate's sinks
+# before the chains are formed, so that the chains follow them and no chain
+# wire is stretched by a later move.
+set regions {
+    ACT_A u_cg_act_a.u_icg
+    ACT_B u_cg_act_b.u_icg
+    COV   u_cg_cov.u_icg
+    SOLVE u_cg_solve.u_icg
+    CAP   u_cg_cap.u_icg
+}
+dict for {region gate_name} $regions {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "no regional gate $gate_name"
+    }
+    set sinks [[$gate findITerm GCLK] getNet]
+    lassign [clear_of_macros {*}[sink_center [$sinks getITerms]]] x y
+    $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set offset 2.0
+    foreach cell [enable_cells $gate] {
+        $cell setLocation [expr {int(($x - $offset) * $dbu)}] [expr {int($y * $dbu)}]
+        set offset [expr {$offset + 2.0}]
+    }
+    puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" $region $gate_name $x $y \
+        [llength [$sinks getITerms]]]
+}
+set_dont_use $dont_use_cells
+detailed_placement
 
 set flops {}
 set roots {}
@@ -54,11 +93,12 @@ foreach inst [$block getInsts] {
     if {![dict exists $roots [$clock_net getName]]} {
         dict set roots [$clock_net getName] [clock_root $clock_net]
     }
-    set root [dict get $roots [$clock_net getName]]
+    lassign [dict get $roots [$clock_net getName]] root gate
     if {$root eq ""} {
         error "no clock root for [$inst getName]"
     }
     dict lappend flops $root $inst
+    dict lappend gated_flops "$root $gate" $inst
 }
 dict for {root members} $flops {
     puts "scan flops on $root: [llength $members]"
@@ -178,12 +218,35 @@ set band [expr {int(round(4.32 * $dbu))}]
 set core_chains 8
 set chains {}
 
-set core_units [lsort -integer -index 0 [chain_units [dict get $flops clk_core]]]
+# clk_core chains take one region after the other, each in serpentine order,
+# so that a chain crosses between regions, whose trees are clocked apart, at
+# most a few times. The order of the regions keeps neighbours together.
+set region_order {
+    u_cg_cap.u_icg
+    ""
+    u_cg_act_b.u_icg
+    u_cg_act_a.u_icg
+    u_cg_solve.u_icg
+    u_cg_cov.u_icg
+}
+set core_units {}
+foreach gate $region_order {
+    set key "clk_core $gate"
+    if {![dict exists $gated_flops $key]} {
+        error "no scan flops behind [expr {$gate eq "" ? "the ungated clk_core" : $gate}]"
+    }
+    set units [serpentine [chain_units [dict get $gated_flops $key]] $band 1]
+    puts [format "region %-18s %5d units" [expr {$gate eq "" ? "CTRL" : $gate}] [llength $units]]
+    set core_units [concat $core_units $units]
+}
+if {[llength [flatten $core_units]] != [llength [dict get $flops clk_core]]} {
+    error "clk_core regions hold [llength [flatten $core_units]] of [llength [dict get $flops clk_core]] scan flops"
+}
 set total [llength $core_units]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [flatten [loop_order [lrange $core_units $first $last] $band]]
+    lappend chains [flatten [lrange $core_units $first $last]]
 }
 lappend chains [flatten [loop_order [chain_units [dict get $flops clk_orx]] $band]]
 lappend chains [flatten [loop_order [chain_units [dict get $flops pclk]] $band]]
@@ -193,8 +256,10 @@ lappend chains [flatten [loop_order [chain_units [dict get $flops pclk]] $band]]
 # ----------------------------------------------------------------------------
 
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$main_vt]
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_$main_vt]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 
-proc new_net {name} {
+proc new_signal_net {name} {
     set net [odb::dbNet_create $::block $name]
     $net setSigType SIGNAL
     return $net
@@ -221,7 +286,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
     lassign [port_buffer_at "scan_in\[$chain\]" scan_in_buffer_$chain] in_bterm in_buffer
     [$in_buffer findITerm A] connect [$in_bterm getNet]
-    set previous [new_net scan_in_buffered_$chain]
+    set previous [new_signal_net scan_in_buffered_$chain]
     [$in_buffer findITerm Y] connect $previous
 
     set previous_inst $in_buffer
@@ -233,7 +298,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
-            set previous [new_net scan_q_[flop_name $inst]]
+            set previous [new_signal_net scan_q_[flop_name $inst]]
             $output connect $previous
         }
         set previous_inst $inst
@@ -255,8 +320,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
+    # The chain's end passes only while scan_en is high, so scan_out is low
+    # in func and known right after reset, whatever the last flop holds.
     lassign [port_buffer_at $out_name scan_out_buffer_$chain] out_bterm out_buffer
-    [$out_buffer findITerm A] connect $previous
+    set out_gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+    set gate_box [[lindex [$out_bterm getBPins] 0] getBBox]
+    $out_gate setLocation [$gate_box xMin] [$gate_box yMin]
+    $out_gate setPlacementStatus PLACED
+    set gated [new_signal_net scan_out_gated_$chain]
+    [$out_gate findITerm A] connect $previous
+    [$out_gate findITerm B] connect $scan_enable_net
+    [$out_gate findITerm Y] connect $gated
+    [$out_buffer findITerm A] connect $gated
     [$out_buffer findITerm Y] connect $out_net
 
     set clock [expr {$chain < $core_chains ? "clk_core" : ($chain == $core_chains ? "clk_orx" : "pclk")}]
@@ -274,7 +349,12 @@ exec grep {^chain} $report_dir/scan_chains.txt >@ stdout
 # Legal placement and database
 # ----------------------------------------------------------------------------
 
-set_dont_use $dont_use_cells
+# The moved enable registers and the chain wires are repaired on placement
+# parasitics. scan_en is free here, as in placement.
+read_constraints $sdc_func
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect
