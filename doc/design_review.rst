@@ -331,3 +331,119 @@ Specification is named.
      - The read is refused with pslverr while the solve uses the buffer
        (Interface Specification, section 4).
      - run apb_rules
+
+2 Implementation review
+=======================
+
+The routed design of run route1 was read against the specification's
+targets and the sign-off run, and each finding was traced to its cause in
+the flow. The findings and their fixes are listed in the following table.
+Rows I1 to I13 are the findings, and the last column names the run that
+shows the fix or, where the target is still missed, the best figure. Run
+route2 is the first run with every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - clk_core insertion 528.9 ps and skew 130.0 ps after routing, against
+       350 ps and 80 ps. About 170 ps pass from the pin to the gates, the
+       COV tree has 6 to 7 levels over 9,060 registers spread over half the
+       die with leaves up to 120 ps of wire from their branch points, and
+       every region is padded to the deepest.
+     - high
+     - Run route2 keeps OpenROAD's regional trees with a stronger trunk and
+       matched branches, which moved the CTS-stage figures little. Gates
+       standing together at the junction with own balanced regional trees
+       are attempt B, judged at the CTS stage (runs/route2.rst).
+     - runs route2, attempt B
+   * - I2
+     - The chains were stitched by location alone and crossed the regional
+       trees often, and repair inserted 6,555 hold buffers, most on scan
+       hops between regions.
+     - medium
+     - clk_core chains take one region after the other in serpentine order
+       (Block Specification, section 8).
+     - run route2 (hold buffers at the CTS stage 4,000 against 5,901)
+   * - I3
+     - Setup -29.9 ps at func SS in the COV lanes, from the spread inside
+       the COV tree, with no repair on the routed database.
+     - medium
+     - make eco: extraction with the platform's rules, repair, and routing
+       of the changed nets, ahead of fill.
+     - run route2
+   * - I4
+     - Hold -6.2 ps at FF from scan_in ports to the first flops of chains
+       2 and 6, whose clock arrives late, with the last repair on global
+       routing parasitics.
+     - medium
+     - Hold is repaired again on the extracted parasitics in the ECO stage.
+     - run route2
+   * - I5
+     - Slew 350.9 ps on 22 pins, because the enable registers were moved
+       beside their gates after the chains were stitched.
+     - medium
+     - Gates and enable registers move before the chains are formed, and
+       repair_design follows the stitching.
+     - run route2
+   * - I6
+     - Clock-pin slew 88.3 ps at TT on 22 clk_orx pins, left on the long
+       upper-level wires of the clk_orx tree, and the port register
+       u_capture.rd_orx[5] clocked 56.0 ps from the mean.
+     - medium
+     - The clk_orx tree is built again in three balanced levels in the ECO
+       stage. The port register follows the clk_core skew (I1).
+     - run route2
+   * - I7
+     - The scan ports carried 0 ns delays in func.
+     - low
+     - The scan ports take the TX budgets in func (400 ps in, 445 ps out),
+       and each scan_out passes an AND gate with scan_en, so no chain path
+       is active in func.
+     - run route2, sdc check
+   * - I8
+     - 388 M6.W.2 and 78 V7.M7.EN.1 at the via stacks from the M5 straps to
+       M8.
+     - medium
+     - M6 and M7 straps, each layer joined to the next (Block
+       Specification, section 6.5).
+     - run route2, drc check
+   * - I9
+     - The workload clocked clk_orx at 3.552 ns and, at 4.069 ns, reported
+       4.583 cycles per sample. The testbench paced TX from clk_orx, so the
+       figure was the testbench's own pace.
+     - medium
+     - TX is paced every four clk_core cycles in the workload, which runs
+       at the func clocks (Verification Plan).
+     - run workload, 4.000 cycles per sample
+   * - I10
+     - The rtl check reported 503 of 17,128 registers unmatched, 74 of them
+       differing in shadow slot 1 of both actuators.
+     - medium
+     - See runs/rtl_check.rst.
+     - run rtl_check
+   * - I11
+     - scan_out was unknown after reset on the final netlist, because the
+       chains end on flops without a reset.
+     - low
+     - scan_out is gated by scan_en (I7).
+     - run route2, reset_x_gate
+   * - I12
+     - make signoff had never run from a clean checkout, and the detailed
+       router peaked at 45.7 GB at 12 threads.
+     - medium
+     - The router runs at 8 threads by default, and the own checks run
+       beside the sign-off command.
+     - open
+   * - I13
+     - CI took about 39 minutes against the aim of 20.
+     - low
+     - Function checks and the flow run side by side, and the checks of the
+       placed database side by side after them.
+     - run ci2, 26 minutes

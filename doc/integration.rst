@@ -6,163 +6,353 @@
 Lauenburg-DPD Integration Notes
 =================================
 
-1 Design
-========
+1 Block
+=======
 
 Lauenburg-DPD is delivered as one hard block in ASAP7, level ``dpd`` with top
-module ``dpd``, clocked at 1.125 GHz. It contains about 130,000 placed cells
-and 10 SRAM macros on a core of 268.974 um by 181.440 um (die 273.294 um by
-185.760 um), which was derived from the synthesized area at 56% utilization
-and is fixed at RTL freeze. One instance serves one cross-polarized antenna pair, and the chip
-carries four. Its function is given in the Lauenburg-DPD Block Specification
-and its ports and registers in the Lauenburg-DPD Interface Specification.
+module ``dpd``. The chip carries four instances, one for each cross-polarized
+antenna pair. The function is given in the Lauenburg-DPD Block Specification
+and the ports and registers in the Lauenburg-DPD Interface Specification.
 
-2 Hand-off views
-================
+The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
+inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
+y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
+lower-left corner of the die). The final database of run route1 holds
+140,233 logic cells and the ten macros at 57.40% utilization.
 
-The Makefile builds every view from a clean checkout, under ``build/dpd/``.
-The views are listed in the following table.
+Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
+east edges and on M5 on the north and south edges. The power grid has rails
+on M1 and M2 and straps on M5 to M9, with the supply pins on M9. The LEF
+abstract blocks every occupied layer over the whole outline, so chip routing
+cannot cross the block on M1 to M9.
 
-===============  ====================================================
-View             Content
-===============  ====================================================
-GDS              layout of the block with its macros
-LEF              abstract: outline, pins, obstructions, supply pins
-                 on M9
-Liberty          port timing, one file for each corner (SS, TT, FF)
-Netlist          final Verilog netlist with the scan chains stitched
-SPEF             parasitics extracted from the routed layout
-SDC              constraints, one file for each mode (func, shift)
-Clock table      gate location, insertion and skew of each clock
-                 region (Block Specification, section 5.5)
-===============  ====================================================
+The block contains the ten SRAM macros listed in the following table. Their
+supply pins are on M4, where the M5 straps reach them. The macro abstracts
+carry no layout, so the GDS of run route1 holds the ten macro cells empty,
+and the macro layouts must be merged where the chip's GDS is assembled.
 
-The SRAM macros have typical-only timing views, so every Liberty figure that
-rests on them is an estimate.
+======================================  ==================  ============  ======================
+Instances                               Master              Size (um)     Place
+======================================  ==================  ============  ======================
+u_cov_a0, u_cov_a1, u_cov_b0, u_cov_b1  fakeram_256x128     16.72 x 84.0  north edge, two pairs
+u_vec_0, u_vec_1                        fakeregfile_64x64   8.36 x 28.0   north-east corner
+u_orx_a, u_orx_b                        fakeregfile_128x64  8.36 x 33.6   south-west corner
+u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south, east of u_orx_b
+======================================  ==================  ============  ======================
 
-The flow builds the GDS, the final netlist and database, and the SDC today.
-The LEF abstract, the Liberty views and the SPEF are not written by the flow
-yet.
+.. figure:: ../runs/layout_regions.png
+   :width: 100%
 
-3 Clocks and resets
-===================
+   Final layout by clock region, with the clk_core trunk, the regional gates
+   and the macros (run route1).
 
-The block takes three clocks, listed in the following table. The clocks are
+2 Pins
+======
+
+The floorplan stage places the pins inside the windows listed in the
+following table. The ORx window is the channel between u_orx_a and u_orx_b
+that their write pins face, and the south-east window runs from 2 um east of
+u_txref_b to 2 um short of the core's east edge.
+
+==========================================  ===  =====  =====  ======================  ========
+Ports                                       Dir  Side   Layer  Window (um)             Clock
+==========================================  ===  =====  =====  ======================  ========
+tx_in_a_*, tx_in_b_*                        in   west   M4     y = 38.160 to 72.160    clk_core
+tx_out_a_*, tx_out_b_*                      out  east   M4     y = 6.160 to 46.160     clk_core
+clk_core                                    in   north  M5     x = 135.647 to 137.647  -
+clk_orx                                     in   south  M5     x = 11.520 to 23.570    -
+orx_data, orx_valid, orx_branch             in   south  M5     x = 11.520 to 23.570    clk_orx
+pclk                                        in   south  M5     x = 82.386 to 269.134   -
+apb_* inputs                                in   south  M5     x = 82.386 to 269.134   pclk
+apb_* outputs, irq                          out  south  M5     x = 82.386 to 269.134   pclk
+rst_core_n, rst_orx_n, presetn, frame_trig  in   south  M5     x = 82.386 to 269.134   async
+scan_mode                                   in   south  M5     x = 82.386 to 269.134   static
+scan_en                                     in   south  M5     x = 82.386 to 269.134   clk_core
+scan_in[9:0]                                in   south  M5     x = 82.386 to 269.134   by chain
+scan_out[9:0]                               out  south  M5     x = 82.386 to 269.134   by chain
+==========================================  ===  =====  =====  ======================  ========
+
+Each scan port takes the clock of its chain (section 5). In run route1 the
+tx_in pins took y = 56.5 to 72.1 um, the tx_out pins y = 30.3 to 45.9 um and
+the south-east group x = 82.4 to 153.2 um. The LEF abstract of the final run
+gives the position of every pin.
+
+3 Clocks and port budgets
+=========================
+
+3.1 Clocks
+----------
+
+The block takes three clocks, listed in the following table with the
+specification's periods and uncertainties. In func the clocks are
 asynchronous to each other, and every crossing is synchronized inside the
 block.
 
-==========  ===========  ====================================  =============
-Clock       Period       Source                                Pin
-==========  ===========  ====================================  =============
-clk_core    0.88888 ns   chip PLL divider                      north, centre
-clk_orx     4.069 ns     ORx converter                         south, west
-pclk        10 ns        APB fabric                            south
-==========  ===========  ====================================  =============
+========  ==================  ====================  ==========  =======  ===========  ===========
+Clock     Entry               First load            Func        Shift    Setup        Hold
+                                                    period      period   uncertainty  uncertainty
+========  ==================  ====================  ==========  =======  ===========  ===========
+clk_core  north, centre       trunk buffer          0.88888 ns  10 ns    25 ps        8 ps
+clk_orx   south, ORx channel  own tree, south-west  4.069 ns    10 ns    120 ps       8 ps
+pclk      south-east window   own tree              10 ns       10 ns    300 ps       8 ps
+========  ==================  ====================  ==========  =======  ===========  ===========
 
-The insertion delay of clk_core inside the block is at most 350 ps, which the
-chip clock tree must balance against the other sinks of the same clock. The
-clock table gives the measured figure.
+clk_core drives one load, the trunk buffer ``clk_trunk_buffer``
+(BUFx16f_ASAP7_75t_L) 3 um inside the pin. The trunk runs south down the gap
+between the covariance pairs to a junction, from which matched branches feed
+the five regional gates and the ungated CTRL region (Lauenburg-DPD Block
+Specification, section 5). The specification limits the insertion of
+clk_core and clk_orx to 350 ps and their skew to 80 ps, at SS.
+The chip's clock tree must balance the block's insertion against the other
+sinks of clk_core, and the clock region table (section 8) gives the measured
+figure. The block's timing carries a 5% early and late derate, and 10% on
+the SRAM delays.
 
-The resets are asynchronous and active low, and they can be asserted and
-released in any order. The minimum lengths are given in the following table.
+3.2 Port budgets
+----------------
 
-===========  ========  ============================================
-Reset        Minimum   Clocks that clear logic behind it
-===========  ========  ============================================
-rst_core_n   40 ns     clk_core, clk_orx, pclk
-rst_orx_n    20 ns     clk_orx, clk_core
-presetn      40 ns     pclk, clk_core
-===========  ========  ============================================
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. set_input_delay and set_output_delay are
+given relative to the register that the sign-off command's
+``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
+An input budget of 400 ps means that the data reaches the pin at most 400 ps
+after the clock edge reaches the block's registers on average, and a minimum
+of 0 that it changes no earlier than that edge. In run route1 the mean
+arrival at SS was 406.5 ps for clk_core, 166.1 ps for clk_orx and 82.0 ps
+for pclk. The specification places the TX port registers within 30 ps of the
+mean, and the sign-off clock check bars 44.4 ps. Run route1 missed the
+latter on 2 of 147 port registers, the worst at 56.0 ps.
 
-Each reset asserts at once and is released through a synchronizer in every
-clock named. The logic behind has synchronous resets, so a domain whose clock
-is stopped during a reset is reset on its first two edges after the clock
-restarts. frame_trig is asynchronous and must stay high and low for at least
-3 clk_core cycles each. The effect of each reset alone is given in the Block
-Specification, section 3.
+The budgets by mode are listed in the following table as maximum and
+minimum delay outside the block.
 
-4 Port timing
-=============
+====================================  ===========  ===============  ===============
+Ports                                 Clock        Func             Shift
+====================================  ===========  ===============  ===============
+tx_in_*                               clk_core     400 ps, 0 ps     400 ps, 0 ps
+tx_out_*                              clk_core     445 ps, 0 ps     445 ps, 0 ps
+orx_data, orx_valid, orx_branch       clk_orx      1.6 ns, 0 ns     1.6 ns, 0 ns
+apb_* inputs                          pclk         5 ns, 0 ns       5 ns, 0 ns
+apb_* outputs, irq                    pclk         5 ns, 0 ns       5 ns, 0 ns
+scan_in[9:0]                          by chain     400 ps, 0 ps     2 ns, 0 ns
+scan_out[9:0]                         by chain     445 ps, 0 ps     2 ns, 0 ns
+scan_en                               clk_core     held at 0        2 ns, 0 ns
+scan_mode                             -            held at 0        held at 1
+resets, frame_trig                    -            asynchronous     asynchronous
+====================================  ===========  ===============  ===============
 
-The port budgets are listed in the following table. They count from the mean
-clock arrival at the block's port registers, which lie within 30 ps of it.
-Every port is modelled with a BUFx2_ASAP7_75t_L driver and a 4 fF load.
+In func the scan ports take the TX budgets. scan_en at 0 leaves every SI
+pin unselected, and the end of each chain is gated low by an AND gate with
+scan_en ahead of its scan_out buffer, so these paths carry no data. The
+asynchronous inputs have no budget, and inside the block their paths are
+bounded to one clk_core period. Every port, the clocks included, is timed
+with a BUFx2_ASAP7_75t_L driver and a 4 fF load.
 
-========================================================  ========  =================================
-Ports                                                     Clock     Budget
-========================================================  ========  =================================
-tx_in_a_*, tx_in_b_*                                      clk_core  input delay 400 ps
-tx_out_a_*, tx_out_b_*                                    clk_core  output delay 445 ps
-orx_data, orx_valid, orx_branch                           clk_orx   input delay 1.6 ns
-apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  pclk      input delay 5 ns
-apb_prdata, apb_pready, apb_pslverr, irq                  pclk      output delay 5 ns
-rst_core_n, rst_orx_n, presetn, frame_trig                none      asynchronous, synchronized inside
-scan_en, scan_in                                          shift     input, shift mode only
-scan_out                                                  shift     output, shift mode only
-========================================================  ========  =================================
+4 Resets
+========
 
-5 Pins and power
-================
+Each clock domain has an asynchronous active-low reset. A reset asserts at
+once and is released through a reset synchronizer in its own domain and in
+every domain with which it shares a handshake. Every other flip-flop has a
+synchronous reset or none, so a domain's clock must run while its reset is
+asserted for the logic behind the synchronizer to be reset. The minimum
+lengths and the effect of each reset alone are listed in the following
+table, from the Lauenburg-DPD Block Specification, section 3.
 
-The pins are placed by edge as listed in the following table. Pins on the
-west and east edges are on M4, and pins on the north and south edges on M5.
+==========  =======  ==========================  ==============================================
+Reset       Minimum  Synchronized in             Effect of this reset alone
+==========  =======  ==========================  ==============================================
+rst_core_n  40 ns    clk_core, clk_orx, pclk     Core logic, banks (identity), sequencer and
+                                                 registers reset. TX samples are dropped, the
+                                                 tx_out valids are low and a running update
+                                                 is abandoned. The ORx side stops a capture,
+                                                 and the APB side answers with pslverr = 1
+                                                 until it has seen the core reset released.
+rst_orx_n   20 ns    clk_orx, clk_core           ORx capture logic resets and ORx samples are
+                                                 dropped. An update in its capture phase
+                                                 aborts with ORX_RESET.
+presetn     40 ns    pclk, clk_core              APB slave resets. A core access in progress
+                                                 completes with no answer.
+==========  =======  ==========================  ==============================================
 
-=====  ==========================================================  ===============
-Edge   Ports                                                       Position
-=====  ==========================================================  ===============
-West   tx_in_a_*, tx_in_b_*                                        y = 36 to 70 um
-East   tx_out_a_*, tx_out_b_*                                      y = 4 to 44 um
-North  clk_core                                                    centre
-South  clk_orx, orx_*                                              west part
-South  pclk, apb_*, irq, resets, frame_trig, scan ports            rest
-=====  ==========================================================  ===============
+frame_trig is asynchronous too. It enters a two-flop synchronizer on clk_core
+and must stay high and low for at least 3 clk_core cycles each (Lauenburg-DPD
+Interface Specification, section 1). In scan_mode the outputs of the reset
+synchronizers follow the reset pins (section 5).
 
-The supply pins (VDD, VSS) are on M9. Signal routing inside the block uses M1
-to M7, and M8 and M9 carry its power grid. The block's static IR drop is at
-most 2% of the supply on each rail, measured from its M9 pins at the power of
-the workload run. This is the block's share only. The chip grid adds its own
-drop, which must be budgeted at chip level.
-
-6 Scan
+5 Scan
 ======
 
-The block has ten scan chains, and no chain mixes clocks. Chains 0 to 7
-(scan_in[7:0] to scan_out[7:0]) are on clk_core, chain 8 on clk_orx and
-chain 9 on pclk. The library scan flip-flop has only an inverting output, so a
-chain of odd length returns its input inverted. The clk_core chains hold
-2,054 to 2,057 flip-flops, chain 8 holds 152 and chain 9 holds 86. The order
-of each chain is written by the flow to ``build/dpd/reports/scan_chains.txt``.
+The block has ten scan chains, and no chain mixes clocks. The chains are
+listed in the following table with the lengths of run route1.
 
-In the ``shift`` mode every clock runs at 10 ns, scan_mode is held at 1 and
-scan_en is free with an input delay, so the scan enable fan-out inside the
-block is timed. scan_mode = 1 also makes every reset synchronizer follow its reset pin. In
-functional use scan_mode and scan_en must be held at 0.
+=======  ===========================  ========  ======================
+Chain    Scan ports                   Clock     Flip-flops (route1)
+=======  ===========================  ========  ======================
+0 to 7   scan_in[7:0], scan_out[7:0]  clk_core  2,054 to 2,057 each
+8        scan_in[8], scan_out[8]      clk_orx   152
+9        scan_in[9], scan_out[9]      pclk      86
+=======  ===========================  ========  ======================
 
-7 Four instances
+The clk_core flip-flops are ordered by clock region (CAP, CTRL, ACT_B, ACT_A,
+SOLVE, COV) and, within a region, by location in a serpentine through bands
+4.32 um high from south to north. The list is then cut into eight chains of
+equal count. The clk_orx and pclk chains run north through the west half of
+their flip-flops and back south through the east half. The present stitching
+cuts the same flip-flops into eight equal shares as in run route1, so it
+keeps these counts, and the chain report of the final run gives each chain's
+order. The first stage of a synchronizer stands right ahead of its second
+stage and never at a chain's end. The reset synchronizers have no scan
+version and are on no chain.
+
+The library scan flip-flop (SDFH) has a QN output only, so every stage
+inverts, and a chain of odd length returns its data inverted.
+
+A tester holds scan_mode at 1, which makes every reset synchronizer follow
+its reset pin, clocks clk_core, clk_orx and pclk in phase at 10 ns (100 MHz),
+holds the resets high and sets scan_en high to shift. The SE pin of every
+regional clock gate is driven by scan_en, so all regions are clocked while a
+chain shifts. scan_out follows the last flip-flop of its chain only while
+scan_en is high, and it is held low while scan_en is low. In functional use
+scan_mode and scan_en must be held at 0.
+
+6 Power
+=======
+
+VDD and VSS are on M9 as straps 1.6 um wide at a pitch of 10.8 um, running
+north-south over the height of the core. In run route1 each net had 25
+straps from y = 2.151 to 183.609 um, those of VSS centred at
+x = 4.16 + 10.8 n um and those of VDD at x = 6.56 + 10.8 n um (n = 0 to 24),
+0.8 um apart. The layers of the grid are listed in the following table.
+
+======  ==========  ==========  ==================================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==================================================
+M1, M2  0.018       0.54        rails along the rows
+M5      0.12        5.4         straps, also over the macros to their M4 pins
+M6      0.288       10.8        straps
+M7      0.544       10.8        straps
+M8      1.6         10.8        straps
+M9      1.6         10.8        straps and supply pins
+======  ==========  ==========  ==================================================
+
+The M6 and M7 straps are new since run route1, whose via stacks from M5 to
+M8 missed the DRC deck's M6 width and V7 enclosure rules.
+
+No valid power figure of the block has been measured yet. The power check of
+run route1 reported 114.6 mW (workload, func, TT), but its workload clocked
+clk_orx at 3.552 ns, faster than the 4.069 ns that func signs off, so the
+check stayed open and no IR drop was computed.
+
+.. power figure of the final run
+
+**The block's power is the figure of the sign-off power check of the final
+run, run route2, which is pending.**
+
+The specification limits the block's static IR drop to 2% of the supply on
+each rail. The figure is that of the sign-off IR check. It covers the
+block's own grid, fed at its M9 pins, down through the straps and rails to
+the cells and the macros' M4 supply pins, at the workload's power on the
+final netlist with extracted parasitics (func, TT). Each SRAM draws the
+specification's power, listed in the following table.
+
+==================  =========  =========  =======
+Master              Instances  Each       Total
+==================  =========  =========  =======
+fakeram_256x128     4          4.0 mW     16.0 mW
+fakeram7_128x64     2          2.0 mW     4.0 mW
+fakeregfile_128x64  2          2.0 mW     4.0 mW
+fakeregfile_64x64   2          1.5 mW     3.0 mW
+Total               10                    27.0 mW
+==================  =========  =========  =======
+
+The block's figure does not cover the chip's grid, the package, dynamic drop
+or current density. The drops of the chip grid and of the block grid add, so
+the chip's grid must hold its own drop at the M9 pins of every instance
+within what the chip allots to the supply, less the block's 2%. The four
+instances draw from the chip grid at the same time, and the chip's IR
+analysis must take the power of the final run for each of them.
+
+7 Hand-off views
 ================
 
-Each of the four instances has its own TX, ORx and APB ports, interrupt and
-scan ports. The clock, reset and frame trigger sources can be shared between
-instances, while each clk_orx comes from the converter of its own antenna
-pair. Every instance needs the core area of section 1 with the outline given
-in its LEF.
+The hand-off views are written by ``make views`` from the final database and
+the parasitics of the sign-off run, into ``build/dpd/views/``. They are
+listed in the following table.
 
-8 APB and interrupts
-====================
+===================  ==============================================================
+View                 Content
+===================  ==============================================================
+dpd.gds              layout of the block, with empty SRAM cells
+dpd.lef              abstract: outline, signal pins on the edges, supply pins VDD
+                     and VSS on M9, M1 to M9 blocked elsewhere
+dpd.v                netlist without fill, decap and tap cells
+dpd_pg.v             netlist of every instance with its supply connections, for LVS
+dpd_CORNER.spef      parasitics extracted from the routed layout (SS, TT, FF)
+dpd_MODE_CORNER.sdc  constraints of each mode (func, shift) at each corner
+dpd_MODE_CORNER.lib  timing model of each mode at each corner
+readback.txt         result of reading every view back in the tool that takes it
+===================  ==============================================================
 
-An APB access passes to the clk_core registers through a toggle handshake
-and completes with apb_pready after about 6 to 10 pclk cycles, so the APB
-fabric must allow wait states. An access that is refused completes with
-apb_pslverr = 1 and read data 0. The refusal rules are given in the Interface
-Specification, section 2.
+The SRAM macros have typical-only timing views, which stand at every
+corner, so the timing models are estimates. The models hold none of the
+block's derates and clock uncertainties, and their inputs are timed from an
+ideal edge. The parent must therefore apply its own derates, uncertainties
+and port drivers. Each model gives the block's minimum and maximum clock
+tree path for every clock.
 
-irq is a level in the pclk domain. It is high while DONE or ABORT is pending
-with its enable set in the IRQ register, and it falls once software has
-written 1 to the pending bit. It follows an event in the core after a
-two-flop synchronizer.
+The port budgets count from the register nearest the mean clock arrival at
+each corner, so the constraints are written for each corner. The sign-off
+run extracts the parasitics once, so the three SPEF files are the same and
+the corners differ in the cell libraries only. The SRAM layouts are not in
+the GDS and must be merged at chip level. The views of run route1 and their
+readback are described in run views1, where OpenSTA on the netlist, SPEF
+and SDC gave the sign-off run's worst setup slack at func SS and worst hold
+slack at func FF within 1 ps.
 
-9 Sign-off status
-=================
+8 Clock regions
+===============
 
-The block is not signed off yet. The README gives the sign-off status of the
-hand-off views and the figures of the latest run.
+The clock region table gives the gate location, gate arrival, insertion and
+skew of each regional gate, of CTRL and of clk_orx, with the columns of the
+Lauenburg-DPD Block Specification, section 5.5. It comes from
+scripts/clock_table.tcl on the final database, with the parasitics that the
+ECO stage extracts from the routed wires by the platform's rules (the same
+rules as the sign-off run's, which gave the same worst slack on run
+route1). The table of the final run follows.
+
+.. region table of the final run
+
+9 Checks run and not run
+========================
+
+The checks on the block, and the checks that were not run, are listed in the
+following table.
+
+======================================  ======  ==================================================
+Check                                   Run     Result
+======================================  ======  ==================================================
+Whole sign-off run                      route1  SIGNOFF FAIL. Missed slack (setup -29.9 ps at SS,
+                                                hold -6.2 ps at FF), electrical, clocks, sdc and
+                                                drc. rtl, power and ir stayed open. The other
+                                                checks passed their items, lvs, antenna and
+                                                equiv among them. The verdict is FAIL because
+                                                15 pending rows had become stale.
+Own checks                              route1  Clock table missed (insertion 528.9 ps, skew
+                                                130.0 ps). X check on the final netlist failed
+                                                (scan_out unknown after reset). SLVT share,
+                                                utilization, gated share and scan shift passed.
+Whole sign-off run, own checks          route2  pending
+Scan shift, X check with scan_out gate  -       not run yet
+Hand-off views and their readback       views1  written and read back on run route1
+Chip-level flat timing                  -       not run
+Chip-level IR drop                      -       not run
+Current density, dynamic drop           -       not run
+SRAM timing beyond the typical views    -       not run (10% derate on the typical views)
+ATPG patterns and fault coverage        -       not run
+======================================  ======  ==================================================
+
+.. result of the final run
+
+The figures of run route2, the final run, are pending and will be entered
+here.

@@ -634,8 +634,23 @@ positions follow from the macro widths and channels.
 --------------
 
 The grid has M1 and M2 rails, M5 straps that also reach the macros' M4
-supply pins, and M8 and M9 straps. The supply pins are on M9. Signal routing
-uses M1 to M7, and M8 and M9 carry only power.
+supply pins, M6 and M7 straps, and M8 and M9 straps. Each layer joins the
+next through its own straps, since a stack from M5 to M8 needs landings on
+M6 and M7 wider than the rules allow. The supply pins are on M9. Signal
+routing uses M2 to M7, and M8 and M9 carry only power. The straps are given
+in the following table.
+
+=====  =========  ==========  ========  =========
+Layer  Direction  Width (um)  Pitch     Cut pitch
+=====  =========  ==========  ========  =========
+M5     vertical   0.120       5.4 um    -
+M6     horizontal 0.288       10.8 um   0.078 um
+M7     vertical   0.544       10.8 um   0.078 um
+M8     horizontal 1.600       10.8 um   0.078 um
+M9     vertical   1.600       10.8 um   0.114 um
+=====  =========  ==========  ========  =========
+
+The cut pitch applies to the vias from the layer below.
 
 7 Implementation targets
 ========================
@@ -703,9 +718,15 @@ scan_in[9], scan_out[9]        pclk      every pclk flip-flop
 The library scan flip-flop (SDFHx1 and its drives) has only a QN output, so
 every stage inverts. A chain of odd length returns its input inverted, and
 the shift simulation accounts for the parity of each chain. The clk_core
-flip-flops are split into eight stripes of equal count across the core, and
-each chain runs north through the west half of its stripe and back south
-through the east half, so both ends lie near the scan pins. The first stage
+flip-flops are taken one clock region after the other (CAP, CTRL, ACT_B,
+ACT_A, SOLVE, COV), each region in serpentine order through bands of 4.32 um,
+and the sequence is cut into eight chains of equal length. A chain therefore
+crosses from one regional tree to another at most a few times, and only
+there does a shift path see the skew between regions. Each scan_out is
+driven through an AND gate with scan_en, so it is low whenever scan_en is
+low and known right after reset. The clk_orx and pclk chains run north
+through the west half of their flip-flops and back south through the east
+half. The first stage
 of a synchronizer stands in its chain right ahead of its second stage and
 never at a chain's end, so its output reaches no other register and no scan
 output can go metastable in the ``func`` mode. The reset synchronizers use flip-flops with

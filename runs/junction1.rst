@@ -61,8 +61,8 @@ inserted.
 2 Results
 =========
 
-The clock table of 4_cts.odb before (the flow run of 25 December, gates at
-their sink centres, 4_cts.odb of 10:03) and after this run is compared in
+The clock table of 4_cts.odb of run route2 (gates at their sink centres)
+and of this run is compared in
 the following table (SS, 5% late derate, placement parasitics, ps).
 
 ========  =========  =========  ======  ========  ========  ======
