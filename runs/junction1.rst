@@ -196,7 +196,11 @@ Two faults in the measurements of the tree stages were found on the way.
   needs delay on the near subtrees (CTRL and ACT_A beside the junction),
   which the sizes tried cannot give, and a faster reach to the far corners.
   Tree edges carried on M6 and M7 (about 0.012 kOhm/um) would give that
-  reach, but only if the estimate and the router are told so.
+  reach, but only if the estimate and the router are told so. The clock
+  table of this run's 4_cts.odb, with the clock wires estimated at M6's
+  resistance in place of the platform's clock value, read 395.5 ps of
+  insertion and 135.1 ps of skew (gates at 93 ps, CTRL from 260.4 ps, COV
+  up to 395.5 ps), so the reach alone does not close either limit.
 * Setup WNS after repair is -7.6 ps (TNS -69.2 ps), where it was +9.0 ps.
   The failing paths were not analysed.
 * The trim raised the worst register clock-pin slew at SS from 38.0 to

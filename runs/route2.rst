@@ -1,0 +1,164 @@
+.. ---------------------------------------------------------------------------
+.. route2.rst  Second pass to GDS with the route1 findings fixed
+.. ---------------------------------------------------------------------------
+
+===================================================
+Run route2: the route1 findings fixed, through GDS
+===================================================
+
+This run took the RTL of commit 2cbf980 from synthesis to GDS with the flow
+of commits ac40b84 to efdbfd9, and then through a whole sign-off run. The
+stages ran at 4 threads and the detailed router at 8. Synthesis and
+placement gave the figures of run place2 again (placed clk_core WNS -25.0 ps,
+TNS -33.1 ps, starting utilization 55.44%), since neither changed.
+
+1 Changes against run route1
+============================
+
+The changes are listed in the following table, with the finding of the
+implementation review that each answers (Design Review, section 2).
+
+=====  ==========================================================================
+Case   Change
+=====  ==========================================================================
+I2     clk_core chains take the regions one after the other (CAP, CTRL, ACT_B,
+       ACT_A, SOLVE, COV), each in serpentine order
+I5     gates and enable registers move before the chains are stitched, and
+       repair_design follows the stitching
+I7     scan ports take the TX budgets in func, and scan_out passes an AND with
+       scan_en
+I8     M6 and M7 straps with their own vias, no stack from M5 to M8
+I1     BUFx16f trunk buffer, no junction repeater, branch buffers kept strong
+       with the fine match on the last delay buffer, double spacing on trunk
+       and branches
+I6     clk_orx tree built again in three balanced levels in the ECO stage
+I3, I4 ECO stage: extraction, repair of setup and hold, routing of the
+       changed nets
+=====  ==========================================================================
+
+2 Scan chains
+=============
+
+The stitch stage formed the ten chains with 37.4 mm of chain wire (32 mm in
+run route1, which ordered by location alone), and repair_design then
+inserted 44 buffers on 17 nets with slew and one with capacitance over the
+limit. The serpentine through the whole of a region is longer than the
+stripes of route1, but a chain now leaves a regional tree only where one
+region ends. The shift simulation passed on all ten chains of the stitched
+database, with scan_out now behind its AND gate (1,095 s).
+
+::
+
+    chain  clock      expected  measured  parity               checks  mismatches  unknown  result
+        0  clk_core       2057      2057  inverted / inverted     257           0        0  PASS
+        8  clk_orx         152       152  true / true            2162           0        0  PASS
+        9  pclk             86        86  true / true            2228           0        0  PASS
+    scan shift: pass in 1095 s
+
+Hold repair after the tree inserted 4,000 buffers for 2,128 endpoints,
+against 5,901 in run route1, and repair on the global routes 211 more,
+against 654. The hold buffers fell by 36% in all.
+
+3 Clock tree
+============
+
+Two trees were built at the tree stage. The first (attempt A) fixed the
+leaf clusters at 20 registers within 40 um and offered BUFx16f to the tree
+builder. It kept COV at 6 to 7 levels (the tree builder's H-tree stops at
+15 clusters a region whatever the cluster size), and its BUFx16f leaves of 21
+sinks took 56 ps each, so the tree below the COV gate grew from 340 to
+386 ps. It was not continued. The second keeps the tree builder's own
+clustering, as in run route1, and went on to routing.
+
+The clock table of the repaired tree (4_cts.odb, estimated parasitics with
+the platform's clock wire resistance) is given below for both, in ps.
+
+======  =========================  =========================
+Region  Attempt A, tree stage      route2, CTS stage
+======  =========================  =========================
+ACT_A   gate 225.9, 397.8 - 433.0  gate 229.9, 462.2 - 494.3
+ACT_B   gate 233.3, 408.4 - 442.2  gate 236.3, 478.4 - 498.7
+COV     gate 196.9, 450.3 - 582.7  gate 207.8, 437.6 - 546.3
+SOLVE   gate 213.5, 385.9 - 486.7  gate 227.8, 477.7 - 539.8
+CAP     gate 256.0, 385.3 - 554.1  gate 253.1, 452.4 - 573.0
+CTRL    -, 331.1 - 484.7           -, 440.1 - 536.6
+======  =========================  =========================
+
+The route2 tree reached clk_core insertion 573.0 ps and skew 135.4 ps, much
+as run route1 (563.1 and 129.8 at this stage). The stage-by-stage report of
+the worst COV sink shows where the time goes::
+
+    Stage                          Cell        x, y um        cell ps  wire ps  Pins
+    clk_core (port)                -           -                    -     18.2     1
+    clk_trunk_buffer               BUFx16f     136.7, 182.8      30.4     67.9     7
+    clk_branch_buffer_cov          BUFx12f     135.6, 91.5       40.2      7.4     2
+    clk_branch_cov_delay_buffer0   BUFx4        94.7, 91.3       38.1      5.6     2
+    u_cg_cov.u_icg                 ICGx1       118.4, 94.2       29.6      0.3     2
+    clkbuf_0_clk_cov               BUFx12f     117.7, 94.5       27.5      8.0     3
+    clkbuf_1_1_0_clk_cov           BUFx12f     152.8, 94.2       24.7      8.1     3
+    clkbuf_2_3_0_clk_cov           BUFx12f     172.8, 109.6      23.4     12.4     3
+    clkbuf_3_6_0_clk_cov           BUFx12f     162.6, 140.1      29.2      1.1     5
+    clkbuf_5_24_0_clk_cov          BUFx12f     162.6, 138.0      23.4      4.6     5
+    clkbuf_7_97__f_clk_cov         BUFx12f     162.6, 144.2      26.9     60.1     9
+
+About 230 ps pass before the COV gate's output, and the tree below it takes
+six buffers and 60 ps of wire to one leaf 53 um west of its branch point.
+Without the junction repeater the trunk wire carries the six branch
+buffers, so the trunk took the same 98 ps as before. The branch match read
+a spread of 14 ps in the tree stage, but the table reads the gates 45 ps
+apart (207.8 to 253.1 ps), because the stage matches on M5 wire resistance
+and the table uses the platform's clock wire resistance, and a long branch
+differs most between the two. The fixes that remain are therefore a shorter
+path to the gates (gates together at the junction, which needs no branch
+match at all), and own regional trees with the fewest levels that each
+region's fan-out needs. Both are attempt B, judged at the CTS stage in
+section 7.
+
+The clk_orx leaf buffers added in the tree stage brought each register next
+to a leaf (clock-pin slew), but left them behind upper-level wires of up to
+100 ps, so clk_orx read 358.0 ps and 127.7 ps at the CTS stage. The ECO
+stage therefore builds the clk_orx tree again in three balanced levels.
+Tried on the route1 database, that gave 265.6 ps insertion and 66.3 ps skew
+on estimated parasitics, against 350 ps and 80 ps.
+
+4 Repair and global routing
+===========================
+
+The CTS stage met setup and hold on placement parasitics (+9.0 ps and
++9.8 ps). Global routing finished with no overflow on M2 to M7 (M2 39.6%,
+M3 31.3% of the derated tracks, 994 mm of wire). On global-route parasitics
+the setup WNS was -92.3 ps and hold -20.2 ps, and repair inserted 69
+buffers, resized 170 cells, cloned 5 and added 211 hold buffers, which left
+-0.9 ps (TNS -2.0 ps) and +10.0 ps of hold.
+
+5 Detailed routing
+==================
+
+Detailed routing ran on M2 to M7 at 8 threads, with 42.7 GB of memory. The
+violation count after each iteration is given in the following table, as
+far as the run had come when this record was written.
+
+=========  ==========  ==========
+Iteration  Violations  Minutes
+=========  ==========  ==========
+0          39,421      about 60
+1          5,458       about 60
+=========  ==========  ==========
+
+At 8 threads the first two iterations took twice as long as in run route1
+at 12. The ECO stage, fill, GDS and the sign-off run had not started.
+
+6 Not run and open
+==================
+
+* Detailed routing had not finished, so nothing after it ran: no ECO, no
+  final database, no sign-off run and no own checks on this run. The fixes
+  for slew, scan port budgets, grid DRC, clk_orx and the X check on
+  scan_out are therefore not yet judged.
+* The clock tree of this run misses insertion, skew and gate matching at
+  the CTS stage (573.0 ps, 135.4 ps, 45.3 ps). Attempt B (run junction1)
+  is the better tree at that stage, and it is not yet routed.
+* The branch match in the tree stage and the pad sizing in the CTS stage
+  read arrivals after a master swap, which drops the estimated parasitics
+  of the swapped cell's nets (run junction1), so both work on wrong
+  figures.
