@@ -359,10 +359,12 @@ route2 is the first run with every fix below.
        every region is padded to the deepest.
      - high
      - Run route2 keeps OpenROAD's regional trees with a stronger trunk and
-       matched branches, which moved the CTS-stage figures little. Gates
-       standing together at the junction with own balanced regional trees
-       are attempt B, judged at the CTS stage (runs/route2.rst).
-     - runs route2, attempt B
+       matched branches, which moved the CTS-stage figures little (573.0 ps,
+       135.4 ps). Attempt B puts the gates together at the junction with own
+       balanced regional trees (423.9 ps, 139.0 ps). Attempt C carries that
+       tree on M5 to M7 and delays the near subtrees (357.1 ps, 32.9 ps on
+       clock wires estimated at M6's resistance). None is routed yet.
+     - runs route2, junction1, junction2
    * - I2
      - The chains were stitched by location alone and crossed the regional
        trees often, and repair inserted 6,555 hold buffers, most on scan

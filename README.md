@@ -42,8 +42,8 @@ run and the commit of the flow that made it; the runs are recorded in
 | Global routing overflow, M2 to M7 | none | 0 | route2, ac40b84 |
 | clk_core setup after global routing, SS | 0 ps | -0.9 ps, TNS -2.0 ps | route2, ac40b84 |
 | Hold after global routing, SS and FF | 0 ps | +10.0 ps | route2, ac40b84 |
-| clk_core insertion, SS | at most 350 ps | 528.9 ps routed (missed); 423.9 ps at CTS, attempt B | route1 27466f7; junction1 |
-| clk_core skew, all sinks, SS | at most 80 ps | 130.0 ps routed (missed); 135.4 ps at CTS | route1 27466f7; route2 ac40b84 |
+| clk_core insertion, SS | at most 350 ps | 528.9 ps routed (missed); 357.1 ps at CTS, attempt C, clock wires estimated on M6 | route1 27466f7; junction2 patch |
+| clk_core skew, all sinks, SS | at most 80 ps | 130.0 ps routed (missed); 32.9 ps at CTS, attempt C, same estimate | route1 27466f7; junction2 patch |
 | clk_orx insertion and skew | 350 ps, 80 ps | 210.0 ps, 48.7 ps routed; 265.6 and 66.3 ps with the ECO rebuild, estimated | route1 27466f7; efdbfd9 |
 | Regional gates clocked together | within 10 ps | 22.2 ps routed (missed); 1.4 ps at CTS, attempt B | route1 27466f7; junction1 |
 | Detailed routing, M2 to M7 | no violation | 0 after 8 iterations | route1, 27466f7 |
@@ -88,13 +88,19 @@ hold buffers against 6,555, and its detailed routing was still running when
 this was written, so none of these fixes has yet been judged by the sign-off
 command ([runs/route2.rst](runs/route2.rst)).
 
-The clock tree misses its targets by the widest margin. Two attempts
-followed run route1: route2 kept the tree builder's regional trees with a
-stronger trunk (573.0 ps and 135.4 ps at the CTS stage), and attempt B put
-all gates together at the junction with own balanced regional trees
-(423.9 ps and 139.0 ps at the CTS stage, [runs/junction1.rst](runs/junction1.rst)).
-The far corners of COV and CAP lie about 313 um of clock path from the pin,
-and the subtrees beside the junction arrive about 100 ps before them.
+The clock tree misses its targets by the widest margin after routing.
+Three attempts followed run route1, each judged at the CTS stage. Route2
+kept the tree builder's regional trees with a stronger trunk (573.0 ps and
+135.4 ps). Attempt B put all gates together at the junction with own
+balanced regional trees (423.9 ps and 139.0 ps,
+[runs/junction1.rst](runs/junction1.rst)), and showed that the far corners
+lie about 313 um of clock path from the pin while the subtrees beside the
+junction arrive about 100 ps earlier. Attempt C carried that tree on M5 to
+M7 with BUFx24 upper levels and delayed the near subtrees by BUFx2 chains
+([runs/junction2.rst](runs/junction2.rst)): 357.1 ps and 32.9 ps with
+2,992 hold buffers, on clock wires estimated at M6's resistance, which holds
+only if routing keeps the tree on those layers. Attempts B and C are kept
+as patches and are not yet in the flow or routed.
 
 `make signoff` has not yet run from a clean checkout, so no figure above
 comes from one. The open items stand in [signoff/pending](signoff/pending),
