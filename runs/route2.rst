@@ -134,27 +134,57 @@ buffers, resized 170 cells, cloned 5 and added 211 hold buffers, which left
 5 Detailed routing
 ==================
 
-Detailed routing ran on M2 to M7 at 8 threads, with 42.7 GB of memory. The
-violation count after each iteration is given in the following table, as
-far as the run had come when this record was written.
+Detailed routing ran on M2 to M7 at 8 threads and reached 0 violations in
+seven iterations and 2 h 55 min, with a memory peak of 43.7 GB. The
+violation count after each iteration is given in the following table, with
+run route1's at 12 threads beside it.
 
-=========  ==========  ==========
-Iteration  Violations  Minutes
-=========  ==========  ==========
-0          39,421      about 60
-1          5,458       about 60
-=========  ==========  ==========
+=========  ======  ======
+Iteration  route2  route1
+=========  ======  ======
+0          39,421  40,261
+1          5,458   5,430
+2          3,758   3,784
+3          100     124
+4          5       8
+5          5       1
+6          0       1
+7          -       0
+=========  ======  ======
 
-At 8 threads the first two iterations took twice as long as in run route1
-at 12. The ECO stage, fill, GDS and the sign-off run had not started.
+The routed design has 760 mm of signal wire (M2 214 mm, M3 278 mm, M4
+157 mm, M5 42 mm, M6 67 mm, M7 2 mm) and 1.44 million vias, and
+check_antennas found nothing. At 8 threads the router took 1.7 times as long
+as route1's at 12. The ECO stage started on the routed database at once.
+
+6 ECO stage
+===========
+
+The ECO stage opened the routed database and first built the clk_orx tree
+again: 158 sinks, 62 tree buffers and dummy loads removed, 16 leaf buffers
+of at most 12 sinks, 4 group buffers and a root buffer. It then extracted
+the routed wires with the platform's rules, which gave run route1 the same
+worst setup slack as the sign-off run (-29.9 ps, TNS -614.6 ps). Run
+route2 read as follows before repair, with the new clk_orx nets not yet
+routed::
+
+    routed   setup   -13.9 ps  TNS     -33.5 ps  hold   -11.9 ps
+
+Setup missed on 5 endpoints, against 54 in route1. The worst path runs
+from u_orx_capture.done_tag_error_reg to u_ctrl.aborted_q[15]_reg under
+the 888.88 ps bound of the ORx done crossing. Repair swapped three cells to
+SLVT, which left +0.4 ps, and inserted 33 hold buffers for 35 endpoints,
+most at the clk_orx macro inputs whose clock moved with the new tree. Hold
+repair timed the changed nets on wire-load models (EST-0027). In all 40
+cells were added and 92 nets lost their wires for the router.
 
 6 Not run and open
 ==================
 
-* Detailed routing had not finished, so nothing after it ran: no ECO, no
-  final database, no sign-off run and no own checks on this run. The fixes
-  for slew, scan port budgets, grid DRC, clk_orx and the X check on
-  scan_out are therefore not yet judged.
+* The ECO stage, fill, GDS, the sign-off run and the own checks had not
+  finished when this record was written. The fixes for slew, scan port
+  budgets, grid DRC, clk_orx and the X check on scan_out are therefore not
+  yet judged.
 * The clock tree of this run misses insertion, skew and gate matching at
   the CTS stage (573.0 ps, 135.4 ps, 45.3 ps). Attempt B (run junction1)
   is the better tree at that stage, and it is not yet routed.
