@@ -181,8 +181,10 @@ cells were added and 92 nets lost their wires for the router.
 6 Not run and open
 ==================
 
-* The ECO stage, fill, GDS, the sign-off run and the own checks had not
-  finished when this record was written. The fixes for slew, scan port
+* The ECO stage's detailed routing of the changed nets had reached a fifth
+  of its first iteration with no violation (8 minutes, 42.4 GB) when this
+  record was written, and fill, GDS, the sign-off run and the own checks
+  had not started. The fixes for slew, scan port
   budgets, grid DRC, clk_orx and the X check on scan_out are therefore not
   yet judged.
 * The clock tree of this run misses insertion, skew and gate matching at

@@ -84,8 +84,11 @@ scan_en, a stronger clock trunk, an ECO stage on the routed database that
 also rebuilds the clk_orx tree, and a workload at the func clocks. Run
 route2 carries all of them. It reached global routing with no overflow,
 -0.9 ps of setup and +10.0 ps of hold on global-route parasitics, and 4,211
-hold buffers against 6,555, and its detailed routing was still running when
-this was written, so none of these fixes has yet been judged by the sign-off
+hold buffers against 6,555. Detailed routing ended with no violation, and
+the ECO stage's extraction read -13.9 ps of setup on 5 endpoints (route1:
+-29.9 ps on 54, on the same extraction), which its repair brought to
++0.4 ps. The ECO's routing of the changed nets was still running when this
+was written, so none of these fixes has yet been judged by the sign-off
 command ([runs/route2.rst](runs/route2.rst)).
 
 The clock tree misses its targets by the widest margin after routing.
