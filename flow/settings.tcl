@@ -160,5 +160,5 @@ set m8_m9_cut_pitch  0.114
 
 set place_density    0.62
 set signal_layers    {M2 M7}
-set clock_layers     {M4 M7}
+set clock_layers     {M5 M7}
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

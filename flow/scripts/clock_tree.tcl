@@ -70,12 +70,18 @@ proc sink_center {iterms} {
 }
 
 # A point that falls on a macro moves to the nearest side outside its halo.
+# The macro boxes are looked up once, since a scan of every instance for
+# each of the many tree buffers takes minutes.
 proc clear_of_macros {x y} {
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [$::block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend ::macro_boxes [$inst getBBox]
+            }
         }
-        set box [$inst getBBox]
+    }
+    foreach box $::macro_boxes {
         set x0 [expr {[$box xMin] / double($::dbu) - 3.0}]
         set y0 [expr {[$box yMin] / double($::dbu) - 3.0}]
         set x1 [expr {[$box xMax] / double($::dbu) + 3.0}]
@@ -87,6 +93,39 @@ proc clear_of_macros {x y} {
         }
     }
     return [list $x $y]
+}
+
+# The trunk runs from the pin down the gap between the covariance pairs to
+# the junction just under them. Returns the trunk's x, its top and the
+# junction's y in um.
+proc clock_junction {} {
+    set pin_box [[lindex [[$::block findBTerm clk_core] getBPins] 0] getBBox]
+    set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::dbu}]
+    set trunk_top [expr {[$pin_box yMin] / double($::dbu) - 3.0}]
+    set cov_bottom 1e9
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {^u_cov_(a1|b0)\.} [$inst getName]]} {
+            set cov_bottom [expr {min($cov_bottom, [[$inst getBBox] yMin] / double($::dbu))}]
+        }
+    }
+    if {$cov_bottom > 1e8} {
+        error "covariance macros u_cov_a1 and u_cov_b0 not found"
+    }
+    return [list $trunk_x $trunk_top [expr {$cov_bottom - 6.0}]]
+}
+
+# Slots at the junction, west to east, for the five gates and the CTRL
+# stand-in. Each slot holds the gate, the root buffer of its tree east of
+# it and the enable cells in the rows below.
+set junction_slots {CAP COV CTRL ACT_B ACT_A SOLVE}
+
+proc junction_slot {region} {
+    lassign [clock_junction] trunk_x trunk_top junction_y
+    set index [lsearch -exact $::junction_slots $region]
+    if {$index < 0} {
+        error "no junction slot for $region"
+    }
+    return [list [expr {$trunk_x + ($index - 2.5) * 3.24 - 0.5}] [expr {$junction_y - 1.62}]]
 }
 
 # The enable register of a gate and any inverter after it. The scan flops
@@ -166,6 +205,129 @@ proc add_leaf_buffers {root_name size master} {
             }
             new_buffer ${root_name}_leaf_buffer$count $master $x $y $net $leaf_net
             incr count
+        }
+    }
+    return $count
+}
+
+# Number of groups that split_groups forms from the given count.
+proc group_count {count size} {
+    if {$count <= $size} {
+        return 1
+    }
+    set half [expr {$count / 2}]
+    return [expr {[group_count $half $size] + [group_count [expr {$count - $half}] $size]}]
+}
+
+# Buffer levels of a regional tree: the leaves, then one level for each
+# grouping up to a single root.
+proc tree_levels {count leaf_size fanout} {
+    set nodes [group_count $count $leaf_size]
+    set levels 1
+    while {$nodes > 1} {
+        set nodes [group_count $nodes $fanout]
+        incr levels
+    }
+    return $levels
+}
+
+# A regional tree: the sinks split into leaves with a buffer at each leaf's
+# centre, the leaf buffers split into groups with a buffer at each group's
+# centre, and so on up to one root buffer at the given point, which is fed
+# from the root net. The masters are those of the leaves, the second level,
+# the levels above it and the root.
+proc build_region_tree {root_net sinks leaf_size fanout prefix root_x root_y masters} {
+    lassign $masters leaf_master group_master upper_master root_master
+    set inputs {}
+    set index 0
+    set groups [split_groups $sinks $leaf_size]
+    foreach group $groups {
+        if {[llength $groups] == 1} {
+            set x $root_x
+            set y $root_y
+            set name ${prefix}_root_buffer
+            set master $root_master
+        } else {
+            lassign [clear_of_macros {*}[sink_center $group]] x y
+            set name ${prefix}_leaf_buffer$index
+            set master $leaf_master
+        }
+        set net [new_net ${prefix}_leaf$index]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend inputs [[new_buffer $name $master $x $y $root_net $net] findITerm A]
+        incr index
+    }
+
+    set level 1
+    while {[llength $inputs] > 1} {
+        incr level
+        set groups [split_groups $inputs $fanout]
+        set next {}
+        set index 0
+        foreach group $groups {
+            if {[llength $groups] == 1} {
+                set x $root_x
+                set y $root_y
+                set name ${prefix}_root_buffer
+                set master $root_master
+            } else {
+                lassign [clear_of_macros {*}[sink_center $group]] x y
+                set name ${prefix}_level${level}_buffer$index
+                set master [expr {$level == 2 ? $group_master : $upper_master}]
+            }
+            set net [new_net ${prefix}_level${level}_$index]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend next [[new_buffer $name $master $x $y $root_net $net] findITerm A]
+            incr index
+        }
+        set inputs $next
+    }
+    return $level
+}
+
+# A tree edge longer than the given length gets repeaters along it, so that
+# a far group is reached through single-load segments rather than through a
+# long shared wire carrying the whole net's load.
+proc add_repeaters {root_name length master} {
+    set count 0
+    foreach net [region_nets $root_name] {
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set box [$driver getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} {
+                continue
+            }
+            set box [$load getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            set load_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+            set segments [expr {int(ceil($distance / $length))}]
+            set input $net
+            for {set index 1} {$index < $segments} {incr index} {
+                set fraction [expr {double($index) / $segments}]
+                lassign [clear_of_macros [expr {$driver_x + ($load_x - $driver_x) * $fraction}] \
+                             [expr {$driver_y + ($load_y - $driver_y) * $fraction}]] x y
+                set output [new_net ${root_name}_repeated$count]
+                new_buffer ${root_name}_repeater$count $master $x $y $input $output
+                set input $output
+                incr count
+            }
+            if {$input ne $net} {
+                $iterm disconnect
+                $iterm connect $input
+            }
         }
     }
     return $count

@@ -17,18 +17,20 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
-set branch_sizes {BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2}
+# Clock nets are routed on M5 to M7 only, so their wires are estimated with
+# M6's RC, a quarter of the platform's clock resistance.
+set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
 # Regional balance
 # ----------------------------------------------------------------------------
 
-# The regional trees differ in depth, so each region's mean register
-# arrival is brought to that of the deepest by buffers between its gate and
-# its tree. The gates stay matched.
+# The regional trees have the same depth, so the regions are matched as
+# built. If the spread over all registers improves, each region's root
+# buffer is sized to bring the middle of its range to that of the widest
+# region.
 proc region_sinks {root_name} {
     set pins {}
     foreach net [region_nets $root_name] {
@@ -65,71 +67,81 @@ set region_roots {
 }
 
 proc region_report {label} {
-    set means {}
+    set ranges {}
     dict for {region root} $::region_roots {
         lassign [region_arrival [lindex $root 2]] mean earliest latest count
-        dict set means $region $mean
+        dict set ranges $region [list $earliest $latest]
         puts [format "%-10s %-6s mean %6.1f  min %6.1f  max %6.1f ps  %5d registers" \
             $label $region $mean $earliest $latest $count]
     }
-    return $means
+    return $ranges
 }
 
-# Clock nets get placement parasitics only while their clocks propagate.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set means [region_report "tree"]
-set target [tcl::mathfunc::max {*}[dict values $means]]
+proc overall_spread {ranges} {
+    set earliest 1e9
+    set latest -1e9
+    dict for {region range} $ranges {
+        set earliest [expr {min($earliest, [lindex $range 0])}]
+        set latest [expr {max($latest, [lindex $range 1])}]
+    }
+    return [expr {$latest - $earliest}]
+}
 
-set pad_step 20.0
+# Clock nets get placement parasitics only while their clocks propagate. A
+# master swap drops the estimated parasitics of the cell's nets, so the
+# estimate is read back as SPEF and stays in place while roots are sized.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement -spef_file $build_dir/4_cts_estimate.spef
+foreach corner {slow fast} {
+    set spef_file $build_dir/4_cts_estimate_$corner.spef
+    read_spef -corner $corner $spef_file
+    file delete $spef_file
+}
+set ranges [region_report "tree"]
+set spread [overall_spread $ranges]
+
+set widest ""
+set widest_span -1.0
+dict for {region range} $ranges {
+    if {[lindex $range 1] - [lindex $range 0] > $widest_span} {
+        set widest $region
+        set widest_span [expr {[lindex $range 1] - [lindex $range 0]}]
+    }
+}
+lassign [dict get $ranges $widest] earliest latest
+set target [expr {($earliest + $latest) / 2.0}]
+set root_sizes {BUFx24 BUFx16f BUFx12f BUFx8 BUFx6f BUFx4}
+set built_masters {}
 dict for {region root} $region_roots {
-    lassign $root gate_name pin_name tap_name
-    set count [expr {int(round(($target - [dict get $means $region]) / $pad_step))}]
-    if {$count < 1} {
+    if {$region eq $widest} {
         continue
     }
-    set gate [$block findInst $gate_name]
-    set output [$gate findITerm $pin_name]
-    set box [$gate getBBox]
-    set net [new_net ${tap_name}_pad0]
-    $output disconnect
-    $output connect $net
-    for {set index 0} {$index < $count} {incr index} {
-        if {$index == $count - 1} {
-            set next [$block findNet $tap_name]
-        } else {
-            set next [new_net ${tap_name}_pad[expr {$index + 1}]]
+    set tap_name [lindex $root 2]
+    set buffer [$block findInst ${tap_name}_root_buffer]
+    dict set built_masters $region [[$buffer getMaster] getName]
+    set best_master ""
+    set best_error 1e9
+    foreach size $root_sizes {
+        $buffer swapMaster [master ${size}_ASAP7_75t_$main_vt]
+        lassign [region_arrival $tap_name] mean earliest latest
+        set error [expr {abs(($earliest + $latest) / 2.0 - $target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_master ${size}_ASAP7_75t_$main_vt
         }
-        new_buffer ${tap_name}_pad_buffer$index BUFx4_ASAP7_75t_$main_vt \
-            [expr {[$box xMax] / double($dbu) + 1.0 + 1.5 * $index}] [expr {[$box yMin] / double($dbu)}] $net $next
-        set net $next
     }
-    dict set pad_last $region ${tap_name}_pad_buffer[expr {$count - 1}]
+    $buffer swapMaster [master $best_master]
+}
+set trimmed [region_report "trimmed"]
+if {[overall_spread $trimmed] < $spread} {
+    puts [format "root trim kept: spread %.1f ps, %.1f ps as built" [overall_spread $trimmed] $spread]
+} else {
+    dict for {region built} $built_masters {
+        [$block findInst [lindex [dict get $region_roots $region] 2]_root_buffer] swapMaster [master $built]
+    }
+    puts [format "root trim dropped: spread %.1f ps, %.1f ps as built" [overall_spread $trimmed] $spread]
 }
 detailed_placement
-estimate_parasitics -placement
-set means [region_report "padded"]
-
-# The last pad buffer of each region is sized for the closest mean.
-if {[info exists pad_last]} {
-    dict for {region name} $pad_last {
-        set buffer [$block findInst $name]
-        set best_master ""
-        set best_error 1e9
-        foreach size $branch_sizes {
-            $buffer swapMaster [master ${size}_ASAP7_75t_$main_vt]
-            set error [expr {abs($target - [lindex [region_arrival [lindex [dict get $region_roots $region] 2]] 0])}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_master ${size}_ASAP7_75t_$main_vt
-            }
-        }
-        $buffer swapMaster [master $best_master]
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-region_report "balanced"
 unset_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

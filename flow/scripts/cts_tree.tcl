@@ -17,8 +17,11 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
+
+# Clock nets are routed on M5 to M7 only, so their wires are estimated with
+# M6's RC, a quarter of the platform's clock resistance.
+set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
@@ -42,7 +45,7 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off: [llength $macro_clock_pins]"
 
 # ----------------------------------------------------------------------------
-# Regional gates at their regions
+# Gates at the junction
 # ----------------------------------------------------------------------------
 
 set regions {
@@ -54,7 +57,7 @@ set regions {
 }
 set core_net [$block findNet clk_core]
 
-# The gates and their enable registers were placed at their regions before
+# The gates and their enable registers were placed at the junction before
 # the chains were stitched.
 dict for {region gate_name} $regions {
     set gate [$block findInst $gate_name]
@@ -62,14 +65,12 @@ dict for {region gate_name} $regions {
         error "no regional gate $gate_name"
     }
     set box [$gate getBBox]
-    set x [expr {double([$box xMin]) / $dbu}]
-    set y [expr {double([$box yMin]) / $dbu}]
-    dict set gate_location $region [list $x $y]
-    puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" $region $gate_name $x $y \
+    puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" $region $gate_name \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [llength [[[$gate findITerm GCLK] getNet] getITerms]]]
 }
 
-# CTRL has no gate. A buffer in its place gives its tree the same start.
+# CTRL has no gate. A buffer in its slot gives its tree the same start.
 set ctrl_sinks {}
 foreach iterm [$core_net getITerms] {
     if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -81,175 +82,106 @@ foreach iterm $ctrl_sinks {
     $iterm disconnect
     $iterm connect $ctrl_net
 }
-lassign [clear_of_macros {*}[sink_center $ctrl_sinks]] ctrl_x ctrl_y
-dict set gate_location CTRL [list $ctrl_x $ctrl_y]
+lassign [junction_slot CTRL] ctrl_x ctrl_y
 puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" CTRL clk_ctrl_gate $ctrl_x $ctrl_y [llength $ctrl_sinks]]
 
 # ----------------------------------------------------------------------------
-# Trunk, junction and branches
+# Trunk and junction
 # ----------------------------------------------------------------------------
 
-# The trunk runs from the pin down the gap between the covariance pairs to
-# the junction just under them.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set trunk_top [expr {[$pin_box yMin] / double($dbu) - 3.0}]
-set cov_bottom 1e9
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^u_cov_(a1|b0)\.} [$inst getName]]} {
-        set cov_bottom [expr {min($cov_bottom, [[$inst getBBox] yMin] / double($dbu))}]
-    }
-}
-if {$cov_bottom > 1e8} {
-    error "covariance macros u_cov_a1 and u_cov_b0 not found"
-}
-set junction_y [expr {$cov_bottom - 6.0}]
-
-set trunk_buffer BUFx16f_ASAP7_75t_$main_vt
-# The trunk buffer at the pin drives the trunk wire and the branch buffers
-# at the junction, with no repeater between.
+# The trunk buffer at the pin drives the trunk wire down to one junction
+# buffer, whose net clocks the five gates and the CTRL stand-in.
+lassign [clock_junction] trunk_x trunk_top junction_y
 set trunk_net [new_net clk_trunk]
-new_buffer clk_trunk_buffer $trunk_buffer $trunk_x $trunk_top $core_net $trunk_net
-set junction_net $trunk_net
-
-set branch_step 2.0
-set branch_index 0
-foreach region {ACT_A ACT_B COV SOLVE CAP CTRL} {
-    set branch_net [new_net clk_branch_[string tolower $region]]
-    set x [expr {$trunk_x + ($branch_index - 2.5) * $branch_step}]
-    new_buffer clk_branch_buffer_[string tolower $region] BUFx12f_ASAP7_75t_$main_vt \
-        $x [expr {$junction_y - 2.0}] $junction_net $branch_net
-    if {$region eq "CTRL"} {
-        new_buffer clk_ctrl_gate BUFx4f_ASAP7_75t_$main_vt $ctrl_x $ctrl_y $branch_net $ctrl_net
-    } else {
-        set gate [$block findInst [dict get $regions $region]]
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $branch_net
-    }
-    incr branch_index
+new_buffer clk_trunk_buffer BUFx16f_ASAP7_75t_$main_vt $trunk_x $trunk_top $core_net $trunk_net
+set junction_net [new_net clk_junction]
+new_buffer clk_junction_buffer BUFx12f_ASAP7_75t_$main_vt [expr {$trunk_x - 0.6}] $junction_y \
+    $trunk_net $junction_net
+new_buffer clk_ctrl_gate BUFx4f_ASAP7_75t_$main_vt $ctrl_x $ctrl_y $junction_net $ctrl_net
+dict for {region gate_name} $regions {
+    set clock_pin [[$block findInst $gate_name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $junction_net
 }
 if {[llength [$core_net getITerms]] != 1} {
     error "clk_core still has [llength [$core_net getITerms]] loads besides the trunk"
 }
 
-detailed_placement
-foreach name {clk_trunk_buffer} {
-    [$block findInst $name] setPlacementStatus FIRM
-}
-
-# ----------------------------------------------------------------------------
-# Branch matching
-# ----------------------------------------------------------------------------
-
-# Each branch is measured at its gate's clock pin. Short branches first get
-# whole buffers in front of the gate, then their branch buffer is sized to
-# land closest to the longest branch.
-proc branch_end {region} {
-    if {$region eq "CTRL"} {
-        return clk_ctrl_gate/A
-    }
-    return [dict get $::regions $region]/CLK
-}
-
-proc branch_arrival {region} {
-    set arrival [get_property [get_pins [branch_end $region]] arrival_max_rise]
-    if {$arrival eq ""} {
-        error "no arrival at [branch_end $region]"
-    }
-    return $arrival
-}
-
-proc branch_arrivals {} {
-    set arrivals {}
-    foreach region {ACT_A ACT_B COV SOLVE CAP CTRL} {
-        dict set arrivals $region [branch_arrival $region]
-    }
-    return $arrivals
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals [branch_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts "branch arrivals as placed (ps): $arrivals"
-
-set delay_step 28.0
-dict for {region arrival} $arrivals {
-    set count [expr {int(($latest - $arrival + 8.0) / $delay_step)}]
-    for {set index 0} {$index < $count} {incr index} {
-        set end [branch_end $region]
-        set pin_iterm [$block findITerm $end]
-        set net [$pin_iterm getNet]
-        set delayed [new_net [$net getName]_delay$index]
-        set box [[$pin_iterm getInst] getBBox]
-        $pin_iterm disconnect
-        $pin_iterm connect $delayed
-        new_buffer [$net getName]_delay_buffer$index BUFx2_ASAP7_75t_$main_vt \
-            [expr {[$box xMin] / double($dbu) - 1.5}] [expr {[$box yMin] / double($dbu)}] $net $delayed
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-set arrivals [branch_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts "branch arrivals with delay buffers (ps): $arrivals"
-
-# A weak branch buffer on a long wire is fast on one RC estimate and slow on
-# the next, so branch buffers stay strong and the fine match is made by the
-# last delay buffer beside the gate, or by the branch buffer where a branch
-# has none.
-set branch_sizes {BUFx16f BUFx12f BUFx8 BUFx6f}
-set delay_sizes {BUFx6f BUFx4 BUFx3 BUFx2}
-foreach region {ACT_A ACT_B COV SOLVE CAP CTRL} {
-    set buffer [$block findInst clk_branch_buffer_[string tolower $region]]
-    set sizes $branch_sizes
-    set end_net [[$block findITerm [branch_end $region]] getNet]
-    set last_delay [clock_driver $end_net]
-    if {[string match *_delay_buffer* [$last_delay getName]]} {
-        set buffer $last_delay
-        set sizes $delay_sizes
-    }
-    set best_master ""
-    set best_error 1e9
-    foreach size $sizes {
-        $buffer swapMaster [master ${size}_ASAP7_75t_$main_vt]
-        set error [expr {abs($latest - [branch_arrival $region])}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_master ${size}_ASAP7_75t_$main_vt
-        }
-    }
-    $buffer swapMaster [master $best_master]
-}
-set arrivals [branch_arrivals]
-puts "branch arrivals matched (ps): $arrivals"
-set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-puts [format "branch spread %.1f ps" $spread]
-detailed_placement
-unset_propagated_clock [all_clocks]
-
-# Trunk and branches keep double spacing on every clock layer. Double width
+# Trunk and junction keep double spacing on every clock layer. Double width
 # is not legal on ASAP7, whose width tables on M4 to M7 skip it and whose
 # deck rejects even multiples of the least width.
 create_ndr -name clock_trunk -spacing {M4:M7 0.064}
-foreach net [$block getNets] {
-    if {[regexp {^clk_(core|trunk|junction|branch_)} [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
+foreach name {clk_core clk_trunk clk_junction} {
+    assign_ndr -ndr clock_trunk -net $name
 }
 
 # ----------------------------------------------------------------------------
 # Regional trees
 # ----------------------------------------------------------------------------
 
-# The tree builder clusters the leaves itself. Fixed clusters of 20 within
-# 40 um (run route2, tree stage) gave BUFx16f leaves of 56 ps and no fewer
-# levels in COV. A second run of the tree builder in one session stops with
-# CTS-0065, so every tap is built in this one.
-set tap_nets {clk_act_a clk_act_b clk_cov clk_solve clk_cap clk_ctrl clk_orx pclk}
+set region_roots {
+    COV   {u_cg_cov.u_icg GCLK}
+    ACT_A {u_cg_act_a.u_icg GCLK}
+    ACT_B {u_cg_act_b.u_icg GCLK}
+    SOLVE {u_cg_solve.u_icg GCLK}
+    CAP   {u_cg_cap.u_icg GCLK}
+    CTRL  {clk_ctrl_gate Y}
+}
+# Levels above the second drive the long edges and repeaters on M6 and M7
+# reach 150 um, so both are BUFx24.
+set tree_masters [list BUFx8_ASAP7_75t_$main_vt BUFx16f_ASAP7_75t_$main_vt \
+                      BUFx24_ASAP7_75t_$main_vt BUFx24_ASAP7_75t_$main_vt]
+set leaf_sizes {24 20 16}
+set repeater_length 150.0
+set fanouts {8 7 6 5 4 3 2}
+
+proc region_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# COV, the largest region, sets the depth. Every other region takes the
+# largest leaf and fan-out that give it the same number of levels, so that
+# the regions match without pad buffers.
+set cov_net [[[$block findInst u_cg_cov.u_icg] findITerm GCLK] getNet]
+set depth [tree_levels [llength [region_sinks $cov_net]] [lindex $leaf_sizes 0] [lindex $fanouts 0]]
+puts "regional tree depth: $depth buffer levels"
+
+dict for {region root} $region_roots {
+    lassign $root driver_name pin_name
+    set driver [$block findInst $driver_name]
+    set net [[$driver findITerm $pin_name] getNet]
+    set sinks [region_sinks $net]
+    set shape ""
+    foreach leaf_size $leaf_sizes {
+        foreach fanout $fanouts {
+            if {$shape eq "" && [tree_levels [llength $sinks] $leaf_size $fanout] == $depth} {
+                set shape [list $leaf_size $fanout]
+            }
+        }
+    }
+    if {$shape eq ""} {
+        error "$region: no leaf size and fan-out give $depth levels for [llength $sinks] sinks"
+    }
+    lassign $shape leaf_size fanout
+    set box [$driver getBBox]
+    set root_x [expr {[$box xMax] / double($dbu) + 0.1}]
+    set root_y [expr {[$box yMin] / double($dbu)}]
+    set levels [build_region_tree $net $sinks $leaf_size $fanout [$net getName] $root_x $root_y $tree_masters]
+    set repeaters [add_repeaters [$net getName] $repeater_length BUFx24_ASAP7_75t_$main_vt]
+    puts [format "tree %-6s %5d sinks  %3d leaves of at most %2d  fan-out %d  %d levels  %2d repeaters" \
+        $region [llength $sinks] [group_count [llength $sinks] $leaf_size] $leaf_size $fanout $levels $repeaters]
+}
+
+# The tree builder is kept for the two small clocks. A second run of it in
+# one session stops with CTS-0065, so both are built in this one.
 clock_tree_synthesis \
-    -clk_nets $tap_nets \
+    -clk_nets {clk_orx pclk} \
     -root_buf BUFx12f_ASAP7_75t_$main_vt \
     -buf_list [list BUFx4_ASAP7_75t_$main_vt BUFx8_ASAP7_75t_$main_vt BUFx12f_ASAP7_75t_$main_vt] \
     -sink_clustering_enable \
@@ -265,8 +197,11 @@ puts "clk_orx leaf buffers: [add_leaf_buffers clk_orx 8 BUFx4_ASAP7_75t_$main_vt
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro clock pin joins the input net of the nearest leaf buffer of its
-# region, so it is clocked one buffer ahead of the registers beside it.
+# Each clk_core macro clock pin is driven by a BUFx12f of its own at the pin,
+# fed from the input net of the leaf buffer nearest the pin. On that
+# net a macro would be clocked one buffer ahead of the registers, and on the
+# leaf's output net its 25 fF pin would make the leaf the latest of the
+# block. The clk_orx macros stay on the input net of their leaf.
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     set best ""
@@ -274,6 +209,12 @@ foreach entry $macro_clock_pins {
     set box [[$iterm getInst] getBBox]
     set macro_x [expr {[$box xMin]}]
     set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$root_name ne "clk_orx"} {
+        lassign [$iterm getAvgXY] placed macro_x macro_y
+        if {!$placed} {
+            error "no pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
     foreach net [region_nets $root_name] {
         set driver [clock_driver $net]
         if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
@@ -298,13 +239,261 @@ foreach entry $macro_clock_pins {
     }
     if {$best eq ""} {
         set target [$block findNet $root_name]
-    } else {
+    } elseif {$root_name eq "clk_orx"} {
         set target [[$best findITerm A] getNet]
+    } else {
+        set macro_buffer [$block findInst [$best getName]_macro]
+        if {$macro_buffer eq "NULL"} {
+            lassign [clear_of_macros [expr {double($macro_x) / $dbu}] [expr {double($macro_y) / $dbu}]] x y
+            set macro_buffer [new_buffer [$best getName]_macro BUFx12f_ASAP7_75t_$main_vt $x $y \
+                [[$best findITerm A] getNet] [new_net [[[$best findITerm Y] getNet] getName]_macro]]
+        }
+        set target [[$macro_buffer findITerm Y] getNet]
     }
     $iterm connect $target
     puts [format "macro pin %-28s on %-32s (leaf buffer %.1f um away)" \
         "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$target getName] [expr {$best_distance / double($dbu)}]]
 }
+
+detailed_placement
+[$block findInst clk_trunk_buffer] setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
+# Junction report and CTRL stand-in
+# ----------------------------------------------------------------------------
+
+# The CTRL stand-in is sized to the mean delay of the gates.
+proc output_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "no arrival at $name"
+    }
+    return $arrival
+}
+
+# A master swap drops the estimated parasitics of the cell's nets, which
+# then time as bare pins, so the estimate is read back as SPEF and stays
+# in place while the stand-in and the leaves below swap masters.
+proc read_estimate {} {
+    estimate_parasitics -placement -spef_file $::build_dir/4_1_tree_estimate.spef
+    foreach corner {slow fast} {
+        set spef_file $::build_dir/4_1_tree_estimate_$corner.spef
+        read_spef -corner $corner $spef_file
+        file delete $spef_file
+    }
+}
+
+set_propagated_clock [all_clocks]
+read_estimate
+set gate_inputs {}
+set gate_outputs {}
+dict for {region gate_name} $regions {
+    lappend gate_inputs [output_arrival $gate_name/CLK]
+    lappend gate_outputs [output_arrival $gate_name/GCLK]
+}
+lappend gate_inputs [output_arrival clk_ctrl_gate/A]
+set gate_mean 0.0
+foreach arrival $gate_outputs {
+    set gate_mean [expr {$gate_mean + $arrival / [llength $gate_outputs]}]
+}
+set stand_in [$block findInst clk_ctrl_gate]
+set best_master ""
+set best_error 1e9
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
+    $stand_in swapMaster [master ${size}_ASAP7_75t_$main_vt]
+    set error [expr {abs([output_arrival clk_ctrl_gate/Y] - $gate_mean)}]
+    if {$error < $best_error} {
+        set best_error $error
+        set best_master ${size}_ASAP7_75t_$main_vt
+    }
+}
+$stand_in swapMaster [master $best_master]
+puts [format "gate clock pins %.1f to %.1f ps, gate outputs %.1f to %.1f ps, CTRL stand-in %s %.1f ps" \
+    [tcl::mathfunc::min {*}$gate_inputs] [tcl::mathfunc::max {*}$gate_inputs] \
+    [tcl::mathfunc::min {*}$gate_outputs] [tcl::mathfunc::max {*}$gate_outputs] \
+    $best_master [output_arrival clk_ctrl_gate/Y]]
+
+# ----------------------------------------------------------------------------
+# Leaf arrivals
+# ----------------------------------------------------------------------------
+
+proc register_latest {buffer} {
+    set latest -1e9
+    foreach net [region_nets [[[$buffer findITerm Y] getNet] getName]] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] isBlock])} {
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                set latest [expr {max($latest, [output_arrival $pin])}]
+            }
+        }
+    }
+    return $latest
+}
+
+proc leaf_arrivals {buffers} {
+    set arrivals {}
+    foreach buffer $buffers {
+        dict set arrivals [$buffer getName] [register_latest $buffer]
+    }
+    return $arrivals
+}
+
+proc spread_of {arrivals} {
+    set values [dict values $arrivals]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set leaves {}
+dict for {region root} $region_roots {
+    lassign $root driver_name pin_name
+    set net [[[$block findInst $driver_name] findITerm $pin_name] getNet]
+    foreach tree_net [region_nets [$net getName]] {
+        set buffer [clock_driver $tree_net]
+        if {$buffer ne "" && [string match *_leaf_buffer* [$buffer getName]]} {
+            lappend leaves $buffer
+        }
+    }
+}
+set arrivals [leaf_arrivals $leaves]
+lassign [spread_of $arrivals] earliest latest
+puts [format "leaves: %d, latest sink %.1f to %.1f ps as built" [llength $leaves] $earliest $latest]
+foreach {name arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $arrivals] 0 15] {
+    puts [format "  late leaf %-32s %.1f ps" $name $arrival]
+}
+
+# The latest leaves try a stronger buffer, which lowers the target.
+set strong_master BUFx12f_ASAP7_75t_$main_vt
+foreach buffer $leaves {
+    set arrival [dict get $arrivals [$buffer getName]]
+    if {$arrival > $latest - 5.0} {
+        set built [[$buffer getMaster] getName]
+        $buffer swapMaster [master $strong_master]
+        if {[register_latest $buffer] > $arrival} {
+            $buffer swapMaster [master $built]
+        }
+    }
+}
+set arrivals [leaf_arrivals $leaves]
+lassign [spread_of $arrivals] earliest target
+puts [format "leaves: latest sink %.1f to %.1f ps with the latest leaves strengthened" $earliest $target]
+
+# ----------------------------------------------------------------------------
+# Delay on early subtrees
+# ----------------------------------------------------------------------------
+
+# Sizing alone slows a near leaf by 25 ps at most, against a spread of over
+# 100 ps, so early subtrees get chains of BUFx2 at their input. Each tree
+# buffer takes whole BUFx2 delays of the least lateness of the leaves below
+# it, less what its drivers already took, so that an early group is delayed
+# once above its leaves rather than at each leaf.
+set delay_master BUFx2_ASAP7_75t_$main_vt
+set delay_count 0
+set chains {}
+
+proc tree_parent {buffer} {
+    if {[string match *_root_buffer [$buffer getName]]} {
+        return ""
+    }
+    set driver [clock_driver [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return $driver
+}
+
+proc insert_delay {buffer count} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    lassign [$buffer getLocation] x y
+    set first ""
+    for {set index 0} {$index < $count} {incr index} {
+        set output [new_net clk_delay$::delay_count]
+        set inst [new_buffer clk_delay_buffer$::delay_count $::delay_master \
+                      [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $net $output]
+        if {$first eq ""} {
+            set first [$inst getName]
+        }
+        set net $output
+        incr ::delay_count
+    }
+    $input disconnect
+    $input connect $net
+    lappend ::chains [list $first [$inst getName] $count]
+}
+
+# Delay of one BUFx2 in a chain at SS, taken from the chains once built.
+proc chain_stage_delay {} {
+    set total 0.0
+    set stages 0
+    foreach chain $::chains {
+        lassign $chain first last count
+        set total [expr {$total + [output_arrival $last/Y] - [output_arrival $first/A]}]
+        incr stages $count
+    }
+    return [expr {$total / $stages}]
+}
+
+# The planned BUFx2 delay is on the high side, because a stage in front of
+# a BUFx16f or BUFx24 takes up to 30 ps and a chain once placed is not
+# shortened.
+set stage_estimate 25.0
+set lateness {}
+set paths {}
+foreach buffer $leaves {
+    set late [expr {$target - [dict get $arrivals [$buffer getName]]}]
+    set path {}
+    for {set node $buffer} {$node ne ""} {set node [tree_parent $node]} {
+        set name [$node getName]
+        if {![dict exists $lateness $name] || [dict get $lateness $name] > $late} {
+            dict set lateness $name $late
+        }
+        set path [linsert $path 0 $node]
+    }
+    lappend paths $path
+}
+
+# Allotment from the root down
+set allotted {}
+foreach path $paths {
+    set above 0.0
+    foreach node $path {
+        set name [$node getName]
+        if {![dict exists $allotted $name]} {
+            dict set allotted $name [expr {max(0, int(floor(([dict get $lateness $name] - $above) / $stage_estimate)))}]
+        }
+        set above [expr {$above + [dict get $allotted $name] * $stage_estimate}]
+    }
+}
+set delayed_nodes 0
+dict for {name count} $allotted {
+    if {$count > 0} {
+        insert_delay [$block findInst $name] $count
+        incr delayed_nodes
+    }
+}
+read_estimate
+set stage_delay [chain_stage_delay]
+set arrivals [leaf_arrivals $leaves]
+lassign [spread_of $arrivals] earliest latest
+puts [format "delay chains: %d buffers on %d tree buffers, %.1f ps each, latest sink %.1f to %.1f ps" \
+    $delay_count $delayed_nodes $stage_delay $earliest $latest]
+
+# Leaves still early by more than half a stage take more at their input.
+set before $delay_count
+foreach buffer $leaves {
+    set count [expr {int(round(($target - [dict get $arrivals [$buffer getName]]) / $stage_delay))}]
+    if {$count > 0} {
+        insert_delay $buffer $count
+    }
+}
+read_estimate
+set arrivals [leaf_arrivals $leaves]
+lassign [spread_of $arrivals] earliest latest
+puts [format "delay chains: %d more buffers at leaves, %d in all, latest sink %.1f to %.1f ps (target %.1f ps)" \
+    [expr {$delay_count - $before}] $delay_count $earliest $latest $target]
+
+unset_propagated_clock [all_clocks]
 
 detailed_placement
 write_db $build_dir/4_1_tree.odb

@@ -54,9 +54,10 @@ proc clock_root {net} {
 # Regional gates and enable registers
 # ----------------------------------------------------------------------------
 
-# Each gate and its enable register move to the centre of the gate's sinks
-# before the chains are formed, so that the chains follow them and no chain
-# wire is stretched by a later move.
+# The gates stand together at the clock junction under the covariance
+# macros, so that one net clocks them all, with their enable registers
+# beside them. They move before the chains are formed, so that the chains
+# follow them and no chain wire is stretched by a later move.
 set regions {
     ACT_A u_cg_act_a.u_icg
     ACT_B u_cg_act_b.u_icg
@@ -69,16 +70,15 @@ dict for {region gate_name} $regions {
     if {$gate eq "NULL"} {
         error "no regional gate $gate_name"
     }
-    set sinks [[$gate findITerm GCLK] getNet]
-    lassign [clear_of_macros {*}[sink_center [$sinks getITerms]]] x y
+    lassign [junction_slot $region] x y
     $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    set offset 2.0
+    set row [expr {$y - 0.54}]
     foreach cell [enable_cells $gate] {
-        $cell setLocation [expr {int(($x - $offset) * $dbu)}] [expr {int($y * $dbu)}]
-        set offset [expr {$offset + 2.0}]
+        $cell setLocation [expr {int($x * $dbu)}] [expr {int($row * $dbu)}]
+        set row [expr {$row - 0.54}]
     }
     puts [format "gate %-6s %-20s at %7.2f %7.2f  %5d sinks" $region $gate_name $x $y \
-        [llength [$sinks getITerms]]]
+        [llength [[[$gate findITerm GCLK] getNet] getITerms]]]
 }
 set_dont_use $dont_use_cells
 detailed_placement
