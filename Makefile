@@ -45,9 +45,8 @@ CTS_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
                     flow/scripts/cts.tcl $(SDC_FILES)
 GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
-ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
-                    flow/scripts/eco.tcl \
-                    $(SDC_FILES)
+ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl \
+                    flow/scripts/eco.tcl $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 
 # ----------------------------------------------------------------------------
@@ -74,7 +73,7 @@ $(eval $(call content_stamp,tree,$(TREE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 
 # ----------------------------------------------------------------------------
@@ -133,9 +132,9 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/detail_route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
 
-# Repair on extracted parasitics and detailed routing of the changed nets
+# Repair on extracted parasitics by threshold-voltage swaps, no routing
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
-	ROUTE_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
+	$(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 
