@@ -48,6 +48,7 @@ ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
 ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl \
                     flow/scripts/eco.tcl $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
+GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -75,6 +76,7 @@ $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
+$(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -151,13 +153,23 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # The macro abstracts have no layout, so their cells stay empty in the GDS.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+# KLayout reads a DEF wire whose short last segment ends with an extension
+# of 0 as ending there, while OpenDB extends the segment before it (run
+# route2: 36 slivers of 6 nm missing, 9 nets open in the lvs check). The
+# database's own wire rectangles are therefore added to the streamed GDS.
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha256 $(BUILD_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def \
-	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_streamed.gds \
+	    -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	openroad -python -no_init flow/scripts/wire_shapes.py $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_wires.txt \
+	    >> $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/scripts/gds_wires.py $(BUILD_DIR)/6_streamed.gds $(BUILD_DIR)/6_final_wires.txt \
+	    $(BUILD_DIR)/klayout.lyt $@ >> $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@grep -E '^(wire_shapes|gds_wires):' $(LOG_DIR)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Checks
