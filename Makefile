@@ -46,7 +46,7 @@ CTS_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
 GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
 ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl \
-                    flow/scripts/eco.tcl $(SDC_FILES)
+                    flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
 
@@ -134,10 +134,13 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/detail_route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
 
-# Repair on extracted parasitics by threshold-voltage swaps, no routing
+# Repair on extracted parasitics by threshold-voltage swaps, no routing: one
+# session chooses the swaps, a second applies them to the routed database
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
 	$(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
+	$(OPENROAD) flow/scripts/eco_apply.tcl > $(LOG_DIR)/5_3_eco_apply.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_3_eco_apply.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_3_eco.odb

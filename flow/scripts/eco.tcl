@@ -1,5 +1,6 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed database, by threshold-voltage swaps
+# eco.tcl  Timing repair on the routed database, by threshold-voltage swaps:
+#          first session, which chooses the swaps
 # ============================================================================
 #
 # The repair works on parasitics extracted from the routed wires (OpenRCX
@@ -7,6 +8,12 @@
 # cells between the LVT and SLVT flavours only. The two flavours share each
 # cell's outline and pins, so the routed wires stay valid and no net is
 # routed again.
+#
+# repair_timing swaps through the global router's callbacks, which take the
+# wires off every net of a swapped cell (run route2: 9 nets left open, seen
+# by the sign-off command's lvs and parasitics checks). This session
+# therefore only writes the swaps it chose to eco/swaps.txt, and
+# eco_apply.tcl applies them to the routed database with OpenDB alone.
 #
 # A repair that inserts or resizes cells needs the changed nets routed
 # again. On run route2 the detailed router, started on the routed database
@@ -56,7 +63,9 @@ proc report_slack {label} {
     return $line
 }
 
-set summary [list [report_slack routed]]
+set out [open $eco_dir/routed_slack.txt w]
+puts $out [report_slack routed]
+close $out
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $report_dir/eco_before_max.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
@@ -66,68 +75,38 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
 # Repair by threshold-voltage swaps
 # ----------------------------------------------------------------------------
 
-# Every cell's master and outline before the repair
-proc cell_table {} {
-    set table {}
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        dict set table [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] \
-            [$inst getOrient] [$inst getLocation]]
-    }
-    return $table
+# Every cell's master before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set before [cell_table]
 
 # scan_en is held at 0 in func, but shift paths hang on it, so repair sees it
-# free, as every stage before.
-# A cell swap calls back into the global router, which must be set up for
-# it (without it swapMaster crashes in GRouteDbCbk); the guides it updates
-# are not used after this stage.
+# free, as every stage before. A cell swap calls back into the global router,
+# which must be set up for it (without it swapMaster crashes in GRouteDbCbk).
 unset_case_analysis [get_ports $scan_enable_port]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp -repair_tns 100
-global_route -end_incremental
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Only swaps between flavours of one outline are allowed: a cell added,
-# removed, moved or given another outline would need routing.
-set after [cell_table]
-set swapped 0
-set faults {}
-dict for {name row} $before {
-    if {![dict exists $after $name]} {
-        lappend faults "removed $name"
-        continue
-    }
-    set new [dict get $after $name]
-    if {[lrange $row 1 end] ne [lrange $new 1 end]} {
-        lappend faults "changed outline or place of $name: $row -> $new"
-    } elseif {[lindex $row 0] ne [lindex $new 0]} {
-        incr swapped
-    }
-}
-dict for {name row} $after {
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {![dict exists $before $name]} {
-        lappend faults "added $name"
+        error "eco: repair added $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before $name]} {
+        lappend swaps "$name [dict get $before $name] $master"
     }
 }
-if {[llength $faults] > 0} {
-    puts [join [lrange $faults 0 19] "\n"]
-    error "eco: [llength $faults] changes other than threshold swaps"
+if {[llength [$block getInsts]] != [dict size $before]} {
+    error "eco: repair removed cells"
 }
-
-lappend summary [report_slack eco]
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/eco_after_max.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
-    > $report_dir/eco_after_min.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
-
-set report [open $report_dir/eco_summary.txt w]
-puts $report [join $summary "\n"]
-puts $report [format "%d cells swapped between LVT and SLVT, no net routed again" $swapped]
-close $report
-puts [format "eco: %d cells swapped" $swapped]
-
-write_db $build_dir/5_3_eco.odb
+set out [open $eco_dir/swaps.txt w]
+foreach line $swaps {
+    puts $out $line
+}
+close $out
+puts [format "eco: %d swaps chosen for setup" [llength $swaps]]
