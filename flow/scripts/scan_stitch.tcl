@@ -257,7 +257,16 @@ lappend chains [flatten [loop_order [chain_units [dict get $flops pclk]] $band]]
 
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$main_vt]
 set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_$main_vt]
+# The scan_out gates take scan_en behind the port's input buffer, so that
+# the port meets a buffer alone (run route2 hung them on the port's own net,
+# which the sign-off command's port_buffers check failed).
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set port_loads [$scan_enable_net getITerms]
+if {[llength $port_loads] != 1
+    || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan stitch: $scan_enable_port does not drive one input buffer alone"
+}
+set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 
 proc new_signal_net {name} {
     set net [odb::dbNet_create $::block $name]
