@@ -160,36 +160,140 @@ as route1's at 12. The ECO stage started on the routed database at once.
 6 ECO stage
 ===========
 
-The ECO stage opened the routed database and first built the clk_orx tree
-again: 158 sinks, 62 tree buffers and dummy loads removed, 16 leaf buffers
-of at most 12 sinks, 4 group buffers and a root buffer. It then extracted
-the routed wires with the platform's rules, which gave run route1 the same
-worst setup slack as the sign-off run (-29.9 ps, TNS -614.6 ps). Run
-route2 read as follows before repair, with the new clk_orx nets not yet
-routed::
+6.1 First ECO: added cells and routing
+--------------------------------------
+
+The ECO stage of commit efdbfd9 opened the routed database and first built
+the clk_orx tree again: 158 sinks, 62 tree buffers and dummy loads removed,
+16 leaf buffers of at most 12 sinks, 4 group buffers and a root buffer. It
+then extracted the routed wires with the platform's rules, which gave run
+route1 the same worst setup slack as the sign-off run (-29.9 ps, TNS
+-614.6 ps). Run route2 read as follows before repair, with the new clk_orx
+nets not yet routed::
 
     routed   setup   -13.9 ps  TNS     -33.5 ps  hold   -11.9 ps
 
-Setup missed on 5 endpoints, against 54 in route1. The worst path runs
-from u_orx_capture.done_tag_error_reg to u_ctrl.aborted_q[15]_reg under
-the 888.88 ps bound of the ORx done crossing. Repair swapped three cells to
-SLVT, which left +0.4 ps, and inserted 33 hold buffers for 35 endpoints,
-most at the clk_orx macro inputs whose clock moved with the new tree. Hold
-repair timed the changed nets on wire-load models (EST-0027). In all 40
-cells were added and 92 nets lost their wires for the router.
+Repair swapped three cells to SLVT, which left +0.4 ps, and inserted 33
+hold buffers for 35 endpoints, most at the clk_orx macro inputs whose clock
+moved with the new, still unrouted tree. In all 40 cells were added and 92
+nets lost their wires for the router. The detailed router, started on the
+routed database for them, reported 0 violations at 10% and 20% of its first
+iteration and then 1,560,153 at 30%, with 45 GB held of the machine's 47 GB.
+It was stopped there (29 minutes in). The cause was not found.
 
-6 Not run and open
+6.2 Second ECO: threshold-voltage swaps only
+--------------------------------------------
+
+The ECO stage was then rewritten (commit 3e80497) to swap cells between LVT
+and SLVT only, which share outline and pins, so that no net needs routing,
+and the clk_orx tree was left as the tree builder made it. Run on route2's
+routed database, its extraction read as follows::
+
+    routed   setup   -14.3 ps  TNS     -34.5 ps  hold     4.8 ps  TNS       0.0 ps
+    eco      setup     0.4 ps  TNS       0.0 ps  hold     4.8 ps  TNS       0.0 ps
+
+Without the rebuilt clk_orx tree, hold is met on the extraction (+4.8 ps).
+Three swaps to SLVT met setup on the 6 endpoints. This database went
+through fill, GDS and the sign-off run of section 7.
+
+7 Sign-off run
+==============
+
+The database of section 6.2 went through finish (fill) and the GDS stage of
+commit efdbfd9, and then through ``signoff run signoff/dpd.toml -j 6
+--record`` (signoff 1.6d) with the own checks beside it. The run was
+stopped after 69 minutes, while the drc, power, ir, rtl and mutants checks
+were still running, because the machine's memory ran short beside the
+detailed routing of the next run. The checks that ended gave the following
+results.
+
+============  ======  ===================================================================
+Check         Result  Items that failed
+============  ======  ===================================================================
+lock          PASS
+size          PASS
+structure     PASS
+design        PASS
+equiv         PASS
+bench         PASS
+grid          PASS
+coverage      PASS
+placement     PASS
+crossings     PASS
+corners       PASS
+gatesim       PASS
+exceptions    PASS
+constrained   PASS
+slack         FAIL    only the stale pending row dpd:slack (nothing fails under it)
+sdc           FAIL    the stale pending row dpd:sdc, and port_skew at TT (below)
+lvs           FAIL    36 wires missing from the GDS on M2; 9 of 137,386 nets open
+parasitics    FAIL    the same 9 nets without parasitics at SS, TT and FF
+electrical    OPEN    slew: 5 pins over 320 ps at SS (worst u_cov.ps_lane1_re[3]_reg/SI
+                      353.6 ps), 3 at FF (320.4 ps); port_buffers: scan_en meets logic
+clocks        OPEN    port_skew: u_capture.rd_orx[5]_reg clocked 59.7 ps after the mean at
+                      SS and 46.7 ps at TT (limit 44.4 ps); clock-pin slew passed
+============  ======  ===================================================================
+
+Setup and hold were met in both modes at every corner. The worst slacks
+read from the check's reports are listed in the following table, in ps.
+
+=====  =============  ============  ==============  =============
+Mode   SS setup       SS hold       TT setup, hold  FF setup, hold
+=====  =============  ============  ==============  =============
+func   +0.4           +16.8         +211.6, +9.7    +293.4, +4.8
+shift  +140.3         +16.8         +349.1, +9.7    +433.3, +4.8
+=====  =============  ============  ==============  =============
+
+The worst func setup path runs from u_orx_capture.done_tag_error_reg to
+u_ctrl.aborted_q[15]_reg, as in the ECO stage's extraction (+0.4 ps after
+its three swaps).
+
+Two faults of the flow were found, and both are fixed in later commits:
+
+* The 9 open nets are the nets of the three swapped cells. repair_timing
+  swapped them through the global router's incremental callbacks, and the
+  end of the incremental step took those nets' wires off. Commit c5a5a15
+  applies the chosen swaps in a second session with OpenDB's swapMaster
+  alone and checks that every wired net keeps its wire; on this routed
+  database it then swapped 22 cells for setup (+4.1 ps, 2 ps margin), 2
+  drivers for the 8 slew misses (0 left), and all 137,253 wired nets kept
+  their wires.
+* The 36 wires missing from the GDS are slivers of 6 nm. KLayout reads a
+  DEF wire whose short last segment ends with an extension of 0, such as
+  ``( 36981 31815 ) ( 37050 * ) ( 37053 * 0 )``, as ending at 37.053 um,
+  while OpenDB extends the segment before it to 37.059 um. Commit 1308bed
+  adds OpenDB's 1,170,478 wire rectangles to the streamed GDS.
+
+The scan_en port failed port_buffers because the stitch stage hung the ten
+scan_out gates on the port's own net beside its input buffer; commit
+5243ab6 takes the buffer's output net instead (not yet routed). The slew
+misses are repaired by the new ECO stage.
+
+The 99 drc windows that had ended when the run was stopped held, among the
+rule classes that the stock blocks of run route1 did not break, no M6.W.2
+(388 in route1) and V7.M7.EN.1 markers, but 39,399 raw markers of
+V1.M2.EN.2 (route1: 38 in 107 windows), 5,725 of V6.M7.AUX.2 and 3,060 of
+M3.S.6. These are the deck's raw markers, before the check's own filtering,
+and were not judged by the check. One V1.M2.EN.2 marker examined
+(161.028, 84.582 um, net net16145) is a V1 whose only M2 is the pad of a
+stacked VIA12 and VIA23, which encloses the cut by exactly 5 nm along M2;
+the deck's rule opens the enclosure by 2.5 nm on each side and so asks for
+more than 5 nm. The cause of the rise from route1 was not found.
+
+The own checks ran to the end on this database. The clock table (extracted
+parasitics of the ECO stage) read clk_core 370.1 to 457.1 ps, that is
+457.1 ps of maximum insertion and 87.0 ps of skew over all 16,457 sinks,
+and clk_orx 242.1 ps and 54.3 ps, which pass. The other seven own checks
+passed: vt_share, utilization, gated_share, scan_shift, rtl_arrays (4,263 of
+4,263 registers), and the reset X checks on the RTL and on the final
+netlist (531 samples, 0 errors, scan_out gated).
+
+8 Not run and open
 ==================
 
-* The ECO stage's detailed routing of the changed nets had reached a fifth
-  of its first iteration with no violation (8 minutes, 42.4 GB) when this
-  record was written, and fill, GDS, the sign-off run and the own checks
-  had not started. The fixes for slew, scan port
-  budgets, grid DRC, clk_orx and the X check on scan_out are therefore not
-  yet judged.
-* The clock tree of this run misses insertion, skew and gate matching at
-  the CTS stage (573.0 ps, 135.4 ps, 45.3 ps). Attempt B (run junction1)
-  is the better tree at that stage, and it is not yet routed.
+* drc, power, ir, rtl and mutants were not judged on this database.
+* Clock insertion (457.1 ps) and skew (87.0 ps) miss their limits. Attempt C
+  of the clock tree, now in the flow, is judged by the next run.
 * The branch match in the tree stage and the pad sizing in the CTS stage
   read arrivals after a master swap, which drops the estimated parasitics
   of the swapped cell's nets (run junction1), so both work on wrong
