@@ -340,7 +340,7 @@ targets and the sign-off run, and each finding was traced to its cause in
 the flow. The findings and their fixes are listed in the following table.
 Rows I1 to I13 are the findings, and the last column names the run that
 shows the fix or, where the target is still missed, the best figure. Run
-route2 is the first run with every fix below.
+signoff1 is the first routed run with every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +363,10 @@ route2 is the first run with every fix below.
        135.4 ps). Attempt B puts the gates together at the junction with own
        balanced regional trees (423.9 ps, 139.0 ps). Attempt C carries that
        tree on M5 to M7 and delays the near subtrees (357.1 ps, 32.9 ps on
-       clock wires estimated at M6's resistance). None is routed yet.
-     - runs route2, junction1, junction2
+       clock wires estimated at M6's resistance). Attempt C is in the flow
+       since commit 4963aff; routed in run signoff1 it gave 395.6 ps and
+       75.8 ps, with the gates within 0.4 ps.
+     - run signoff1: skew met (75.8 ps), insertion missed (395.6 ps)
    * - I2
      - The chains were stitched by location alone and crossed the regional
        trees often, and repair inserted 6,555 hold buffers, most on scan
@@ -372,50 +374,57 @@ route2 is the first run with every fix below.
      - medium
      - clk_core chains take one region after the other in serpentine order
        (Block Specification, section 8).
-     - run route2 (hold buffers at the CTS stage 4,000 against 5,901)
+     - runs route2 and signoff1 (hold buffers after the tree and global
+       routing 4,211 and 3,671 against 6,555)
    * - I3
      - Setup -29.9 ps at func SS in the COV lanes, from the spread inside
        the COV tree, with no repair on the routed database.
      - medium
-     - make eco: extraction with the platform's rules, repair, and routing
-       of the changed nets, ahead of fill.
-     - run route2
+     - make eco: extraction with the platform's rules and repair by swaps
+       between LVT and SLVT, which need no routing (the detailed router did
+       not route added cells on the routed database, run route2).
+     - run signoff1: setup +2.0 ps (185 swaps)
    * - I4
      - Hold -6.2 ps at FF from scan_in ports to the first flops of chains
        2 and 6, whose clock arrives late, with the last repair on global
        routing parasitics.
      - medium
-     - Hold is repaired again on the extracted parasitics in the ECO stage.
-     - run route2
+     - The scan_in hold misses are gone. The ECO stage cannot repair hold
+       by swaps, and run signoff1 misses hold by 7.5 ps at FF inside COV,
+       from the COV tree's routed spread (I1).
+     - run signoff1: hold -7.5 ps at FF (open)
    * - I5
      - Slew 350.9 ps on 22 pins, because the enable registers were moved
        beside their gates after the chains were stitched.
      - medium
      - Gates and enable registers move before the chains are formed, and
-       repair_design follows the stitching.
-     - run route2
+       repair_design follows the stitching; the ECO stage swaps drivers of
+       slew misses to SLVT.
+     - run signoff1: 2 pins at 342.0 ps on one 25-load net (open)
    * - I6
      - Clock-pin slew 88.3 ps at TT on 22 clk_orx pins, left on the long
        upper-level wires of the clk_orx tree, and the port register
        u_capture.rd_orx[5] clocked 56.0 ps from the mean.
      - medium
-     - The clk_orx tree is built again in three balanced levels in the ECO
-       stage. The port register follows the clk_core skew (I1).
-     - run route2
+     - The clk_orx rebuild of the first ECO stage was dropped with its
+       routing; the tree builder's clk_orx tree met both clock checks.
+     - run signoff1: clk_orx pins and port registers pass; 3 CTRL clk_core
+       pins at 70.1 ps (open)
    * - I7
      - The scan ports carried 0 ns delays in func.
      - low
      - The scan ports take the TX budgets in func (400 ps in, 445 ps out),
        and each scan_out passes an AND gate with scan_en, so no chain path
        is active in func.
-     - run route2, sdc check
+     - run signoff1, sdc check passed; the scan_en port lacks its own
+       buffer, fixed at commit 5243ab6 (not yet run)
    * - I8
      - 388 M6.W.2 and 78 V7.M7.EN.1 at the via stacks from the M5 straps to
        M8.
      - medium
      - M6 and M7 straps, each layer joined to the next (Block
        Specification, section 6.5).
-     - run route2, drc check
+     - run signoff1, drc check: no marker beyond the stock rules
    * - I9
      - The workload clocked clk_orx at 3.552 ns and, at 4.069 ns, reported
        4.583 cycles per sample. The testbench paced TX from clk_orx, so the
@@ -429,20 +438,22 @@ route2 is the first run with every fix below.
        differing in shadow slot 1 of both actuators.
      - medium
      - See runs/rtl_check.rst.
-     - run rtl_check
+     - runs rtl_check, rtl16 (signoff 1.6d) and signoff1 (501 of 17,127),
+       pending with a 'tool:' reason
    * - I11
      - scan_out was unknown after reset on the final netlist, because the
        chains end on flops without a reset.
      - low
      - scan_out is gated by scan_en (I7).
-     - run route2, reset_x_gate
+     - run signoff1, reset_x_gate passed
    * - I12
      - make signoff had never run from a clean checkout, and the detailed
        router peaked at 45.7 GB at 12 threads.
      - medium
-     - The router runs at 8 threads by default, and the own checks run
-       beside the sign-off command.
-     - open
+     - The router runs at 8 threads by default (42.3 GB peak in run
+       signoff1), and the own checks run beside the sign-off command.
+     - run signoff1 (make signoff in a clean clone, restarted twice at
+       stages not yet run, runs/signoff1.rst)
    * - I13
      - CI took about 39 minutes against the aim of 20.
      - low

@@ -12,7 +12,7 @@ that swaps in at the next frame boundary. The block is ASAP7 at 1.125 GHz,
 implemented flat as level `dpd`, with ten SRAM macros and a regionally gated
 clk_core.
 
-![Final layout of run route1 by clock region, with the macros and the clk_core trunk](runs/layout_regions.png)
+![Final layout of run signoff1 by clock region, with the macros, the regional gates and the clk_core trunk](runs/layout_regions.png)
 
 The block specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review record is
@@ -24,44 +24,47 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 The targets and the measured results are listed below. Each figure names the
 run and the commit of the flow that made it; the runs are recorded in
-[runs/](runs/).
+[runs/](runs/). Run signoff1 is `make signoff` in a clean clone; its stages
+up to global routing ran at commit 4963aff, detailed routing at 3e80497 and
+the rest at c5a5a15, with unchanged inputs for every stage already run
+([runs/signoff1.rst](runs/signoff1.rst), section 1).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per branch | 4 cycles per sample | 4.000 at clk_orx 4.070 ns | bench workload, 60aee18 |
-| TX latency | at most 24 cycles | 23 | bench, 60aee18 |
-| Update time | at most 55,000 cycles | 45,844 | bench workload, 60aee18 |
-| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff coverage, ef9a925 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30; 14 of 20 control | signoff mutants, ef9a925 |
-| Placed cells | about 50,000 | 129,616 placed, 140,233 logic cells final (missed) | place2 9678af1, route1 27466f7 |
-| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,839 | place2, 9678af1 |
-| Starting utilization | 56% | 55.44% | route2, ac40b84 |
-| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | route2, ac40b84 |
-| Scan chains | ten, no clock mixed | ten, every chain shifts | route2 scan stage, ac40b84 |
-| Hold buffers after the tree and global routing | as few as the skew allows | 4,211 (6,555 in route1) | route2, ac40b84 |
-| Global routing overflow, M2 to M7 | none | 0 | route2, ac40b84 |
-| clk_core setup after global routing, SS | 0 ps | -0.9 ps, TNS -2.0 ps | route2, ac40b84 |
-| Hold after global routing, SS and FF | 0 ps | +10.0 ps | route2, ac40b84 |
-| clk_core insertion, SS | at most 350 ps | 528.9 ps routed (missed); 357.1 ps at CTS, attempt C, clock wires estimated on M6 | route1 27466f7; junction2 patch |
-| clk_core skew, all sinks, SS | at most 80 ps | 130.0 ps routed (missed); 32.9 ps at CTS, attempt C, same estimate | route1 27466f7; junction2 patch |
-| clk_orx insertion and skew | 350 ps, 80 ps | 210.0 ps, 48.7 ps routed; 265.6 and 66.3 ps with the ECO rebuild, estimated | route1 27466f7; efdbfd9 |
-| Regional gates clocked together | within 10 ps | 22.2 ps routed (missed); 1.4 ps at CTS, attempt B | route1 27466f7; junction1 |
-| Detailed routing, M2 to M7 | no violation | 0 after 8 iterations | route1, 27466f7 |
-| Setup, func, SS, extracted | 0 ps | -29.9 ps, 54 endpoints (missed) | route1, 27466f7 |
-| Hold, SS, TT and FF, both modes | 0 ps | -0.8, -3.3 and -6.2 ps on scan_in ports (missed) | route1, 27466f7 |
-| Clock pin slew, TT | at most 60 ps | 88.3 ps on 22 clk_orx pins (missed) | route1, 27466f7 |
-| Data slew, SS | at most 320 ps | 350.9 ps on 22 pins (missed) | route1, 27466f7 |
-| Port registers from mean clock arrival | within 44.4 ps | 56.0 ps on 2 of 147 (missed) | route1, 27466f7 |
-| Gated clk_core flip-flops | at least 85% | 94.55% | route1, 27466f7 |
-| SLVT share, final netlist | at most 32% of cells | 4.35% | route1, 27466f7 |
-| Scan shift through all chains | every chain | ten of ten, scan_out gated | route2 scan stage, ac40b84 |
-| Registers of the coefficient banks against the RTL | every register | 4,146 of 4,146 and 117 of 117 proved | rtl_check on route1 |
-| LVS (metal traced to cell pins) | clean | pass | route1, 27466f7 |
-| DRC | no class beyond a stock block's | 388 M6.W.2 and 78 V7.M7.EN.1 (missed) | route1, 27466f7 |
-| Static IR drop | at most 2% per rail | not measured | - |
+| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff1 bench, c5a5a15 |
+| TX latency | at most 24 cycles | 23 | signoff1 bench, c5a5a15 |
+| Update time | at most 55,000 cycles | 45,844 in the workload, 45,899 at most over all runs | signoff1 bench, c5a5a15 |
+| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff1, c5a5a15 |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff1, c5a5a15 |
+| Placed cells | about 50,000 | 135,563 (missed) | signoff1, c5a5a15 |
+| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,829 | signoff1, c5a5a15 |
+| Starting utilization | 56% | 55.44% (56.34% final) | signoff1, c5a5a15 |
+| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff1, c5a5a15 |
+| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff1, c5a5a15 |
+| Hold buffers after the tree and global routing | as few as the skew allows | 3,671 (route2 4,211, route1 6,555) | signoff1, 4963aff |
+| Global routing overflow, M2 to M7 | none | 0 | signoff1, 4963aff |
+| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations | signoff1, 3e80497 |
+| clk_core insertion, SS | at most 350 ps | 395.6 ps (missed) | signoff1, c5a5a15 |
+| clk_core skew, all sinks, SS | at most 80 ps | 75.8 ps | signoff1, c5a5a15 |
+| clk_orx insertion and skew | 350 ps, 80 ps | 241.7 ps, 57.8 ps | signoff1, c5a5a15 |
+| Regional gates clocked together | within 10 ps | 0.4 ps | signoff1, c5a5a15 |
+| Setup, SS, both modes | 0 ps | +2.0 ps | signoff1, c5a5a15 |
+| Hold, SS, TT and FF, both modes | 0 ps | +14.5 ps SS, +2.3 ps TT, -7.5 ps FF on 24 endpoints (missed) | signoff1, c5a5a15 |
+| Clock pin slew, TT | at most 60 ps | 70.1 ps on 3 CTRL pins (missed) | signoff1, c5a5a15 |
+| Data slew, SS | at most 320 ps | 342.0 ps on 2 pins (missed) | signoff1, c5a5a15 |
+| Port buffers | a buffer at every port | scan_en meets logic (missed; fixed in the flow at 5243ab6, not run) | signoff1, c5a5a15 |
+| Port registers from mean clock arrival | within 44.4 ps | pass | signoff1, c5a5a15 |
+| Gated clk_core flip-flops | at least 85% | 94.55% | signoff1, c5a5a15 |
+| SLVT share, final netlist | at most 32% of cells | 4.59% | signoff1, c5a5a15 |
+| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff1, c5a5a15 |
+| Registers of the coefficient banks against the RTL | every register | 4,263 of 4,263 proved | signoff1 rtl_arrays, c5a5a15 |
+| LVS (metal traced to cell pins) | clean | pass | signoff1, c5a5a15 |
+| DRC | no class beyond a stock block's | none, on 107 of 532 windows | signoff1, c5a5a15 |
+| Power, workload at the func clocks | judged | 105.9 mW | signoff1, c5a5a15 |
+| Static IR drop | at most 2% per rail | 3.16% VDD, 2.92% VSS (missed) | signoff1, c5a5a15 |
 | Hand-off views read back | every view | worst slack equal to sign-off's at func SS setup and FF hold | views1 on route1, f2c0d58 |
 
-The placed cell count misses the specification's 50,000 by a factor of 2.6.
+The placed cell count misses the specification's 50,000 by a factor of 2.7.
 The planned counts assumed about 400 cells for a 16-bit multiplier, and the
 flow maps one to about 1,400 ASAP7 cells. The design holds about 60 such
 multipliers (12 in each actuator, 8 in the lanes, 8 in the term former, 6 in
@@ -70,45 +73,37 @@ N_TERMS from 6 to 12 changes much (run place1).
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last whole sign-off run is that of run route1 (flow of commit 27466f7,
-RTL of commit 2cbf980), which ended SIGNOFF FAIL: it missed slack,
-electrical, clocks, sdc and drc, left rtl, power and ir open, and passed
-the other checks, lvs, antenna and equiv among them
-([runs/route1.rst](runs/route1.rst)). The review of that run
-([doc/design_review.rst](doc/design_review.rst), section 2) traced each
-miss to its cause, and the fixes are in the flow since commit ac40b84: power
-straps on M6 and M7, chains ordered by clock region, gate enable registers
-placed before stitching, scan ports with real budgets and scan_out gated by
-scan_en, a stronger clock trunk, an ECO stage on the routed database that
-also rebuilds the clk_orx tree, and a workload at the func clocks. Run
-route2 carries all of them. It reached global routing with no overflow,
--0.9 ps of setup and +10.0 ps of hold on global-route parasitics, and 4,211
-hold buffers against 6,555. Detailed routing ended with no violation, and
-the ECO stage's extraction read -13.9 ps of setup on 5 endpoints (route1:
--29.9 ps on 54, on the same extraction), which its repair brought to
-+0.4 ps. The ECO's routing of the changed nets was still running when this
-was written, so none of these fixes has yet been judged by the sign-off
-command ([runs/route2.rst](runs/route2.rst)).
+The design is **not signed off**, and release 1.0 has not been made. Run
+signoff1, `make signoff` from a clean clone, ended with the sign-off
+command's verdict SIGNOFF FAIL: 20 checks passed (lvs, drc, equiv, bench,
+gatesim, crossings and power among them); power, drc and sdc failed only on
+pending rows that had become stale, and record on figures that differ from
+route1's recorded ones; rtl, ir, slack, clocks and electrical were open on
+their pending rows. [signoff/pending](signoff/pending) now lists exactly
+the misses of that run, each with its figure and cause:
 
-The clock tree misses its targets by the widest margin after routing.
-Three attempts followed run route1, each judged at the CTS stage. Route2
-kept the tree builder's regional trees with a stronger trunk (573.0 ps and
-135.4 ps). Attempt B put all gates together at the junction with own
-balanced regional trees (423.9 ps and 139.0 ps,
-[runs/junction1.rst](runs/junction1.rst)), and showed that the far corners
-lie about 313 um of clock path from the pin while the subtrees beside the
-junction arrive about 100 ps earlier. Attempt C carried that tree on M5 to
-M7 with BUFx24 upper levels and delayed the near subtrees by BUFx2 chains
-([runs/junction2.rst](runs/junction2.rst)): 357.1 ps and 32.9 ps with
-2,992 hold buffers, on clock wires estimated at M6's resistance, which holds
-only if routing keeps the tree on those layers. Attempts B and C are kept
-as patches and are not yet in the flow or routed.
+- hold -7.5 ps at FF on 24 endpoints inside the COV region, whose tree
+  spreads over 75.0 ps after routing; the ECO stage swaps threshold
+  flavours only and cannot add delay;
+- clk_core insertion 395.6 ps against 350 ps (skew 75.8 ps meets 80 ps);
+- clock-pin slew 70.1 ps at TT on three CTRL pins of one leaf;
+- data slew 342.0 ps on two loads of one 25-load net, and the scan_en port
+  without its own buffer (fixed in the flow since commit 5243ab6, not yet
+  run);
+- static IR drop 3.16% at the u_vec_0 register file, cause not yet examined;
+- the rtl check's register pairing, a fault of the command (see Build, test
+  and hand-off);
+- the record check, until a whole run writes its figures with --record.
 
-`make signoff` has not yet run from a clean checkout, so no figure above
-comes from one. The open items stand in [signoff/pending](signoff/pending),
-each with its best figure. The rtl item there is a fault of the sign-off
-command (see Build, test and hand-off).
+The clock tree is attempt C ([runs/junction2.rst](runs/junction2.rst)):
+the five regional gates sit together at the end of the trunk, each region
+has its own balanced tree on M5 to M7 with BUFx24 upper levels, and BUFx2
+chains delay the early subtrees. After routing it gave 395.6 ps and 75.8 ps
+against route2's 457.1 ps and 87.0 ps and route1's 528.9 ps and 130.0 ps.
+The ECO stage swaps cells between LVT and SLVT on the extracted routed
+database, with no routing: on route2, the detailed router, started on the
+routed database for 40 added cells, reported 1.56 million violations at 30%
+of its first iteration ([runs/route2.rst](runs/route2.rst), section 6).
 
 RTL freeze is declared at commit 2cbf980, the last change to `rtl/`. Since
 then coverage runs in CI, and any later RTL change needs a reason from a
@@ -139,8 +134,9 @@ missed by about 6 minutes.
 The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (gates and enable registers to their regions, chain stitching), `tree`
 (trunk, branches and regional trees), `cts` (regional balance and repair at
-SS and FF), `grt`, `route`, `eco` (repair on the extracted routed database
-and routing of the changed nets), `finish` and `gds`, each writing a
+SS and FF), `grt`, `route`, `eco` (swaps between LVT and SLVT on the
+extracted routed database, with no routing), `finish` and `gds` (the
+streamed layout with the database's own wire rectangles added), each writing a
 database under `build/dpd/`. A stage is rerun when the content of its inputs
 changes. `NUM_CORES` (default 4) pins the OpenROAD thread count and
 `ROUTE_CORES` (default 8) that of the detailed router, so a run repeats
@@ -154,7 +150,7 @@ project's own checks in `scripts/own_checks.sh` beside it: SLVT share,
 utilization, gated share, the per-region clock table, the scan shift
 simulation through all ten chains, the register check of the coefficient
 banks, and the four-state reset check on the RTL and on the final netlist.
-It takes about five hours and runs outside CI. Each own check was seen to
+It took about 4 h 40 min in run signoff1 and runs outside CI. Each own check was seen to
 fail once on a bad input (runs/own_checks.rst, runs/scan_shift.rst and
 runs/rtl_check.rst).
 
