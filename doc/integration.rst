@@ -310,10 +310,10 @@ The port budgets count from the register nearest the mean clock arrival at
 each corner, so the constraints are written for each corner. The sign-off
 run extracts the parasitics once, so the three SPEF files are the same and
 the corners differ in the cell libraries only. The SRAM layouts are not in
-the GDS and must be merged at chip level. The views of run route1 and their
-readback are described in run views1, where OpenSTA on the netlist, SPEF
-and SDC gave the sign-off run's worst setup slack at func SS and worst hold
-slack at func FF within 1 ps.
+the GDS and must be merged at chip level. The views of run signoff1 and
+their readback are described in run views2: OpenSTA on the netlist, SPEF
+and SDC gave the sign-off run's worst setup and hold slack in both modes at
+SS, TT and FF to 0.01 ps, the hold miss of -7.52 ps at FF included.
 
 8 Clock regions
 ===============
@@ -346,8 +346,8 @@ Over all clk_core sinks the skew is 75.8 ps, within the limit of 80 ps, and
 the insertion reaches 395.6 ps at the far COV leaves, over the limit of
 350 ps. A top that balances its own tree to this block should take the
 clk_core latency from the block's timing views, which carry this insertion.
-clk_orx meets both limits. The figures of the hand-off views were not yet
-regenerated from this run (section 7).
+clk_orx meets both limits. The hand-off views of this run are those of run
+views2 (section 7).
 
 9 Checks run and not run
 ========================
@@ -373,7 +373,8 @@ Own checks                              signoff1  Clock table missed the clk_cor
                                                   RTL and the final netlist passed.
 Whole sign-off run                      route1    SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
                                                   electrical, clocks, sdc, drc)
-Hand-off views and their readback       views1    written and read back on run route1
+Hand-off views and their readback       views2    written from run signoff1 and read back;
+                                                  slack equal to sign-off's
 Chip-level flat timing                  -         not run
 Chip-level IR drop                      -         not run
 Current density, dynamic drop           -         not run

@@ -62,7 +62,7 @@ the rest at c5a5a15, with unchanged inputs for every stage already run
 | DRC | no class beyond a stock block's | none, on 107 of 532 windows | signoff1, c5a5a15 |
 | Power, workload at the func clocks | judged | 105.9 mW | signoff1, c5a5a15 |
 | Static IR drop | at most 2% per rail | 3.16% VDD, 2.92% VSS (missed) | signoff1, c5a5a15 |
-| Hand-off views read back | every view | worst slack equal to sign-off's at func SS setup and FF hold | views1 on route1, f2c0d58 |
+| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views2 on signoff1, c5a5a15 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7.
 The planned counts assumed about 400 cells for a 16-bit multiplier, and the
@@ -126,10 +126,10 @@ It runs the reference model's self-test, then `signoff run --only
 lock,design,bench,mutants,coverage` beside the flow through global placement,
 then the constraint and floorplan checks and `signoff run --early` on the
 placed database side by side, and closes with a line `ci: N passed, N
-failed`. On a clean clone of commit ac40b84 with an empty HOME it passed all
-six steps in 26 minutes (run ci2): function 9, flow 22, then 4 for the checks
-of the placed database. The flow step sets the time, so the 20-minute aim is
-missed by about 6 minutes.
+failed`. On a clean clone of commit 524cf80 with an empty HOME it passed all
+six steps in about 23 minutes (run ci3): function 9, flow 20, then 3 for the
+checks of the placed database (run ci2 at ac40b84: 26 minutes). The flow
+step sets the time, so the 20-minute aim is missed by about 3 minutes.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (gates and enable registers to their regions, chain stitching), `tree`
@@ -168,5 +168,5 @@ writes the hand-off views from the final database and the sign-off run's
 parasitics into `build/dpd/views/` (GDS, LEF abstract, netlists with and
 without physical cells, SPEF for each corner, SDC and Liberty for func and
 shift at SS, TT and FF) and reads each back in the tool that takes it
-(runs/views1.rst). The notes for chip integration are in
+(runs/views2.rst on run signoff1, runs/views1.rst on route1). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
