@@ -250,8 +250,9 @@ cell delays, so glitch power is left out. The run before, route1, reported
 
 The static IR drop of run signoff1 was 3.16% on VDD (22.1 mV) and 2.92% on
 VSS, worst at u_vec_0.u_rf in the north-east corner, with ideal supplies on
-the 25 M9 pin shapes of each rail. This misses the specification's 2% and
-stays open.
+the 25 M9 pin shapes of each rail. Only three register-file macros exceed
+2% (u_vec_0, u_vec_1 and u_orx_b); every standard cell stays within 1.13%.
+This misses the specification's 2% and stays open.
 
 The specification limits the block's static IR drop to 2% of the supply on
 each rail. The figure is that of the sign-off IR check. It covers the

@@ -246,7 +246,15 @@ database by scripts/layout_regions.py.
 * Two pins over the slew limit on a 25-load net whose driver is already
   SLVT; scan_en's port buffer is fixed in the flow (commit 5243ab6) but was
   not in this run.
-* Static IR drop of 3.16% at u_vec_0.u_rf; the cause was not examined.
+* Static IR drop of 3.16% on VDD at u_vec_0.u_rf. The check's node
+  voltages (ir/VDD.voltage.csv and VSS.voltage.csv of the sign-off folder)
+  show that only three register-file macros exceed 2%: u_vec_0.u_rf (3.16%
+  VDD, 2.92% VSS), u_vec_1.u_rf (2.54%, 2.45%) and u_orx_b.u_rf (2.17%
+  VDD). Every standard cell stays within 1.13%. Each of these macros draws
+  its specification power through the M5 straps of the core grid that
+  cross its 8.36 um width at a 5.4 um pitch; the macro grid adds only the
+  M4-M5 connection. Denser straps over the small macros are the fix to
+  try.
 * runs/signoff.csv still holds route1's figures, so the record check fails
   until a run with --record writes this run's.
 * The pending rows of dpd:power, dpd:drc and dpd:sdc had become stale; they

@@ -90,7 +90,9 @@ the misses of that run, each with its figure and cause:
 - data slew 342.0 ps on two loads of one 25-load net, and the scan_en port
   without its own buffer (fixed in the flow since commit 5243ab6, not yet
   run);
-- static IR drop 3.16% at the u_vec_0 register file, cause not yet examined;
+- static IR drop 3.16% at the u_vec_0 register file; only three small
+  register-file macros exceed 2%, fed by one or two M5 straps per rail, and
+  every standard cell stays within 1.13%;
 - the rtl check's register pairing, a fault of the command (see Build, test
   and hand-off);
 - the record check, until a whole run writes its figures with --record.
