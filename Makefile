@@ -46,6 +46,7 @@ CTS_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
 GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
 ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl \
+                    flow/scripts/eco_clock_select.tcl flow/scripts/eco_clock_apply.tcl \
                     flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
@@ -74,7 +75,7 @@ $(eval $(call content_stamp,tree,$(TREE_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 
@@ -134,12 +135,20 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/detail_route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_2_route.log; exit 1; }
 
-# Repair on extracted parasitics by threshold-voltage swaps, no routing: one
-# session chooses the swaps, a second applies them to the routed database
+# Repair on the routed database. First register clock pins over the slew
+# target move to a nearby leaf of their region, and the changed leaf nets
+# are routed again (5_3_clock.odb; the router at its fixed thread count).
+# Then repair on extracted parasitics by threshold-voltage swaps, no
+# routing: one session chooses the swaps, a second applies them.
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
-	$(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
+	$(OPENROAD) flow/scripts/eco_clock_select.tcl > $(LOG_DIR)/5_3_eco_clock_select.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_3_eco_clock_select.log; exit 1; }
+	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/eco_clock_apply.tcl > $(LOG_DIR)/5_3_eco_clock_apply.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_3_eco_clock_apply.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco_clock_apply.txt
+	ECO_INPUT=$(BUILD_DIR)/5_3_clock.odb $(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
-	$(OPENROAD) flow/scripts/eco_apply.tcl > $(LOG_DIR)/5_3_eco_apply.log 2>&1 \
+	ECO_INPUT=$(BUILD_DIR)/5_3_clock.odb $(OPENROAD) flow/scripts/eco_apply.tcl > $(LOG_DIR)/5_3_eco_apply.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco_apply.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 

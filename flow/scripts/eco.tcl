@@ -21,6 +21,11 @@
 # iteration and held 45 GB, so that path is not taken here. Hold and slew
 # misses that threshold swaps cannot repair are reported and left to the
 # stages before routing, which repair them with margin.
+#
+# The clock-pin step ahead of this session (eco_clock_select.tcl and
+# eco_clock_apply.tcl) adds and resizes no cell: it moves register clock
+# pins between leaf nets and routes only those nets again, and this
+# session reads its database (ECO_INPUT) and extracts it anew.
 
 source flow/settings.tcl
 source flow/settings_backend.tcl

@@ -115,12 +115,18 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Threshold swaps cannot slow a data path, but they can make a capture clock
 # earlier (run signoff1: hold -7.5 ps at FF where the capture clock arrived
-# 72.4 ps after the launch clock in the COV tree). For each hold miss at
-# FF, the LVT clock buffers that clock the capture pin but not the launch
-# register are swapped to SLVT; from a port, only the capture register's
-# leaf buffer. A round stands only if the worst hold improves and the worst
-# setup stays at or above the lesser of its value before and zero;
-# otherwise it is undone and the repair stops.
+# 72.4 ps after the launch clock in the COV tree). For each path at FF with
+# less hold slack than the target below, the LVT clock buffers that clock
+# the capture pin but not the launch register are swapped to SLVT; from a
+# port, only the capture register's leaf buffer. A round stands only if the
+# worst hold improves and the worst setup stays at or above the lesser of
+# its value before and the setup margin of eco.tcl; otherwise it is undone
+# and the repair stops.
+#
+# The target is above zero because hold read at the top level, with the
+# block's own views or flat, can be a few ps worse than in the block alone.
+set eco_hold_target 3.0
+set eco_setup_floor 2.0
 proc clock_ancestors {iterm} {
     set chain {}
     if {$iterm eq ""} {
@@ -177,11 +183,11 @@ set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
     set hold_before [worst_hold]
     set setup_before [worst_setup]
-    if {$hold_before >= 0} {
+    if {$hold_before >= $eco_hold_target} {
         break
     }
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_target \
                           -group_path_count 1000 -endpoint_path_count 1] {
         set launch_side {}
         foreach iterm [clock_iterms [get_property $path_end startpoint]] {
@@ -231,7 +237,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set setup_after [worst_setup]
     puts [format "eco: hold round %d: %d capture clock buffers to SLVT, hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
         $round [llength $swapped] $hold_before $hold_after $setup_before $setup_after]
-    if {$hold_after <= $hold_before || $setup_after < min($setup_before, 0.0)} {
+    if {$hold_after <= $hold_before || $setup_after < min($setup_before, $eco_setup_floor)} {
         foreach entry $swapped {
             lassign $entry buffer master
             swap_cell $buffer $master

@@ -1,0 +1,163 @@
+# ============================================================================
+# eco_clock_apply.tcl  Clock-pin slew repair on the routed database: second
+#                      session, which judges the moves, applies them and
+#                      routes the changed leaf nets again
+# ============================================================================
+#
+# Reads the moves of eco_clock_select.tcl (eco/clock_moves.txt). A move
+# changes its register's clock arrival by the given amount at TT. It stands
+# only where the register's slack covers that change: an earlier clock
+# takes from the setup slack into the register and from the hold slack of
+# the paths it launches, a later clock the other way round. Setup is read
+# at SS and hold at FF on the extraction of the first session, with
+# scan_en free so that shift paths count too; the change at TT is scaled by
+# 1.5 for SS, and each side keeps a margin.
+#
+# The moved pins' old and new leaf nets lose their wires and are routed
+# again: incremental global routing of those nets, then the detailed router
+# on the whole database, which keeps the other nets' wires. The stage stops
+# if the router leaves a violation.
+
+source flow/settings.tcl
+source flow/settings_backend.tcl
+source flow/scripts/session.tcl
+source flow/scripts/corners.tcl
+
+set eco_input [setting_from_env ECO_INPUT $build_dir/5_2_route.odb]
+set eco_output [setting_from_env ECO_OUTPUT $build_dir/5_3_clock.odb]
+set eco_dir $build_dir/eco
+set report_dir $build_dir/reports
+
+# Margins in ps kept on each side of a moved register after the change of
+# its clock arrival
+set clock_move_setup_margin 3.0
+set clock_move_hold_margin 2.0
+set clock_move_ss_scale 1.5
+
+open_stage_corners $eco_input
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+unset_case_analysis [get_ports $scan_enable_port]
+read_spef -corner slow $eco_dir/clock.spef
+read_spef -corner fast $eco_dir/clock.spef
+
+proc pin_slack {pin min_max} {
+    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e6
+    }
+    return $slack
+}
+
+# Worst slack into a register (its data, scan and enable inputs) and of the
+# paths it launches
+proc register_slacks {inst_name min_max} {
+    set into 1e6
+    set from 1e6
+    set cell [get_cells $inst_name]
+    if {[llength $cell] != 1} {
+        error "eco clock: no single register $inst_name"
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        set name [get_property $pin lib_pin_name]
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && $name ne "CLK"} {
+            set into [expr {min($into, [pin_slack $pin $min_max])}]
+        } elseif {$direction eq "output"} {
+            set from [expr {min($from, [pin_slack $pin $min_max])}]
+        }
+    }
+    return [list $into $from]
+}
+
+set moves {}
+set in [open $eco_dir/clock_moves.txt]
+foreach line [split [string trim [read $in]] "\n"] {
+    if {$line ne ""} {
+        lappend moves $line
+    }
+}
+close $in
+
+set accepted {}
+set report_lines {}
+foreach line $moves {
+    lassign $line pin_name from to slew delta distance
+    set inst_name [file dirname $pin_name]
+    lassign [register_slacks $inst_name max] setup_into setup_from
+    lassign [register_slacks $inst_name min] hold_into hold_from
+    set change [expr {abs($delta)}]
+    if {$delta < 0} {
+        set setup_left [expr {$setup_into - $clock_move_ss_scale * $change}]
+        set hold_left [expr {$hold_from - $change}]
+    } else {
+        set setup_left [expr {$setup_from - $clock_move_ss_scale * $change}]
+        set hold_left [expr {$hold_into - $change}]
+    }
+    set ok [expr {$setup_left >= $clock_move_setup_margin && $hold_left >= $clock_move_hold_margin}]
+    lappend report_lines [format "%-8s %-48s %s -> %s  slew %.1f ps  change %+.1f ps  setup left %.1f ps  hold left %.1f ps" \
+        [expr {$ok ? "moved" : "kept"}] $pin_name $from $to $slew $delta $setup_left $hold_left]
+    if {$ok} {
+        lappend accepted [list $inst_name $from $to]
+    }
+}
+foreach line $report_lines {
+    puts "eco clock: $line"
+}
+
+set changed {}
+if {[llength $accepted]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    global_route -start_incremental
+    foreach entry $accepted {
+        lassign $entry inst_name from to
+        set inst [$block findInst $inst_name]
+        set to_net [$block findNet $to]
+        if {$inst eq "NULL" || $to_net eq "NULL"} {
+            error "eco clock: $inst_name or $to not in the database"
+        }
+        set iterm [$inst findITerm CLK]
+        if {[[$iterm getNet] getName] ne $from} {
+            error "eco clock: $inst_name/CLK is not on $from"
+        }
+        $iterm disconnect
+        $iterm connect $to_net
+        dict set changed $from 1
+        dict set changed $to 1
+    }
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_clock_drc.rpt -verbose 1
+    set violations 0
+    if {[file exists $report_dir/eco_clock_drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report_dir/eco_clock_drc.rpt]]]
+    }
+    if {$violations} {
+        error "eco clock: the router left $violations violations (see $report_dir/eco_clock_drc.rpt)"
+    }
+    foreach name [dict keys $changed] {
+        if {[[$block findNet $name] getWire] eq "NULL"} {
+            error "eco clock: $name has no wires after routing"
+        }
+    }
+}
+
+set report [open $report_dir/eco_clock_apply.txt w]
+puts $report "Moves of register clock pins between leaves (setup at SS, hold at FF, scan_en free)"
+foreach line $report_lines {
+    puts $report "  $line"
+}
+puts $report [format "%d of %d moves applied; %d leaf nets routed again" \
+    [llength $accepted] [llength $moves] [dict size $changed]]
+close $report
+puts [format "eco clock: %d of %d moves applied, %d nets routed again" \
+    [llength $accepted] [llength $moves] [dict size $changed]]
+
+write_db $eco_output
