@@ -113,11 +113,14 @@ if {[llength $accepted]} {
     global_route -start_incremental
     foreach entry $accepted {
         lassign $entry inst_name from to
-        set inst [$block findInst $inst_name]
+        # The database keeps the brackets of a name escaped, so the
+        # register is found through the timing graph.
+        set cell [get_cells $inst_name]
         set to_net [$block findNet $to]
-        if {$inst eq "NULL" || $to_net eq "NULL"} {
+        if {[llength $cell] != 1 || $to_net eq "NULL"} {
             error "eco clock: $inst_name or $to not in the database"
         }
+        set inst [sta::sta_to_db_inst $cell]
         set iterm [$inst findITerm CLK]
         if {[[$iterm getNet] getName] ne $from} {
             error "eco clock: $inst_name/CLK is not on $from"
