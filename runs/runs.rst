@@ -47,13 +47,20 @@ signoff2  5a0158e  grt        +1.0      not read  +4.4 ps   0         -    not r
 signoff2  31287bf  routed     -5.0      -13.5     +0.6 ps   0         -    not read
 signoff2  31287bf  ECO        +3.4      0.0       +0.6 ps   0         -    not read
 signoff2  31287bf  signoff    +3.4      0.0       +0.6 ps   0         0    19,918 um2
+signoff3  177771f  ECO        +3.4      0.0       +1.9 ps   0         -    not read
 ========  =======  =========  ========  ========  ========  ========  ===  ==========
 
 Run signoff1 is ``make signoff`` in a clean clone, with attempt C of the
 clock tree in the flow (signoff1.rst). Run signoff2 is ``make signoff`` in a
 clean clone with the fixes of signoff1's misses (signoff2.rst); run record2
 is ``signoff run --record`` beside it on the same build, which wrote
-signoff.csv. Run ecohold is the ECO stage of commit 31287bf (hold by
+signoff.csv. Run signoff3 is ``make signoff`` at commit 177771f in signoff2's
+clone, where only the ECO stage (with its new clock step, which moved 11
+register clock pins to nearer leaves and routed five leaf nets again) and
+the later stages ran again (signoff3.rst); its routed figures equal
+signoff2's. The machine was replaced while its sign-off run ran, so its
+build was lost and its verdict was not seen; run record3 is ``signoff run
+--record`` beside it, whose rtl check reported 501 of 17,127 registers. Run ecohold is the ECO stage of commit 31287bf (hold by
 capture-side clock-buffer swaps) on signoff1's routed database with that
 run's extraction and setup swaps (signoff2.rst, section 5). Run ci4 is
 .ci/run on a clean clone of commit 31287bf with an empty HOME, beside
