@@ -48,6 +48,8 @@ signoff2  31287bf  routed     -5.0      -13.5     +0.6 ps   0         -    not r
 signoff2  31287bf  ECO        +3.4      0.0       +0.6 ps   0         -    not read
 signoff2  31287bf  signoff    +3.4      0.0       +0.6 ps   0         0    19,918 um2
 signoff3  177771f  ECO        +3.4      0.0       +1.9 ps   0         -    not read
+leafgap1  patch    CTS        +9.9      0.0       +7.7 ps   -         -    not read
+leafgap1  patch    grt        -1.5      -1.5      -1.4 ps   0         -    not read
 ========  =======  =========  ========  ========  ========  ========  ===  ==========
 
 Run signoff1 is ``make signoff`` in a clean clone, with attempt C of the
@@ -60,7 +62,11 @@ register clock pins to nearer leaves and routed five leaf nets again) and
 the later stages ran again (signoff3.rst); its routed figures equal
 signoff2's. The machine was replaced while its sign-off run ran, so its
 build was lost and its verdict was not seen; run record3 is ``signoff run
---record`` beside it, whose rtl check reported 501 of 17,127 registers. Run ecohold is the ECO stage of commit 31287bf (hold by
+--record`` beside it, whose rtl check reported 501 of 17,127 registers. Run
+leafgap1 is the tree, CTS and global-route stages with leafgap1.patch (a
+leaf split also at a gap of more than 12 um between two groups of its
+registers) on the scan database of run signoff4, judged at global routing
+and not taken into the flow (leafgap1.rst). Run ecohold is the ECO stage of commit 31287bf (hold by
 capture-side clock-buffer swaps) on signoff1's routed database with that
 run's extraction and setup swaps (signoff2.rst, section 5). Run ci4 is
 .ci/run on a clean clone of commit 31287bf with an empty HOME, beside
