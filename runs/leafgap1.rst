@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. leafgap1.rst  Tree stage: leaves split at a gap between register groups
+.. leafgap1.rst  Tree stage: leaves split, or far groups moved, at a register gap
 .. ---------------------------------------------------------------------------
 
 ==================================================================
@@ -66,5 +66,38 @@ The patch is not taken into the flow: it costs insertion, hold buffers and
 global-route slack, while the ECO clock step of commit 17e656b removes the
 same miss on the routed database (run signoff3) and leaves the tree as it
 is. A tree-stage fix that hangs a far group on the nearest leaf of the same
-region with room, instead of on a new leaf, would add no buffer; it was not
-tried.
+region with room, instead of on a new leaf, adds no buffer; it is run
+leafgap2 (section 4).
+
+4 Run leafgap2: far groups moved to near leaves
+===============================================
+
+leafgap2.patch (against commit 177771f) keeps every leaf and moves each
+register of the smaller group of a leaf with a gap of more than 12 um to
+the nearest other leaf of the same regional tree whose buffer lies within
+20 um and that holds fewer registers than the region's leaf size; the leaf
+buffer then moves to the centre of the registers it keeps. The run copied
+the same scan database and ran the tree and CTS stages at 4 threads, beside
+run signoff4's detailed routing; global routing was not run, since the
+router's memory left no room for it.
+
+The tree stage moved 95 registers (COV 58, every far group of the two
+leaves of signoff2's miss among them: 6 of 6 on leaf 399 and 5 of 5 on leaf
+411) and left 19 where no near leaf had room (SOLVE 6, CTRL 13). Its
+balance read::
+
+                                          signoff4     leafgap2
+    latest sink after leaf strengthening  349.2 ps     353.1 ps (balance target)
+    delay buffers of the balance          793          965
+    latest sink after the balance         359.1 ps     363.2 ps
+    CTS estimate, latest sink             359.2 ps     366.2 ps
+    CTS setup / hold                      +7.7 / +8.2  +5.4 / +7.0 ps
+    hold buffers at CTS                   2,975        3,166
+
+The leaves that take the moved registers get slower, the latest of them
+sets the balance target 3.9 ps later, and every region is padded to it
+with 172 more delay buffers. The estimated insertion rises by 7.0 ps, as
+in run leafgap1, so this attempt is not taken into the flow either. A fix
+at the tree stage that does not move the balance target would need the
+moved registers' leaves to stay under the target (for example by a
+stronger leaf buffer where a leaf takes registers); it was not tried.

@@ -50,6 +50,7 @@ signoff2  31287bf  signoff    +3.4      0.0       +0.6 ps   0         0    19,91
 signoff3  177771f  ECO        +3.4      0.0       +1.9 ps   0         -    not read
 leafgap1  patch    CTS        +9.9      0.0       +7.7 ps   -         -    not read
 leafgap1  patch    grt        -1.5      -1.5      -1.4 ps   0         -    not read
+leafgap2  patch    CTS        +5.4      0.0       +7.0 ps   -         -    not read
 ========  =======  =========  ========  ========  ========  ========  ===  ==========
 
 Run signoff1 is ``make signoff`` in a clean clone, with attempt C of the
@@ -66,7 +67,10 @@ build was lost and its verdict was not seen; run record3 is ``signoff run
 leafgap1 is the tree, CTS and global-route stages with leafgap1.patch (a
 leaf split also at a gap of more than 12 um between two groups of its
 registers) on the scan database of run signoff4, judged at global routing
-and not taken into the flow (leafgap1.rst). Run ecohold is the ECO stage of commit 31287bf (hold by
+and not taken into the flow (leafgap1.rst). Run leafgap2 is the tree and
+CTS stages with leafgap2.patch (the smaller group moved to near leaves
+instead), judged at CTS and not taken into the flow either (leafgap1.rst,
+section 4). Run ecohold is the ECO stage of commit 31287bf (hold by
 capture-side clock-buffer swaps) on signoff1's routed database with that
 run's extraction and setup swaps (signoff2.rst, section 5). Run ci4 is
 .ci/run on a clean clone of commit 31287bf with an empty HOME, beside
