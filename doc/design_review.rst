@@ -343,7 +343,9 @@ shows the fix or, where the target is still missed, the best figure. Run
 signoff1 is the first routed run with the fixes of rows I1 to I13. Rows I14
 to I18 are the misses that run signoff1's sign-off and own checks reported,
 each traced to its cause in that run's reports; run signoff2 is the first
-with their fixes.
+with their fixes. Rows I19 and I20 are the misses of run signoff2 that remained
+or stood within a few ps of their limit; run signoff3 is the first with
+their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +483,7 @@ with their fixes.
      - medium
      - A regional leaf whose registers span more than 60 um is split into
        two leaves on the same parent; the tree keeps its depth.
-     - run signoff2, the CTRL leaf passes; 64.5 ps on 9 pins of a compact COV leaf (missed, pending)
+     - run signoff2, the CTRL leaf passes; 64.5 ps on 9 pins of two COV leaves (row I19)
    * - I16
      - Slew 342.0 ps at SS on two loads of a 25-load net after routing
        (run signoff1), against 320 ps; global routing had estimated it
@@ -505,3 +507,27 @@ with their fixes.
      - low
      - The gates hang on the input buffer's output (commit 5243ab6).
      - run signoff2, port_buffers passes
+   * - I19
+     - Clock-pin slew 64.5 ps at TT on 9 pins of two COV leaves (run
+       signoff2), against 60 ps. Each leaf's registers lie in two groups
+       about 23 um apart, which the tree stage's median split kept on one
+       leaf; the far group sits at the end of the leaf wire (16.5 ps of
+       wire delay), and a faster driver reached only 62.5 ps.
+     - medium
+     - The ECO stage first moves every register clock pin over 55 ps at TT
+       to the nearest leaf of the same region within 20 um, where setup
+       and hold keep their margins, and routes the changed leaf nets again
+       (commits 17e656b and 177771f). Two fixes at the tree stage, a split
+       at the gap and a move of the far group to near leaves, removed the
+       same leaves' groups but raised the clk_core insertion estimate by
+       about 7 ps (runs leafgap1 and leafgap2) and were not taken.
+     - run signoff3: 11 pins moved, clocks failed only on its stale
+       pending row (clock-pin slew met)
+   * - I20
+     - Hold at FF met by +0.6 ps only after routing (run signoff2), with no
+       repair, so a small change of extraction could break it.
+     - low
+     - The ECO stage's hold round swaps capture-side clock buffers to SLVT
+       until hold reaches +3 ps or no candidate is left (commit 17e656b).
+     - run signoff3: +1.9 ps after 9 swaps, then no candidate (target
+       of +3 ps not reached)
