@@ -7,11 +7,11 @@ dpd,core_area_um2,48802.6
 dpd,die_area_um2,50767.1
 dpd,excepted_endpoints,4986
 dpd,exceptions,17
-dpd,hold_slack_ns,0.000601
+dpd,hold_slack_ns,0.005936
 dpd,max_delays_ns,0.88888
 dpd,period_ns,0.88888
-dpd,power_mw,105.889
-dpd,setup_slack_ns,0.003423
+dpd,power_mw,105.901
+dpd,setup_slack_ns,0.003401
 dpd,synth_cells,132829
 dpd,timed_endpoints,85405
-dpd,wire_length_um,744577
+dpd,wire_length_um,744435
