@@ -345,7 +345,8 @@ to I18 are the misses that run signoff1's sign-off and own checks reported,
 each traced to its cause in that run's reports; run signoff2 is the first
 with their fixes. Rows I19 and I20 are the misses of run signoff2 that remained
 or stood within a few ps of their limit; run signoff3 is the first with
-their fixes.
+their fixes, and run signoff5, make signoff from a clean clone, shows them
+up to the sign-off verdict.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +372,9 @@ their fixes.
        clock wires estimated at M6's resistance). Attempt C is in the flow
        since commit 4963aff; routed in run signoff1 it gave 395.6 ps and
        75.8 ps, with the gates within 0.4 ps.
-     - run signoff1: skew met (75.8 ps), insertion missed (395.6 ps)
+     - run signoff1: skew met (75.8 ps), insertion missed (395.6 ps);
+       best so far runs signoff2 and signoff5: insertion 361.7 ps (missed),
+       skew 46.3 and 57.0 ps
    * - I2
      - The chains were stitched by location alone and crossed the regional
        trees often, and repair inserted 6,555 hold buffers, most on scan
@@ -522,7 +525,8 @@ their fixes.
        same leaves' groups but raised the clk_core insertion estimate by
        about 7 ps (runs leafgap1 and leafgap2) and were not taken.
      - run signoff3: 11 pins moved, clocks failed only on its stale
-       pending row (clock-pin slew met)
+       pending row (clock-pin slew met); run signoff5: the same 11 moves,
+       clocks passes, worst clock-pin slew 54.9 ps at TT
    * - I20
      - Hold at FF met by +0.6 ps only after routing (run signoff2), with no
        repair, so a small change of extraction could break it.
@@ -530,4 +534,5 @@ their fixes.
      - The ECO stage's hold round swaps capture-side clock buffers to SLVT
        until hold reaches +3 ps or no candidate is left (commit 17e656b).
      - run signoff3: +1.9 ps after 9 swaps, then no candidate (target
-       of +3 ps not reached)
+       of +3 ps not reached in the ECO stage's view); run signoff5: the
+       same, and +5.9 ps at FF in the sign-off timing

@@ -17,7 +17,7 @@ and the ports and registers in the Lauenburg-DPD Interface Specification.
 The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
 inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
 y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
-lower-left corner of the die). The final database of run signoff2 holds
+lower-left corner of the die). The final database of run signoff5 holds
 135,328 placed cells and the ten macros at 56.31% utilization.
 
 Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
@@ -28,7 +28,7 @@ cannot cross the block on M1 to M9.
 
 The block contains the ten SRAM macros listed in the following table. Their
 supply pins are on M4, where M5 straps of their own reach them. The macro abstracts
-carry no layout, so the GDS of run signoff2 holds the ten macro cells empty,
+carry no layout, so the GDS of run signoff5 holds the ten macro cells empty,
 and the macro layouts must be merged where the chip's GDS is assembled.
 
 ======================================  ==================  ============  ======================
@@ -44,7 +44,8 @@ u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south,
    :width: 100%
 
    Final layout by clock region, with the clk_core trunk, the regional gates
-   and the macros (run signoff2).
+   and the macros (run signoff5; the picture of signoff2's database was
+   the same file byte for byte).
 
 2 Pins
 ======
@@ -117,13 +118,16 @@ given relative to the register that the sign-off command's
 ``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
 An input budget of 400 ps means that the data reaches the pin at most 400 ps
 after the clock edge reaches the block's registers on average, and a minimum
-of 0 that it changes no earlier than that edge. In run signoff2 the mean
-arrival at SS was 312.1 ps for clk_core, 186.6 ps for clk_orx and 83.7 ps
-for pclk (signoff1: 311.9, 185.0 and 83.7 ps; route1: 406.5, 166.1 and
-82.0 ps). The specification places the TX port registers within 30 ps of
-the mean, and the sign-off clock check bars 44.4 ps. Run signoff2 met the
-latter on every port register, the farthest at 41.2 ps (route1 missed it on
-2 of 147, the worst at 56.0 ps).
+of 0 that it changes no earlier than that edge. In run signoff5 the mean
+arrival at SS was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
+for pclk (signoff2: 312.1, 186.6 and 83.7 ps; signoff1: 311.9, 185.0 and
+83.7 ps; route1: 406.5, 166.1 and 82.0 ps). The specification places the
+TX port registers within 30 ps of the mean, and the sign-off clock check
+bars 44.4 ps. In run signoff5 the clk_core port registers lie within
+17.3 ps of the mean at SS (u_capture.rd_orx[5]_reg) and the clk_orx ones
+within 40.0 ps, against the check's 203.5 ps for that clock (signoff2: the
+farthest port register at 41.2 ps; route1 missed the check on 2 of 147,
+the worst at 56.0 ps).
 
 The budgets by mode are listed in the following table as maximum and
 minimum delay outside the block.
@@ -246,16 +250,17 @@ straps, joined to the core grid's M6 straps, are new since run signoff1,
 where the core grid's 5.4 um pitch crossed each 8.36 um wide register file
 with one or two straps a rail.
 
-The sign-off power check of run signoff2 reported 105.9 mW for the block
+The sign-off power check of run signoff5 reported 105.9 mW for the block
 (the workload at the func clocks, clk_core 0.888 ns, clk_orx 4.07 ns and
-pclk 10 ns, corner TT, 100% of 491,892 pins annotated from the simulation
+pclk 10 ns, corner TT, 100% of 491,403 pins annotated from the simulation
 activity). Of these the check counts 52.2 mW in the macros, 13.2 mW in the
 clock network and 1.5 mW of leakage. The activity comes from a run without
-cell delays, so glitch power is left out. The run before, route1, reported
+cell delays, so glitch power is left out. Run signoff2 reported the same
+105.9 mW. Run route1 reported
 114.6 mW with a workload that clocked clk_orx at 3.552 ns.
 
-The static IR drop of run signoff2 was 1.60% on VDD (11.2 mV) and 1.53% on
-VSS, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
+The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
+VSS (10.7 mV), the same as signoff2's, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
 pin shapes of each rail. This meets the specification's 2%. Run signoff1,
 whose register files were crossed by one or two core M5 straps a rail, had
 3.16% on VDD (22.1 mV) and 2.92% on VSS at u_vec_0.u_rf.
@@ -281,7 +286,7 @@ The block's figure does not cover the chip's grid, the package, dynamic drop
 or current density. The drops of the chip grid and of the block grid add, so
 the chip's grid must hold its own drop at the M9 pins of every instance
 within what the chip allots to the supply, less the block's share: 2% by
-the specification, 1.60% as run signoff2 measured it. The four
+the specification, 1.60% as run signoff5 measured it. The four
 instances draw from the chip grid at the same time, and the chip's IR
 analysis must take the power of the final run for each of them.
 
@@ -334,9 +339,9 @@ ECO stage extracts from the routed wires by the platform's rules (the same
 rules as the sign-off run's, which gave the same worst slack on run
 route1). The table of the final run follows.
 
-The table of run signoff2 (make signoff in a clean clone, flow of commit
-31287bf from detailed routing on, runs/signoff2.rst) is given below, at SS
-with a 5% late derate, in ps. The macro column counts the clk_core macro
+The table of run signoff5 (make signoff in a clean clone of commit
+ab02868, runs/signoff5.rst) is given below, at SS with a 5% late derate, in
+ps. The macro column counts the clk_core macro
 clock pins in the region.
 
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
@@ -344,18 +349,28 @@ Region    Gate        Gate at (um)    Gate   Earliest  Latest  Skew  Flops  Macr
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 ACT_A     u_cg_act_a  138.67, 89.91   92.1   323.1     352.0   28.9  2,073  0       12.6%
 ACT_B     u_cg_act_b  135.65, 89.91   91.4   317.9     342.1   24.2  2,073  0       12.6%
-COV       u_cg_cov    129.17, 89.37   92.3   315.4     354.8   39.4  9,060  4       55.1%
+COV       u_cg_cov    129.17, 89.37   92.3   309.4     355.4   46.0  9,060  4       55.1%
 SOLVE     u_cg_solve  142.13, 89.64   92.3   339.5     361.7   22.1  1,932  4       11.7%
-CAP       u_cg_cap    125.93, 90.18   92.4   332.5     348.7   16.2  410    4       2.5%
+CAP       u_cg_cap    125.93, 90.18   92.4   304.7     344.0   39.3  410    4       2.5%
 CTRL      -           -               -      323.8     350.1   26.3  897    0       5.5%
-clk_orx   -           -               -      185.6     243.1   57.5  156    2       -
+clk_orx   -           -               -      185.3     243.1   57.8  156    2       -
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 
-Over all clk_core sinks the skew is 46.3 ps, within the limit of 80 ps, and
-the insertion reaches 361.7 ps at a SOLVE leaf, over the limit of 350 ps. A top that balances its own tree to this block should take the
-clk_core latency from the block's timing views, which carry this insertion.
-clk_orx meets both limits. The hand-off views of this run are those of run
-views3 (section 7).
+Over all clk_core sinks the skew is 57.0 ps, within the limit of 80 ps, and
+the insertion reaches 361.7 ps at a SOLVE leaf, over the limit of 350 ps.
+The ECO stage's hold swaps made the COV and CAP capture branches earlier
+than in signoff2 (skew 46.3 ps there). A top that balances its own tree to
+this block should take the clk_core latency from the block's timing views,
+which carry this insertion. clk_orx meets both limits. Every register
+clock pin meets the clock-pin slew limit of 60 ps at TT, the worst at
+54.9 ps (sign-off clock check of run signoff5).
+
+Hold at FF is +5.9 ps in the sign-off timing of run signoff5 (+10.6 ps at
+TT, +12.3 ps at SS). The notes of the sign-off command's help on closing
+report that a block's hold read 4 to 6 ps worse in flat timing at a top
+than in the block alone. The block's margin therefore covers that loss only
+just, and the chip's flat timing must judge hold on the block's paths
+again; it has not been run (section 9).
 
 9 Checks run and not run
 ========================
