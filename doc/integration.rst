@@ -322,11 +322,15 @@ The port budgets count from the register nearest the mean clock arrival at
 each corner, so the constraints are written for each corner. The sign-off
 run extracts the parasitics once, so the three SPEF files are the same and
 the corners differ in the cell libraries only. The SRAM layouts are not in
-the GDS and must be merged at chip level. The views of run signoff2 and
-their readback are described in run views3 (runs/views3.rst): OpenSTA on the
-netlist, SPEF and SDC gave the sign-off run's worst setup and hold slack in
-both modes at SS, TT and FF to 0.01 ps, the hold slack of +0.60 ps at FF
-included. Those of run signoff1 are in run views2.
+the GDS and must be merged at chip level. Each timing model is written in
+a session with only its corner's libraries loaded, and from constraints
+without set_driving_cell, so that no model takes another corner's delays
+or the clock port's driver into its arcs. The views of run signoff5 and
+their readback are described in run views5 (runs/views5.rst): OpenSTA on
+the netlist, SPEF and SDC gave the sign-off run's worst setup and hold
+slack in both modes at SS, TT and FF to 0.01 ps, the hold slack of
++5.94 ps at FF included. Those of run signoff2 are in run views3 and those
+of signoff1 in run views2.
 
 8 Clock regions
 ===============
@@ -381,23 +385,25 @@ following table.
 ======================================  ========  ================================================
 Check                                   Run       Result
 ======================================  ========  ================================================
-Whole sign-off run                      signoff2  SIGNOFF FAIL. 23 checks passed, lvs, drc,
-                                                  ir, slack, electrical, power, equiv, gatesim
-                                                  and crossings among them (ir, slack,
-                                                  electrical and record only on stale pending
-                                                  rows). Open on their pending rows: clock-pin
-                                                  slew 64.5 ps at TT on 9 pins and the rtl
-                                                  check's pairing.
-Own checks                              signoff2  Clock table missed the clk_core insertion
-                                                  (361.7 ps); skew (46.3 ps) and clk_orx passed.
+Whole sign-off run                      signoff5  SIGNOFF OPEN. 27 checks passed, lvs, drc,
+                                                  ir, slack, clocks, electrical, power,
+                                                  equiv, gatesim and crossings among them;
+                                                  rtl open on its 'tool:' pending row
+                                                  (501 of 17,127 registers).
+Release run of the sign-off command     release5  SIGNOFF FAIL: 27 passed, failed only rtl,
+                                                  whose open row a release does not allow.
+Own checks                              signoff5  Clock table missed the clk_core insertion
+                                                  (361.7 ps); skew (57.0 ps) and clk_orx passed.
                                                   SLVT share, utilization, gated share, scan
                                                   shift, bank registers and the X check on the
                                                   RTL and the final netlist passed.
+Whole sign-off run                      signoff2  SIGNOFF FAIL (clock-pin slew 64.5 ps at TT
+                                                  on 9 pins; rtl open)
 Whole sign-off run                      signoff1  SIGNOFF FAIL (hold -7.5 ps at FF, IR drop
                                                   3.16%, clock-pin slew 70.1 ps, slew 342.0 ps)
 Whole sign-off run                      route1    SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
                                                   electrical, clocks, sdc, drc)
-Hand-off views and their readback       views3    written from run signoff2 and read back;
+Hand-off views and their readback       views5    written from run signoff5 and read back;
                                                   slack equal to sign-off's
 Chip-level flat timing                  -         not run
 Chip-level IR drop                      -         not run
@@ -406,5 +412,5 @@ SRAM timing beyond the typical views    -         not run (10% derate on the typ
 ATPG patterns and fault coverage        -         not run
 ======================================  ========  ================================================
 
-The figures of run signoff2 are in runs/signoff2.rst. The block is not
+The figures of run signoff5 are in runs/signoff5.rst. The block is not
 signed off, and the open items are listed in signoff/pending.

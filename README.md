@@ -63,7 +63,7 @@ clock step.
 | DRC | no class beyond a stock block's | none | signoff5, ab02868 |
 | Power, workload at the func clocks | judged | 105.9 mW | signoff5, ab02868 |
 | Static IR drop | at most 2% per rail | 1.60% VDD, 1.53% VSS | signoff5, ab02868 |
-| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views3 on signoff2, 31287bf |
+| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views5 on signoff5, ab02868 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7.
 The planned counts assumed about 400 cells for a 16-bit multiplier, and the
@@ -72,22 +72,25 @@ multipliers (12 in each actuator, 8 in the lanes, 8 in the term former, 6 in
 each basis copy, and the solver's 32-bit multiplier), which no choice of
 N_TERMS from 6 to 12 changes much (run place1).
 
-## Release 1.0
+## Release 1.1
 
-This commit is release 1.0. Its figures come from run signoff2, the clean
-`make signoff` above, and its hand-off views from run views3. The design is
-released from that routed database with the misses listed under Status.
-`signoff run signoff/dpd.toml --release` on signoff2's build (run release1,
-commit 47b2185, whose sign-off configuration, pending list and record equal
-this commit's) ended:
+The release is the commit that holds this README. Its figures come from
+run signoff5, the clean `make signoff` above, and its hand-off views from
+run views5 ([runs/views5.rst](runs/views5.rst)). The design is released
+from that routed database with the misses listed under Status.
+`signoff run signoff/dpd.toml --release` on signoff5's build (run
+release5, at commit ab02868 with this commit's runs/signoff.csv; the
+sign-off configuration and pending list it read differ from this commit's
+only in the pending rows' run names) ended:
 
-    SIGNOFF FAIL dpd (not signed off): 27 passed; failed: rtl, clocks;
-    not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dpd (not signed off): 27 passed; failed: rtl;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-A release allows nothing open, so the two open pending rows fail there: the
-clock-pin slew of 64.5 ps on nine pins and the rtl check's 'tool:' row
-(501 of 17,127 registers in this run). Every other check passed, the record
-check included (18 of 18 figures within 2% of runs/signoff.csv).
+A release allows nothing open, so the rtl check's 'tool:' row fails there
+(501 of 17,127 registers in this run). Every other check passed, clocks
+and the record check included (18 of 18 figures within 2% of
+runs/signoff.csv). Release 1.0 was commit 40e6543, made from run
+signoff2, whose release run (release1) failed rtl and clocks.
 
 ## Status
 
@@ -161,9 +164,12 @@ the routing of run signoff2, it passed all six in 26 minutes (run ci4). On a cle
 commit ab02868 with an empty HOME, on the faster machine of run signoff5 and
 beside that run's synthesis, placement and scan stages, it passed all six in
 14.6 minutes (run ci6): function 351 s and flow 748 s side by side, then
-sdc 89 s, floorplan 7 s and early 129 s. The flow step sets the time; the
-20-minute aim is met on that machine and was missed by 3 to 6 minutes on
-the earlier one.
+sdc 89 s, floorplan 7 s and early 129 s. On a clean clone of commit
+fdd6c7e, beside the views and release runs of signoff5, it passed all six
+in 24 minutes (run ci7). The flow step sets the time; the 20-minute aim is
+met on that machine when CI runs alone beside a light load (ci6) and was
+missed by 3 to 6 minutes on the earlier machine and under the load of
+ci7.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (gates and enable registers to their regions, chain stitching), `tree`
@@ -211,5 +217,5 @@ writes the hand-off views from the final database and the sign-off run's
 parasitics into `build/dpd/views/` (GDS, LEF abstract, netlists with and
 without physical cells, SPEF for each corner, SDC and Liberty for func and
 shift at SS, TT and FF) and reads each back in the tool that takes it
-(runs/views3.rst on run signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
+(runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
