@@ -38,13 +38,13 @@ finish and GDS 4 min. From the clean clone to the GDS took 2 h 43 min
 ==========================================
 
 Synthesis gave 132,839 cells. Placement left -25.0 ps on ideal clocks
-(-27.1 ps before legalization). The scan stage formed the same ten
-chains as signoff2. CTS left setup +7.7 ps and hold +8.2 ps after 2,975
+(-27.1 ps before legalization). The scan stage formed the ten chains
+with 37,127 um of chain wire (signoff2: 37.1 mm). CTS left setup +7.7 ps and hold +8.2 ps after 2,975
 hold buffers. Global routing ended with no overflow and 979,383 um of
 wire; on global-route parasitics setup read -88.0 ps and hold -17.1 ps,
 and repair (55 buffers in 32 nets for slew, then setup and 516 hold
-buffers) left +1.0 ps and +4.4 ps after legal placement. All these
-figures equal runs signoff2 and signoff4.
+buffers) left +1.0 ps and +4.4 ps after legal placement. These figures
+equal those that runs signoff2 and signoff4 printed.
 
 3 Detailed routing
 ==================
