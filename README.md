@@ -112,7 +112,10 @@ lists the open items, each with its figure and cause:
 - clk_core insertion 361.7 ps against 350 ps at SS (skew 57.0 ps meets
   80 ps), set by the tree stage's balance target and its overshoot, after
   three attempts of the clock tree (A, B and C in runs route2, junc1 and
-  junc2) and two tree-stage trials (runs leafgap1 and leafgap2);
+  junc2) and three tree-stage trials (runs leafgap1, leafgap2 and
+  leafround); rounding the leaf delay chains down lowered the CTS
+  estimate by 10 ps but not the insertion on global-routing parasitics,
+  which the long upper branches of SOLVE and COV set;
 - 135,328 placed cells against the specification's 50,000.
 
 Hold at FF is met with +5.9 ps at sign-off (+1.9 ps in the ECO stage's own
