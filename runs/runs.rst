@@ -60,6 +60,7 @@ signoff5  ab02868  routed     -5.0      -13.5     +0.6 ps   0         -    not r
 signoff5  ab02868  ECO        +3.4      0.0       +1.9 ps   0         -    not read
 signoff5  ab02868  signoff    +3.4      0.0       +5.9 ps   0         0    19,918 um2
 ci7       fdd6c7e  placement  -25.0     -33.1     not read  not read  -    not read
+ci8       e0ac20f  placement  -25.0     -33.1     not read  not read  -    not read
 leafround patch    CTS        +10.7     0.0       +7.6 ps   -         -    not read
 leafround patch    grt        -4.7      not read  +9.5 ps   0         -    not read
 ========  =======  =========  ========  ========  ========  ========  ===  ==========
@@ -145,7 +146,10 @@ equal to sign-off's (views5.rst). Run ci7 is .ci/run on a clean clone of
 commit fdd6c7e with an empty HOME, beside runs views5 and release5:
 6 steps passed in 1,437 s, 24 minutes (function 589 s, flow 1,251 s, then
 sdc 163 s, floorplan 13 s and early 185 s); the load of the two runs
-beside it slowed it against ci6's 14.6 minutes.
+beside it slowed it against ci6's 14.6 minutes. Run ci8 is the same on a
+clean clone of commit e0ac20f with nothing else running: 6 steps passed in
+1,037 s, 17.3 minutes (function 410 s, flow 901 s, then sdc 99 s,
+floorplan 8 s and early 135 s).
 
 Run leafround is the tree, CTS and global-route stages with
 leafround.patch (leaf delay chains rounded down, at most 3 ps past the

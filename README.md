@@ -169,10 +169,11 @@ beside that run's synthesis, placement and scan stages, it passed all six in
 14.6 minutes (run ci6): function 351 s and flow 748 s side by side, then
 sdc 89 s, floorplan 7 s and early 129 s. On a clean clone of commit
 fdd6c7e, beside the views and release runs of signoff5, it passed all six
-in 24 minutes (run ci7). The flow step sets the time; the 20-minute aim is
-met on that machine when CI runs alone beside a light load (ci6) and was
-missed by 3 to 6 minutes on the earlier machine and under the load of
-ci7.
+in 24 minutes (run ci7), and on a clean clone of commit e0ac20f with
+nothing else running in 17.3 minutes (run ci8). The flow step sets the
+time; the 20-minute aim is met on that machine alone or beside a light
+load (ci6, ci8) and was missed by 3 to 6 minutes on the earlier machine
+and under the load of ci7.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (gates and enable registers to their regions, chain stitching), `tree`
