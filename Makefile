@@ -47,6 +47,7 @@ GRT_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
 ROUTE_INPUTS     := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/detail_route.tcl
 ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/corners.tcl \
                     flow/scripts/eco_clock_select.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco_clock_route.tcl \
+                    flow/scripts/eco_clock_route.sh \
                     flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
@@ -138,7 +139,8 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sha256 $(BUILD_DIR)/5_1_grt.odb
 # Repair on the routed database. First register clock pins over the slew
 # target move to a nearby leaf of their region, and the changed leaf nets
 # are routed again (5_3_clock.odb; the router at its fixed thread count, in
-# a session without the timing data of the two before it).
+# a session without the timing data of the two before it, and again with a
+# net unrouted when it stops on a pin without an access point).
 # Then repair on extracted parasitics by threshold-voltage swaps, no
 # routing: one session chooses the swaps, a second applies them.
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
@@ -147,8 +149,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
 	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/eco_clock_apply.tcl > $(LOG_DIR)/5_3_eco_clock_apply.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco_clock_apply.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_clock_apply.txt
-	NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/scripts/eco_clock_route.tcl > $(LOG_DIR)/5_3_eco_clock_route.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/5_3_eco_clock_route.log; exit 1; }
+	NUM_CORES=$(ROUTE_CORES) bash flow/scripts/eco_clock_route.sh $(BUILD_DIR) $(LOG_DIR) "$(OPENROAD)"
 	ECO_INPUT=$(BUILD_DIR)/5_3_clock.odb $(OPENROAD) flow/scripts/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
 	ECO_INPUT=$(BUILD_DIR)/5_3_clock.odb $(OPENROAD) flow/scripts/eco_apply.tcl > $(LOG_DIR)/5_3_eco_apply.log 2>&1 \

@@ -29,6 +29,47 @@ foreach name [split [string trim [read $in]] "\n"] {
 close $in
 
 # ----------------------------------------------------------------------------
+# Pins without an access point
+# ----------------------------------------------------------------------------
+
+# On the routed database the router can stop with DRT-1231, a pin without
+# an access point, on a net that no move touched (run signoff8:
+# u_cov.u_terms.yo_tap[0][6]_reg/SE, 8 minutes into the first iteration).
+# It stops at the first such pin, so flow/scripts/eco_clock_route.sh runs
+# this session again with each pin that an earlier round named listed in
+# clock_access_pins.txt. The wires of those pins' nets are removed here,
+# and the router routes them again from their global-route guides.
+set access_file $eco_dir/clock_access_pins.txt
+set rerouted {}
+if {[file exists $access_file]} {
+    set in [open $access_file]
+    foreach pin [split [string trim [read $in]] "\n"] {
+        if {$pin eq ""} {
+            continue
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco clock: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco clock: no net on pin $pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getName] in $changed || [$net getName] in $rerouted} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted [$net getName]
+        puts "eco clock: wires of [$net getName] removed for pin $pin"
+    }
+    close $in
+}
+
+# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
@@ -46,12 +87,12 @@ if {[llength $changed]} {
     if {$violations} {
         error "eco clock: the router left $violations violations (see $report_dir/eco_clock_drc.rpt)"
     }
-    foreach name $changed {
+    foreach name [concat $changed $rerouted] {
         if {[[$block findNet $name] getWire] eq "NULL"} {
             error "eco clock: $name has no wires after routing"
         }
     }
 }
-puts "eco clock: [llength $changed] nets routed again"
+puts "eco clock: [llength $changed] nets routed again, and [llength $rerouted] more for pins without access"
 
 write_db $eco_output
