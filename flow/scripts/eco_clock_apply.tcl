@@ -12,7 +12,8 @@
 # 1.5 for SS, and each side keeps a margin.
 #
 # The moved pins' old and new leaf nets lose their wires and are routed
-# again by the global router here. The database goes to eco/clock_moved.odb
+# again by the global router here. A leaf left without a register loses
+# its buffer, and the net above it is routed again instead. The database goes to eco/clock_moved.odb
 # and the changed nets' names to eco/clock_nets.txt, and the detailed router
 # runs on them in a session of its own (eco_clock_route.tcl).
 
@@ -127,6 +128,34 @@ if {[llength $accepted]} {
         dict set changed $from 1
         dict set changed $to 1
     }
+    # A leaf whose every register moved away is left with its buffer alone
+    # (run signoff8: the four registers of clk_orx_leaf7, 69.6 to 72.1 ps,
+    # all moved). Its buffer and net are removed, and the net above, which
+    # lost that load, is routed again instead.
+    set removed {}
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver [lindex [$net getITerms] 0]
+        set buffer [$driver getInst]
+        set input_net NULL
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input_net [$iterm getNet]
+            }
+        }
+        if {![regexp {_leaf_buffer[0-9]+(_split)?$} [$buffer getName]] || $input_net eq "NULL"} {
+            error "eco clock: $name is left with its driver [$buffer getName] alone"
+        }
+        puts "eco clock: $name lost every register; [$buffer getName] removed, [$input_net getName] routed again"
+        lappend removed [$buffer getName]
+        dict unset changed $name
+        dict set changed [$input_net getName] 1
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
     foreach name [dict keys $changed] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -143,6 +172,9 @@ foreach line $report_lines {
 }
 puts $report [format "%d of %d moves applied; %d leaf nets routed again" \
     [llength $accepted] [llength $moves] [dict size $changed]]
+if {[llength $accepted]} {
+    puts $report [format "%d leaf buffers left without a register removed: %s" [llength $removed] [join $removed " "]]
+}
 close $report
 puts [format "eco clock: %d of %d moves applied, %d nets to route again" \
     [llength $accepted] [llength $moves] [dict size $changed]]
