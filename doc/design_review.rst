@@ -347,7 +347,8 @@ with their fixes. Rows I19 and I20 are the misses of run signoff2 that remained
 or stood within a few ps of their limit; run signoff3 is the first with
 their fixes, and run signoff5, make signoff from a clean clone, shows them
 up to the sign-off verdict. Rows I21 to I26 are the findings of a reading
-of signoff5's records, reports and layout. Runs signoff6 and signoff7 are
+of signoff5's records, reports and layout, and rows I27 and I28 the faults
+of the ECO stage's clock step that run signoff8 met. Runs signoff6 and signoff7 are
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
 stage, after detailed routing ended clean.
@@ -575,7 +576,8 @@ stage, after detailed routing ended clean.
        and raised the target by 12.6 ps; it was not taken.
      - run repeat1 (tree repeaters on edges over 100 um): 340.3 ps and
        37.7 ps on global-route parasitics; run signoff7's routed database
-       before the ECO stage: 349.1 ps and 54.9 ps; best final 361.7 ps
+       before the ECO stage: 349.1 ps and 54.9 ps; run signoff8's, with
+       the repeaters: 324.7 ps and 41.3 ps; best final 361.7 ps
        (signoff5), still pending
    * - I23
      - Hold at FF +5.9 ps at sign-off (run signoff5) against the 4 to 6 ps
@@ -597,7 +599,8 @@ stage, after detailed routing ended clean.
        clock step routes in a session of its own (commit bd73aaa).
      - run routemem (ECO 3.2 to 3.5 GB less at every step reached); run
        signoff7: detailed routing peaked at 32.3 GB (signoff5
-       42.9 GB), 20.3 GB at 30% of the first (30.3 GB)
+       42.9 GB), 20.3 GB at 30% of the first (30.3 GB); run signoff8: the
+       ECO routing peaked at 32.0 GB (signoff5 46.2 GB)
    * - I25
      - make signoff in a plain clone, with build/ an ordinary folder,
        failed the rtl_arrays own check, which refused a work folder inside
@@ -613,3 +616,20 @@ stage, after detailed routing ended clean.
      - low
      - The README lists each release by its commit hash.
      - README, section Releases
+   * - I27
+     - The ECO clock step's routing session stopped with DRT-1231 on
+       u_cov.u_terms.yo_tap[0][6]_reg/SE, a pin of a net that no move
+       touched (run signoff8).
+     - high
+     - The session runs again with the wires of each net that DRT-1231
+       named removed, up to six rounds (commit ed608fc).
+     - run signoff8: the second round routed clean (64 violations after
+       the first iteration, 0 after the fourth)
+   * - I28
+     - The clock step moved all four registers of clk_orx_leaf7 (69.6 to
+       72.1 ps at TT) and left its buffer driving nothing; the routing
+       session's wire check stopped on the emptied net (run signoff8).
+     - high
+     - A leaf buffer left without a register is removed with its net, and
+       the net above it is routed again (commit c3c83e5).
+     - run signoff8, resumed at c3c83e5

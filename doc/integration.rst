@@ -417,14 +417,18 @@ The figures of run signoff5 are in runs/signoff5.rst, and every view and
 figure in these notes comes from it. The block is not signed off, and the
 open items are listed in signoff/pending. The flow has changed since
 (synthesis names, an all-SLVT clk_core tree, 12 ps of hold margin, sparse
-rail vias, tree repeaters), and runs signoff6 and signoff7 of the changed
-flow stopped before sign-off (runs/treevt.rst, runs/signoff7.rst).
+rail vias, tree repeaters, the ECO clock step's two fixes), and runs
+signoff6, signoff7 and signoff8 of the changed flow had not reached the
+sign-off verdict when these notes were written (runs/treevt.rst,
+runs/signoff7.rst, runs/signoff8.rst). Run vias1 passed the sign-off
+command's grid, routing, drc and ir checks with the sparse rail vias on
+signoff7's routed database (1.72% static drop on VDD, 1.61% on VSS).
 
 ``make signoff`` at its default thread counts has run on a machine of 15
 cores and 47 GB of memory with 16 GB of swap, which is the machine it is
 known to need. The detailed
 router at 8 threads peaked at 32.3 GB in run signoff7, with the rail
 vias 288 nm apart, against 42.9 GB in run signoff5 with pdngen's dense
-rail vias; the ECO stage's routing, 46.2 GB in signoff5, held 3.2 to 3.5 GB
-less at every step that run routemem reached and was not measured with the
-sparse vias.
+rail vias, and at 31.9 GB in run signoff8. The ECO stage's routing, 46.2 GB
+in signoff5, peaked at 32.0 GB in signoff8 (process high-water mark,
+sampled every 20 s).

@@ -106,7 +106,7 @@ signoff5, one `make signoff` from a clean clone of ab02868, which ended
 
     SIGNOFF OPEN dpd (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Since then the flow has changed in six places, each with its own run
+Since then the flow has changed in seven places, each with its own run
 record:
 
 - Synthesis keeps the name of every register (runs rtl18 to rtl22). The
@@ -127,14 +127,28 @@ record:
   balance counts (run repeat1, judged at global routing: clock table
   340.3 ps and 37.7 ps on global-route parasitics, setup 0.0 ps and hold
   +12.0 ps after repair).
+- The ECO clock step routes again, with the net unrouted, when the router
+  stops on a pin without an access point (DRT-1231), and removes a leaf
+  buffer whose every register it moved away (run signoff8, commits
+  ed608fc and c3c83e5).
 
 Run signoff7, `make signoff` with the first five of these, routed clean (0
 violations) and was ended in the ECO stage, before the sign-off verdict
 ([runs/signoff7.rst](runs/signoff7.rst)). Its global routing showed why the
 sixth change was needed: unsplit, COV's root edges read 103 ps of wire on
 the global router's parasitics, and hold repair there left setup at
--70.8 ps. No run of the present flow has been routed, and nothing in this
-README is signed off beyond signoff5's figures.
+-70.8 ps. Run signoff8, `make signoff` in a clean clone of d3bff2d with
+the first six, routed clean, and the project's clock table on a hand
+extraction of its routed database, before the ECO stage, reads 324.7 ps
+of clk_core insertion and 41.3 ps of skew over all sinks
+([runs/signoff8.rst](runs/signoff8.rst)). Its ECO stage failed twice on
+faults of the clock step, which the seventh change fixes; the run was
+resumed in the same clone at each fix. Until a sign-off verdict of the
+present flow is recorded, nothing in this README is signed off beyond
+signoff5's figures. Run vias1 judged the sparse rail vias with the
+sign-off command's grid, routing, drc and ir checks on signoff7's routed
+database: all passed, with a static drop of 1.72% on VDD and 1.61% on VSS
+([runs/vias1.rst](runs/vias1.rst)).
 
 [signoff/pending](signoff/pending) lists the open items, each with its
 figure and cause:
@@ -142,9 +156,11 @@ figure and cause:
 - clk_core insertion: 361.7 ps against 350 ps at SS in signoff5, the
   best final figure. Signoff7's routed database, before its ECO stage and
   without repeat1's change, reads 349.1 ps and 54.9 ps of skew in the
-  clock table on a hand extraction (runs/signoff7.rst), not a sign-off
-  figure. The SLVT tree lowered the tree stage's target from 357.2 to
-  320.3 ps on the new netlist.
+  clock table on a hand extraction (runs/signoff7.rst), and signoff8's,
+  with the tree repeaters, 324.7 ps and 41.3 ps (runs/signoff8.rst);
+  neither is a sign-off figure. The SLVT tree lowered the tree stage's
+  target from 357.2 to 320.3 ps on the new netlist, and the repeaters to
+  310.8 ps.
 - 135,328 placed cells against the specification's 50,000 (signoff5).
 
 Hold at FF was +5.9 ps at sign-off in signoff5 (+1.9 ps in the ECO stage's
@@ -205,7 +221,9 @@ signoff6, it passed all six in 798 s, 13.3 minutes (run ci9): function
 380 s and flow 678 s side by side, then sdc 88 s and early 119 s. On a
 clean clone of commit a999f87 with an empty HOME, beside the detailed
 routing of run signoff7 and a hand extraction, it passed all six in
-1,203 s, 20.1 minutes (run ci10). The flow
+1,203 s, 20.1 minutes (run ci10). On a clean clone of commit ed608fc
+with an empty HOME, beside the ECO stage of run signoff8, it passed all
+six in 1,174 s, 19.6 minutes (run ci11). The flow
 step sets the time; the 20-minute aim is met on that machine alone or
 beside a light load (ci6, ci8, ci9) and was missed by 3 to 6 minutes on
 the earlier machine and under the load of ci7, and by 0.1 minutes in ci10.
@@ -226,7 +244,9 @@ the ECO stage's routing, on a machine of 47 GB with 16 GB of swap (run
 signoff5). With the rail vias 288 nm apart it held 20.3 GB at 30% of its
 first iteration against 30.3 GB, and peaked at 32.3 GB against 42.9 GB (run signoff7 against signoff5, the router's own
 log). The ECO routing held 3.2 to 3.5 GB less at every step (run
-routemem) and has not been measured with the sparse vias.
+routemem), and with the sparse vias it peaked at 32.0 GB, sampled every
+20 s, against 46.2 GB in signoff5 (run signoff8; the router's own log gave
+31.6 GB for its second round).
 Vectors for the bench are made by `python3 model/gen_cases.py`.
 
 `build/` may be an ordinary folder, as in a fresh clone, and git ignores
