@@ -44,8 +44,9 @@ u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south,
    :width: 100%
 
    Final layout by clock region, with the clk_core trunk, the regional gates
-   and the macros (run signoff5; the picture of signoff2's database was
-   the same file byte for byte).
+   and the macros (run signoff8, drawn by scripts/layout_regions.py; the
+   tables of these notes still give run signoff5's figures where they say
+   so).
 
 2 Pins
 ======

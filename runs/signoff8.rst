@@ -115,3 +115,34 @@ registers of clk_orx_leaf7, at 69.6 to 72.1 ps of clock-pin slew at TT
 clk_orx_leaf13, and the leaf buffer was left driving nothing. Commit
 c3c83e5 removes a leaf buffer that has lost every register, with its net,
 and routes the net above it (clknet_4_11_0_clk_orx) again instead.
+
+After commit c3c83e5 the stage ran again from its start at 06:12. The
+clock step chose the same 13 moves and removed clk_orx_leaf_buffer7
+(8 nets to route again). Its routing stopped in the first round on the
+same DRT-1231 pin, and the second round, with net16081 unrouted, ended
+clean (64, 9, 13 and 0 violations after the router's iterations, 37
+minutes, peak 31.9 GB in the router's log); the session's checks passed
+(``eco clock: 8 nets routed again, and 1 more for pins without access``).
+The repair step then read, on its own extraction of the routed wires::
+
+    routed   setup    -8.5 ps  TNS     -23.4 ps  hold    -1.8 ps  TNS      -1.8 ps
+    eco      setup     2.0 ps  TNS       0.0 ps  hold    -1.8 ps  TNS      -1.8 ps
+    38 cells swapped for setup, 0 for slew and 0 clock buffers for hold, between LVT and SLVT; 136641 nets keep their wires
+
+The hold figure is the FF corner with scan_en free: the path is the scan
+shift path from u_cov.u_lane1.shift_2_reg to the SI pin of
+u_cov.u_lane0.u_mult_ir.sum[10]_reg, whose capture clock arrives 39.9 ps
+after the launch clock (169.0 against 208.9 ps, 11.8 ps of it given back
+as reconvergence pessimism). The hold round swaps capture-side LVT clock
+buffers to SLVT, and the whole clk_core tree is SLVT, so it had no
+candidate. The stage ended at 07:33, and finish and GDS at 07:36.
+
+5 Stage times
+=============
+
+Synthesis to the placed database took 15 minutes (02:01 to 02:16), scan 2,
+tree 5, CTS 7, global routing 16 and detailed routing 102 (02:46 to
+04:28). The ECO stage took 3 h 2 min over its three starts: 31 minutes to
+the first DRT-1231 stop, 70 minutes to the stop on the emptied leaf, and 81
+minutes for the start that ended (select and apply 12, routing round one
+14, round two 44, repair 11).

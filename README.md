@@ -12,7 +12,7 @@ that swaps in at the next frame boundary. The block is ASAP7 at 1.125 GHz,
 implemented flat as level `dpd`, with ten SRAM macros and a regionally gated
 clk_core.
 
-![Final layout of run signoff5 by clock region, with the macros, the regional gates and the clk_core trunk](runs/layout_regions.png)
+![Final layout of run signoff8 by clock region, with the macros, the regional gates and the clk_core trunk, drawn by scripts/layout_regions.py](runs/layout_regions.png)
 
 The block specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review record is
