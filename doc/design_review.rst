@@ -555,8 +555,9 @@ stage, after detailed routing ended clean.
        keeps re_b apart (commits 2d22a3e and e78d39b). The 'tool:' row and
        the own bank check that stood in for it are removed.
      - run rtl22: rtl passes on the synthesized netlist (17,127 of 17,128
-       proved, bank_rd_slot[3] on 64 random runs); not yet judged on a
-       final netlist
+       proved, bank_rd_slot[3] on 64 random runs); run signoff8: rtl
+       passes 7 of 7 on the final netlist (1 of 52,139 compare points on
+       20,000 random cycles)
    * - I22
      - clk_core insertion 361.7 ps at SS against 350 ps (run signoff5).
        The worst sink's path spends 120.1 ps in the shared path up to its
@@ -576,9 +577,9 @@ stage, after detailed routing ended clean.
        and raised the target by 12.6 ps; it was not taken.
      - run repeat1 (tree repeaters on edges over 100 um): 340.3 ps and
        37.7 ps on global-route parasitics; run signoff7's routed database
-       before the ECO stage: 349.1 ps and 54.9 ps; run signoff8's, with
-       the repeaters: 324.7 ps and 41.3 ps; best final 361.7 ps
-       (signoff5), still pending
+       before the ECO stage: 349.1 ps and 54.9 ps; run signoff8's final
+       database, with the repeaters: 324.7 ps and 41.3 ps over all sinks
+       (clock table own check passed); pending row removed
    * - I23
      - Hold at FF +5.9 ps at sign-off (run signoff5) against the 4 to 6 ps
        that flat timing at a top can lose.
@@ -586,7 +587,9 @@ stage, after detailed routing ended clean.
      - Hold is repaired with 12 ps of margin after the tree and global
        routing instead of 10 (commit 7e88e17).
      - runs signoff7 and repeat1: +12.0 ps at global routing (repeat1);
-       not yet measured at sign-off
+       run signoff8: -1.8 ps at FF at sign-off on one scan shift endpoint
+       (the routed wires took 13.8 ps of the margin, and the ECO hold
+       round has no LVT clock buffer to swap); still open
    * - I24
      - The detailed router peaked at 42.9 GB, and 46.2 GB in the ECO
        stage's routing of five nets, on a 47 GB machine (run signoff5).
@@ -608,8 +611,8 @@ stage, after detailed routing ended clean.
      - low
      - The check takes a work folder under build/, which git ignores
        (commit 72eac27). It has since left the own checks (row I21).
-     - runs signoff6 and signoff7 used a plain build/ folder; neither
-       reached the own checks
+     - run signoff8, in a plain build/ folder: all seven own checks
+       passed
    * - I26
      - The README named the release as the commit that holds it, while
        later commits changed the README.

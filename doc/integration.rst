@@ -17,8 +17,9 @@ and the ports and registers in the Lauenburg-DPD Interface Specification.
 The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
 inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
 y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
-lower-left corner of the die). The final database of run signoff5 holds
-135,328 placed cells and the ten macros at 56.31% utilization.
+lower-left corner of the die). The final database of run signoff8 holds
+135,729 placed cells and the ten macros at 56.37% utilization (signoff5:
+135,328 and 56.31%).
 
 Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
 east edges and on M5 on the north and south edges. The power grid has rails
@@ -120,8 +121,10 @@ given relative to the register that the sign-off command's
 ``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
 An input budget of 400 ps means that the data reaches the pin at most 400 ps
 after the clock edge reaches the block's registers on average, and a minimum
-of 0 that it changes no earlier than that edge. In run signoff5 the mean
-arrival at SS was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
+of 0 that it changes no earlier than that edge. In run signoff8 the mean
+arrival at SS was 277.4 ps for clk_core, 187.6 ps for clk_orx and 91.3 ps
+for pclk, and the clk_core port registers lay within 9.8 ps of it. In run
+signoff5 it was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
 for pclk (signoff2: 312.1, 186.6 and 83.7 ps; signoff1: 311.9, 185.0 and
 83.7 ps; route1: 406.5, 166.1 and 82.0 ps). The specification places the
 TX port registers within 30 ps of the mean, and the sign-off clock check
@@ -252,7 +255,9 @@ straps, joined to the core grid's M6 straps, are new since run signoff1,
 where the core grid's 5.4 um pitch crossed each 8.36 um wide register file
 with one or two straps a rail.
 
-The sign-off power check of run signoff5 reported 105.9 mW for the block
+The sign-off power check of run signoff8 reported 108.1 mW for the block,
+with 52.2 mW in the macros, 15.5 mW in the clock network (SLVT tree) and
+1.6 mW of leakage. The sign-off power check of run signoff5 reported 105.9 mW for the block
 (the workload at the func clocks, clk_core 0.888 ns, clk_orx 4.07 ns and
 pclk 10 ns, corner TT, 100% of 491,403 pins annotated from the simulation
 activity). Of these the check counts 52.2 mW in the macros, 13.2 mW in the
@@ -261,7 +266,9 @@ cell delays, so glitch power is left out. Run signoff2 reported the same
 105.9 mW. Run route1 reported
 114.6 mW with a workload that clocked clk_orx at 3.552 ns.
 
-The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
+The static IR drop of run signoff8, with the M1-M2 rail vias 288 nm
+apart, was 1.63% on VDD (11.4 mV at clk_cov_level3_buffer6) and 1.53% on
+VSS (10.7 mV at u_vec_1.u_rf). The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
 VSS (10.7 mV), the same as signoff2's, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
 pin shapes of each rail. This meets the specification's 2%. Run signoff1,
 whose register files were crossed by one or two core M5 straps a rail, had
@@ -345,34 +352,37 @@ ECO stage extracts from the routed wires by the platform's rules (the same
 rules as the sign-off run's, which gave the same worst slack on run
 route1). The table of the final run follows.
 
-The table of run signoff5 (make signoff in a clean clone of commit
-ab02868, runs/signoff5.rst) is given below, at SS with a 5% late derate, in
-ps. The macro column counts the clk_core macro
-clock pins in the region.
+The table of run signoff8 (make signoff in a clean clone of commit
+d3bff2d, resumed at c3c83e5, runs/signoff8.rst) is given below, at SS with
+a 5% late derate, in ps. The macro column counts the clk_core macro clock
+pins in the region.
 
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 Region    Gate        Gate at (um)    Gate   Earliest  Latest  Skew  Flops  Macros  Share
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
-ACT_A     u_cg_act_a  138.67, 89.91   92.1   323.1     352.0   28.9  2,073  0       12.6%
-ACT_B     u_cg_act_b  135.65, 89.91   91.4   317.9     342.1   24.2  2,073  0       12.6%
-COV       u_cg_cov    129.17, 89.37   92.3   309.4     355.4   46.0  9,060  4       55.1%
-SOLVE     u_cg_solve  142.13, 89.64   92.3   339.5     361.7   22.1  1,932  4       11.7%
-CAP       u_cg_cap    125.93, 90.18   92.4   304.7     344.0   39.3  410    4       2.5%
-CTRL      -           -               -      323.8     350.1   26.3  897    0       5.5%
-clk_orx   -           -               -      185.3     243.1   57.8  156    2       -
+ACT_A     u_cg_act_a  138.89, 89.91   83.9   289.1     313.5   24.4  2,073  0       12.6%
+ACT_B     u_cg_act_b  135.86, 89.91   83.7   285.0     306.8   21.8  2,073  0       12.6%
+COV       u_cg_cov    129.17, 89.91   83.8   283.8     324.7   40.9  9,096  4       55.2%
+SOLVE     u_cg_solve  142.13, 89.91   84.1   292.0     317.5   25.4  1,932  4       11.7%
+CAP       u_cg_cap    125.93, 90.18   83.9   283.4     308.0   24.5  410    4       2.5%
+CTRL      -           -               -      284.4     311.6   27.2  897    0       5.4%
+clk_orx   -           -               -      177.2     229.4   52.3  156    2       -
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 
-Over all clk_core sinks the skew is 57.0 ps, within the limit of 80 ps, and
-the insertion reaches 361.7 ps at a SOLVE leaf, over the limit of 350 ps.
-The ECO stage's hold swaps made the COV and CAP capture branches earlier
-than in signoff2 (skew 46.3 ps there). A top that balances its own tree to
-this block should take the clk_core latency from the block's timing views,
-which carry this insertion. clk_orx meets both limits. Every register
-clock pin meets the clock-pin slew limit of 60 ps at TT, the worst at
-54.9 ps (sign-off clock check of run signoff5).
+Over all clk_core sinks the skew is 41.3 ps, within the limit of 80 ps, and
+the insertion reaches 324.7 ps at a COV leaf, within the limit of 350 ps
+(signoff5: 361.7 ps at a SOLVE leaf and 57.0 ps). The whole clk_core tree
+is SLVT, and tree edges over 100 um carry a repeater. A top that balances
+its own tree to this block should take the clk_core latency from the
+block's timing views. clk_orx meets both limits. Every register clock pin
+meets the clock-pin slew limit of 60 ps at TT, the worst at 54.0 ps
+(sign-off clock check of run signoff8).
 
-Hold at FF is +5.9 ps in the sign-off timing of run signoff5 (+10.6 ps at
-TT, +12.3 ps at SS). The notes of the sign-off command's help on closing
+Hold at FF is -1.8 ps on one endpoint in the sign-off timing of run
+signoff8 (+4.3 ps at TT, +10.8 ps at SS), a scan shift path into
+u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI, and the block is not signed off
+for it (signoff/pending). In run signoff5 it was +5.9 ps (+10.6 ps at TT,
++12.3 ps at SS). The notes of the sign-off command's help on closing
 report that a block's hold read 4 to 6 ps worse in flat timing at a top
 than in the block alone. The block's margin therefore covers that loss only
 just, and the chip's flat timing must judge hold on the block's paths
@@ -387,6 +397,18 @@ following table.
 ======================================  ========  ================================================
 Check                                   Run       Result
 ======================================  ========  ================================================
+Whole sign-off run                      signoff8  SIGNOFF FAIL. 27 checks passed, rtl, lvs,
+                                                  drc, ir, clocks, electrical, power, equiv
+                                                  and gatesim among them; slack failed on
+                                                  hold at FF (-1.8 ps, one endpoint) and
+                                                  record on power and excepted endpoints.
+Release run of the sign-off command     release8  SIGNOFF FAIL: 27 passed; failed slack and
+                                                  record, as above.
+Own checks                              signoff8  All seven passed: clock table (clk_core
+                                                  324.7 ps, 41.3 ps), SLVT share, utilization,
+                                                  gated share, scan shift and the X check on
+                                                  the RTL and the final netlist.
+Grid, routing, drc, ir, sparse vias     vias1     passed on signoff7's routed database
 Whole sign-off run                      signoff5  SIGNOFF OPEN. 27 checks passed, lvs, drc,
                                                   ir, slack, clocks, electrical, power,
                                                   equiv, gatesim and crossings among them;
@@ -414,14 +436,14 @@ SRAM timing beyond the typical views    -         not run (10% derate on the typ
 ATPG patterns and fault coverage        -         not run
 ======================================  ========  ================================================
 
-The figures of run signoff5 are in runs/signoff5.rst, and every view and
-figure in these notes comes from it. The block is not signed off, and the
-open items are listed in signoff/pending. The flow has changed since
-(synthesis names, an all-SLVT clk_core tree, 12 ps of hold margin, sparse
-rail vias, tree repeaters, the ECO clock step's two fixes), and runs
-signoff6, signoff7 and signoff8 of the changed flow had not reached the
-sign-off verdict when these notes were written (runs/treevt.rst,
-runs/signoff7.rst, runs/signoff8.rst). Run vias1 passed the sign-off
+The figures of run signoff8 are in runs/signoff8.rst and those of run
+signoff5 in runs/signoff5.rst; each figure in these notes names its run,
+and the hand-off views described in section 7 are still signoff5's. The block is not signed off, and the
+open items are listed in signoff/pending. Run signoff8 is the first of
+the changed flow (synthesis names, an all-SLVT clk_core tree, 12 ps of
+hold margin, sparse rail vias, tree repeaters, the ECO clock step's two
+fixes) to reach the verdict; runs signoff6 and signoff7 stopped before it
+(runs/treevt.rst, runs/signoff7.rst). Run vias1 passed the sign-off
 command's grid, routing, drc and ir checks with the sparse rail vias on
 signoff7's routed database (1.72% static drop on VDD, 1.61% on VSS).
 

@@ -146,3 +146,92 @@ tree 5, CTS 7, global routing 16 and detailed routing 102 (02:46 to
 the first DRT-1231 stop, 70 minutes to the stop on the emptied leaf, and 81
 minutes for the start that ended (select and apply 12, routing round one
 14, round two 44, repair 11).
+
+6 Sign-off run
+==============
+
+The sign-off command (signoff 1.6d, ``signoff run signoff/dpd.toml`` as
+make calls it) ran from 07:36 to 08:34 beside the own checks, the release
+run (section 8) and ``make views``, and ended::
+
+    SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed (2 of 2) against the locked limits beside the clone.
+The tool's lines for the main figures were:
+
+* slack, 40 of 42: setup/func/SS +2.012 ps (u_cov.mode_mv_reg to
+  u_cov.u_lane0.u_mult_rr.sum[25]_reg/D); hold +10.8 ps at SS, +4.3 ps at
+  TT and ``fail hold/func/FF: -0.001787 ns (at least 0),
+  u_cov.u_lane1.shift_2_reg/QN to u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI;
+  1 of 34306 endpoints miss``, the same endpoint failing hold/shift/FF
+  (1 of 51,023). It is the path that the ECO stage left at -1.8 ps
+  (section 4).
+* record, 16 of 18 against runs/signoff.csv of run record5 (signoff5):
+  ``fail excepted_endpoints: 4982, recorded as 4986 (within 0.02)`` and
+  ``fail power_mw: 108.14, recorded as 105.9 (within 2.12)``. The clock
+  network draws 15.5 mW against signoff5's 13.2 mW (SLVT tree, repeaters
+  and delay chains), and leakage is 1.58 mW against 1.5 mW.
+* rtl, 7 of 7 on the final netlist of the new synthesis: the one
+  undecided point, u_solver.bank_rd_slot[3], rests on 20,000 random
+  cycles (``1 of 52139 compare points``).
+* clocks, 22 of 22: clock-pin slew 53.969 ps at TT (at most 60) at
+  u_solver.diag_value[22]_reg/CLK, 0 of 16,727 pins over; clk_core port
+  registers within 9.8 ps of the mean arrival at SS (limit 44.4 ps), mean
+  arrival 277.4 ps for clk_core, 187.6 ps for clk_orx and 91.3 ps for pclk.
+* electrical, 13 of 13: worst data slew 301.6 ps at SS (limit 320 ps).
+* ir, 2 of 2: ``drop/VDD 1.628 % (at most 2), 11.4 mV at
+  clk_cov_level3_buffer6``, ``drop/VSS 1.5274 %, 10.7 mV at u_vec_1.u_rf``.
+* drc, 3 of 3: 0 wires, vias or pins of the database missing from the
+  GDS, 258 rules on 107 of 532 windows; 65,510 markers in 18 rules that
+  stock blocks break too, not judged.
+* power, 5 of 5: 108.1 mW for the workload at the func clocks (macros
+  52.2 mW, clock 15.5 mW, leakage 1.6 mW).
+* lvs 7 of 7 (0 of 136,774 nets open), equiv 6 of 6, gatesim 24 of 24,
+  routing 6 of 6, crossings 8 of 8, mutants (100% and 70% control),
+  coverage (lines 99.7%, branches 99.5%), bench 17 of 17 (4.000 cycles per
+  sample, latency 23, update 45,844 cycles), placement 4 of 4 (135,729
+  placed cells, 56.37% utilization), size (132,684 synthesized cells),
+  goals 4 of 4, sdc, constrained and exceptions.
+
+7 Own checks
+============
+
+The project's seven own checks ran beside the sign-off command, and all
+passed: vt_share (SLVT 6.76% of cells), utilization (55.43% starting),
+gated_share (94.56%), clock_table, scan_shift (all ten chains of 2,062,
+2,059, 2,059, 2,059, 2,059, 2,059, 2,059, 2,059, 152 and 86 flip-flops,
+2,902 s), reset_x_rtl and reset_x_gate (531 samples, 0 errors each). The
+clock table on the final database, with the ECO stage's extraction, read::
+
+    pass  clk_core max insertion  324.7 ps (limit 350 ps)
+    pass  clk_core skew over all sinks   41.3 ps (limit 80 ps), 16493 sinks
+    pass  clk_orx  max insertion  229.4 ps (limit 350 ps)
+    pass  clk_orx  skew over all sinks   52.3 ps (limit 80 ps), 158 sinks
+    pass  clk_core gated share 94.56% (15584 of 16481 flip-flops, least 85%)
+
+8 Release run and views
+=======================
+
+``signoff run signoff/dpd.toml --release --out build/signoff/release``
+(run release8) ran on the same build beside the sign-off run and ended
+with the same verdict::
+
+    SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` (run views8) started at 07:40 on the sign-off run's
+parasitics; its readback is given in section 9 where it ended before this
+record was written.
+
+9 Open
+======
+
+* Hold at FF: -1.8 ps on one scan shift endpoint. Global-route repair left
+  +12.0 ps, the routed extraction -1.8 ps; the ECO stage's hold round
+  swaps capture-side LVT clock buffers, and the all-SLVT clk_core tree
+  leaves it none. A data-side delay cell on such an endpoint, routed in the
+  ECO stage's routing pass, has not been tried.
+* runs/signoff.csv holds signoff5's figures; power and the excepted
+  endpoints moved past the record check's margins with the flow changes,
+  and the file is to be written again by ``signoff run --record`` on a
+  run that passes slack.
+* 135,729 placed cells against the specification's 50,000.

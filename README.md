@@ -24,47 +24,48 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 The targets and the measured results are listed below. Each figure names the
 run and the commit of the flow that made it; the runs are recorded in
-[runs/](runs/). Run signoff5 is one `make signoff NUM_CORES=4
-ROUTE_CORES=8` in a clean clone of commit ab02868, from synthesis to the
-sign-off verdict ([runs/signoff5.rst](runs/signoff5.rst)). The flow files
-of ab02868 equal those of commit 177771f, which added the ECO stage's
-clock step. The flow has changed since (see Status), and no run of the
-changed flow has reached the sign-off verdict yet, so the table gives
-signoff5's figures.
+[runs/](runs/). Run signoff8 is one `make signoff NUM_CORES=4
+ROUTE_CORES=8` in a clean clone of commit d3bff2d, resumed in the same
+clone at commits ed608fc and c3c83e5 after two faults of the ECO stage's
+clock step, from synthesis to the sign-off verdict
+([runs/signoff8.rst](runs/signoff8.rst)). Its verdict was SIGNOFF FAIL, on
+one hold endpoint at FF and on two figures of the record check. Figures of
+run signoff5 (commit ab02868, the flow before the changes listed under
+Status) are given where signoff8 has none.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff5 bench, ab02868 |
-| TX latency | at most 24 cycles | 23 | signoff5 bench, ab02868 |
-| Update time | at most 55,000 cycles | 45,844 in the workload, 45,899 at most over all runs | signoff5 bench, ab02868 |
-| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff5, ab02868 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff5, ab02868 |
-| Placed cells | about 50,000 | 135,328 (missed) | signoff5, ab02868 |
-| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,829 | signoff5, ab02868 |
-| Starting utilization | 56% | 55.44% (56.31% final) | signoff5, ab02868 |
-| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff5, ab02868 |
-| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff5, ab02868 |
-| Hold buffers after the tree and global routing | as few as the skew allows | 3,491 (signoff1 3,671, route1 6,555) | signoff5, ab02868 |
-| Global routing overflow, M2 to M7 | none | 0 | signoff5, ab02868 |
-| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations, and 0 after the ECO stage's 4 | signoff5, ab02868 |
-| clk_core insertion, SS | at most 350 ps | 361.7 ps (missed) | signoff5, ab02868 |
-| clk_core skew, all sinks, SS | at most 80 ps | 57.0 ps | signoff5, ab02868 |
-| clk_orx insertion and skew | 350 ps, 80 ps | 243.1 ps, 57.8 ps | signoff5, ab02868 |
-| Regional gates clocked together | within 10 ps | 1.0 ps | signoff5, ab02868 |
-| Setup, SS, both modes | 0 ps | +3.4 ps | signoff5, ab02868 |
-| Hold, SS, TT and FF, both modes | 0 ps | +12.3 ps SS, +10.6 ps TT, +5.9 ps FF | signoff5, ab02868 |
-| Clock pin slew, TT | at most 60 ps | 54.9 ps, no pin over | signoff5, ab02868 |
-| Data slew, SS | at most 320 ps | 296.3 ps, no pin over | signoff5, ab02868 |
-| Port buffers | a buffer at every port | pass | signoff5, ab02868 |
-| Port registers from mean clock arrival | within 44.4 ps | clk_core 17.3 ps | signoff5, ab02868 |
-| Gated clk_core flip-flops | at least 85% | 94.55% | signoff5, ab02868 |
-| SLVT share, final netlist | at most 32% of cells | 4.35% | signoff5, ab02868 |
-| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff5, ab02868 |
-| Registers of the coefficient banks against the RTL | every register | 4,263 of 4,263 proved by the own bank check, since removed; the rtl check passes on the new synthesized netlist (run rtl22) | signoff5 rtl_arrays, ab02868 |
-| LVS (metal traced to cell pins) | clean | pass | signoff5, ab02868 |
-| DRC | no class beyond a stock block's | none | signoff5, ab02868 |
-| Power, workload at the func clocks | judged | 105.9 mW | signoff5, ab02868 |
-| Static IR drop | at most 2% per rail | 1.60% VDD, 1.53% VSS | signoff5, ab02868 |
+| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff8 bench, c3c83e5 |
+| TX latency | at most 24 cycles | 23 | signoff8 bench, c3c83e5 |
+| Update time | at most 55,000 cycles | 45,844 in the workload | signoff8 bench, c3c83e5 |
+| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff8, c3c83e5 |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff8, c3c83e5 |
+| Placed cells | about 50,000 | 135,729 (missed) | signoff8, c3c83e5 |
+| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,684 | signoff8, c3c83e5 |
+| Starting utilization | 56% | 55.43% (56.37% final) | signoff8, c3c83e5 |
+| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff8, c3c83e5 |
+| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff8, c3c83e5 |
+| Hold buffers after the tree and global routing | as few as the skew allows | 3,781 (signoff5 3,491) | signoff8, c3c83e5 |
+| Global routing overflow, M2 to M7 | none | 0 | signoff8, c3c83e5 |
+| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations, and 0 after the ECO stage's 4 | signoff8, c3c83e5 |
+| clk_core insertion, SS | at most 350 ps | 324.7 ps | signoff8 clock table, c3c83e5 |
+| clk_core skew, all sinks, SS | at most 80 ps | 41.3 ps | signoff8 clock table, c3c83e5 |
+| clk_orx insertion and skew | 350 ps, 80 ps | 229.4 ps, 52.3 ps | signoff8 clock table, c3c83e5 |
+| Regional gates clocked together | within 10 ps | 0.4 ps (83.7 to 84.1 ps) | signoff8 clock table, c3c83e5 |
+| Setup, SS, both modes | 0 ps | +2.0 ps | signoff8, c3c83e5 |
+| Hold, SS, TT and FF, both modes | 0 ps | +10.8 ps SS, +4.3 ps TT, -1.8 ps FF on one endpoint (missed) | signoff8, c3c83e5 |
+| Clock pin slew, TT | at most 60 ps | 54.0 ps, no pin over | signoff8, c3c83e5 |
+| Data slew, SS | at most 320 ps | 301.6 ps, no pin over | signoff8, c3c83e5 |
+| Port buffers | a buffer at every port | pass | signoff8, c3c83e5 |
+| Port registers from mean clock arrival | within 44.4 ps | clk_core 9.8 ps | signoff8, c3c83e5 |
+| Gated clk_core flip-flops | at least 85% | 94.56% | signoff8, c3c83e5 |
+| SLVT share, final netlist | at most 32% of cells | 6.76% | signoff8, c3c83e5 |
+| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff8, c3c83e5 |
+| Final netlist against the RTL | every register | rtl check passes, 1 of 52,139 compare points on 20,000 random cycles | signoff8, c3c83e5 |
+| LVS (metal traced to cell pins) | clean | pass | signoff8, c3c83e5 |
+| DRC | no class beyond a stock block's | none | signoff8, c3c83e5 |
+| Power, workload at the func clocks | judged | 108.1 mW | signoff8, c3c83e5 |
+| Static IR drop | at most 2% per rail | 1.63% VDD, 1.53% VSS | signoff8, c3c83e5 |
 | Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views5 on signoff5, ab02868 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7.
@@ -86,9 +87,8 @@ README at a newer commit describes that commit, not the release.
 | 1.0 | 40e6543 | make signoff run signoff2 at commit 31287bf, views run views3 | release1: SIGNOFF FAIL, rtl and clocks failed |
 | 1.1 | 65cf776 | make signoff run signoff5 at commit ab02868, views run views5 | release5: SIGNOFF FAIL, rtl failed |
 
-Release 1.1 is the design of the table above. `signoff run
-signoff/dpd.toml --release` on signoff5's build (run release5, at commit
-ab02868 with runs/signoff.csv of 65cf776) ended:
+`signoff run signoff/dpd.toml --release` on signoff5's build (run
+release5, at commit ab02868 with runs/signoff.csv of 65cf776) ended:
 
     SIGNOFF FAIL dpd (not signed off): 27 passed; failed: rtl;
     not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -96,13 +96,24 @@ ab02868 with runs/signoff.csv of 65cf776) ended:
 A release allows nothing open, so the rtl check's 'tool:' row failed there
 (501 of 17,127 registers). Every other check passed, clocks and the record
 check included (18 of 18 figures within 2% of runs/signoff.csv). No later
-release has been made: the flow changes listed under Status have not yet
-been through a whole sign-off run.
+release has been made. The release run on signoff8's build (run release8)
+ended `SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack,
+record`, as its sign-off run did.
 
 ## Status
 
 The design is **not signed off**. The last whole sign-off run is run
-signoff5, one `make signoff` from a clean clone of ab02868, which ended
+signoff8, `make signoff` from a clean clone of d3bff2d, resumed in the
+same clone at ed608fc and c3c83e5 (runs/signoff8.rst), which ended
+
+    SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with all seven own checks passed, the clock table among them (clk_core
+insertion 324.7 ps, skew 41.3 ps). Slack failed on one hold endpoint at
+FF (-1.8 ps, a scan shift path), and the record check on power (108.14
+against 105.9 mW, margin 2.12 mW) and on the count of excepted endpoints
+(4,982 against 4,986), both moved by the flow changes below. The run
+before it that reached a verdict, signoff5 at ab02868, ended
 
     SIGNOFF OPEN dpd (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
@@ -137,36 +148,37 @@ violations) and was ended in the ECO stage, before the sign-off verdict
 ([runs/signoff7.rst](runs/signoff7.rst)). Its global routing showed why the
 sixth change was needed: unsplit, COV's root edges read 103 ps of wire on
 the global router's parasitics, and hold repair there left setup at
--70.8 ps. Run signoff8, `make signoff` in a clean clone of d3bff2d with
-the first six, routed clean, and the project's clock table on a hand
-extraction of its routed database, before the ECO stage, reads 324.7 ps
-of clk_core insertion and 41.3 ps of skew over all sinks
-([runs/signoff8.rst](runs/signoff8.rst)). Its ECO stage failed twice on
-faults of the clock step, which the seventh change fixes; the run was
-resumed in the same clone at each fix. Until a sign-off verdict of the
-present flow is recorded, nothing in this README is signed off beyond
-signoff5's figures. Run vias1 judged the sparse rail vias with the
-sign-off command's grid, routing, drc and ir checks on signoff7's routed
-database: all passed, with a static drop of 1.72% on VDD and 1.61% on VSS
-([runs/vias1.rst](runs/vias1.rst)).
+-70.8 ps. Run signoff8 holds all seven; its ECO stage failed twice on
+faults of the clock step, which the seventh change fixes, and the run was
+resumed in the same clone at each fix. Run vias1 judged the sparse rail
+vias with the sign-off command's grid, routing, drc and ir checks on
+signoff7's routed database: all passed, with a static drop of 1.72% on VDD
+and 1.61% on VSS ([runs/vias1.rst](runs/vias1.rst)); signoff8's sign-off
+read 1.63% and 1.53%.
 
 [signoff/pending](signoff/pending) lists the open items, each with its
 figure and cause:
 
-- clk_core insertion: 361.7 ps against 350 ps at SS in signoff5, the
-  best final figure. Signoff7's routed database, before its ECO stage and
-  without repeat1's change, reads 349.1 ps and 54.9 ps of skew in the
-  clock table on a hand extraction (runs/signoff7.rst), and signoff8's,
-  with the tree repeaters, 324.7 ps and 41.3 ps (runs/signoff8.rst);
-  neither is a sign-off figure. The SLVT tree lowered the tree stage's
-  target from 357.2 to 320.3 ps on the new netlist, and the repeaters to
-  310.8 ps.
-- 135,328 placed cells against the specification's 50,000 (signoff5).
+- Hold at FF: -1.787 ps on one endpoint in func and shift (signoff8),
+  u_cov.u_lane1.shift_2_reg/QN to u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI.
+  Global-route repair left +12.0 ps and the routed wires took 13.8 ps of
+  it; the ECO stage's hold round swaps capture-side LVT clock buffers and
+  finds none on the all-SLVT clk_core tree. A data-side delay cell routed
+  in the ECO stage's routing pass is not yet in the flow.
+- The record check's power and excepted-endpoint figures, moved by the
+  flow changes; runs/signoff.csv still holds signoff5's figures and is to
+  be written again by `signoff run --record` on a run that passes slack.
+- 135,729 placed cells against the specification's 50,000 (signoff8).
+
+The clk_core insertion, missed up to signoff5 (361.7 ps), is met on
+signoff8's final database: 324.7 ps and 41.3 ps of skew over all sinks,
+and its pending row is removed.
 
 Hold at FF was +5.9 ps at sign-off in signoff5 (+1.9 ps in the ECO stage's
 own view), and a flat timing run at a top can read a block's hold 4 to
 6 ps worse (doc/integration.rst, section 8). The hold margin before
-routing is now 12 ps for that reason. The clock tree is attempt C
+routing is now 12 ps for that reason; in signoff8 it did not survive
+routing on one endpoint (above). The clock tree is attempt C
 ([runs/junction2.rst](runs/junction2.rst)) built from SLVT cells: the five
 regional gates sit together at the end of the trunk, each region has its
 own balanced tree on M5 to M7 with BUFx24 upper levels, BUFx2 chains delay
@@ -223,10 +235,11 @@ clean clone of commit a999f87 with an empty HOME, beside the detailed
 routing of run signoff7 and a hand extraction, it passed all six in
 1,203 s, 20.1 minutes (run ci10). On a clean clone of commit ed608fc
 with an empty HOME, beside the ECO stage of run signoff8, it passed all
-six in 1,174 s, 19.6 minutes (run ci11). The flow
+six in 1,174 s, 19.6 minutes (run ci11), and on commit 01046df, beside
+the ECO stage of signoff8, in 1,274 s, 21.2 minutes (run ci12). The flow
 step sets the time; the 20-minute aim is met on that machine alone or
 beside a light load (ci6, ci8, ci9) and was missed by 3 to 6 minutes on
-the earlier machine and under the load of ci7, and by 0.1 minutes in ci10.
+the earlier machine and under the load of ci7, and by 0.1 and 1.2 minutes in ci10 and ci12.
 
 The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (gates and enable registers to their regions, chain stitching), `tree`
@@ -261,7 +274,9 @@ project's own checks in `scripts/own_checks.sh` beside it: SLVT share,
 utilization, gated share, the per-region clock table, the scan shift
 simulation through all ten chains, and the four-state reset check on the
 RTL and on the final netlist.
-It took 3 h 34 min in run signoff5 (2 h 43 min to the GDS, then 51 minutes
+In run signoff8 synthesis to the routed database took 2 h 27 min, the ECO
+stage 81 minutes in the start that ended, and the sign-off command 58
+minutes beside the own checks, a release run and `make views`. It took 3 h 34 min in run signoff5 (2 h 43 min to the GDS, then 51 minutes
 for the sign-off command with the own checks beside it) and about 5 h on
 the slower machine of run signoff2; it runs outside CI. Each own check was seen to
 fail once on a bad input (runs/own_checks.rst, runs/scan_shift.rst and
@@ -274,9 +289,10 @@ the check paired it with the RTL's slot 1. Synthesis now maps the arrays to
 registers before Yosys's memory pass and keeps the name of every register.
 On the synthesized netlist the check then passes, with 17,127 of 17,128
 registers proved and u_solver.bank_rd_slot[3] on 64 random runs, so its
-pending row is removed. The final netlist of this synthesis has not been
-through a sign-off run yet. Runs rtl18 to rtl22 are recorded in The rtl
-check and its register pairs, sections 7 to 11.
+pending row is removed. On the final netlist of run signoff8 the check
+passed 7 of 7, with 1 of 52,139 compare points (u_solver.bank_rd_slot[3])
+resting on 20,000 random cycles. Runs rtl18 to rtl22 are recorded in The
+rtl check and its register pairs, sections 7 to 11.
 
     make views
 
