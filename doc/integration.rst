@@ -334,7 +334,11 @@ the corners differ in the cell libraries only. The SRAM layouts are not in
 the GDS and must be merged at chip level. Each timing model is written in
 a session with only its corner's libraries loaded, and from constraints
 without set_driving_cell, so that no model takes another corner's delays
-or the clock port's driver into its arcs. The views of run signoff5 and
+or the clock port's driver into its arcs. The views of run signoff8 (run
+views8, runs/signoff8.rst, section 8) read back with OpenSTA's worst setup
+and hold slack equal to the sign-off run's to 0.01 ps in both modes at SS,
+TT and FF, the hold slack of -1.79 ps at FF included, which the block's
+sign-off does not accept. The views of run signoff5 and
 their readback are described in run views5 (runs/views5.rst): OpenSTA on
 the netlist, SPEF and SDC gave the sign-off run's worst setup and hold
 slack in both modes at SS, TT and FF to 0.01 ps, the hold slack of
@@ -427,6 +431,9 @@ Whole sign-off run                      signoff1  SIGNOFF FAIL (hold -7.5 ps at 
                                                   3.16%, clock-pin slew 70.1 ps, slew 342.0 ps)
 Whole sign-off run                      route1    SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
                                                   electrical, clocks, sdc, drc)
+Hand-off views and their readback       views8    written from run signoff8 and read back;
+                                                  slack equal to sign-off's, hold -1.79 ps
+                                                  at FF included
 Hand-off views and their readback       views5    written from run signoff5 and read back;
                                                   slack equal to sign-off's
 Chip-level flat timing                  -         not run
@@ -437,8 +444,9 @@ ATPG patterns and fault coverage        -         not run
 ======================================  ========  ================================================
 
 The figures of run signoff8 are in runs/signoff8.rst and those of run
-signoff5 in runs/signoff5.rst; each figure in these notes names its run,
-and the hand-off views described in section 7 are still signoff5's. The block is not signed off, and the
+signoff5 in runs/signoff5.rst; each figure in these notes names its run.
+The hand-off views of run signoff8 (run views8) were written and read
+back, but carry its hold miss at FF. The block is not signed off, and the
 open items are listed in signoff/pending. Run signoff8 is the first of
 the changed flow (synthesis names, an all-SLVT clk_core tree, 12 ps of
 hold margin, sparse rail vias, tree repeaters, the ECO clock step's two

@@ -218,9 +218,18 @@ with the same verdict::
 
     SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make views`` (run views8) started at 07:40 on the sign-off run's
-parasitics; its readback is given in section 9 where it ended before this
-record was written.
+``make views`` (run views8) ran from 07:40 to 08:40 on the sign-off run's
+parasitics, beside the two sign-off runs, and every view was read back
+(44 pass lines, no FAIL, in build/dpd/views/readback.txt): the GDS in
+KLayout (extent 273.294 x 185.760 um, the four macro cells without
+layout), the LEF abstract (277 signal pins on the edges, VDD and VSS on
+M9 with 25 shapes each), the netlist with supplies (317,950 instances,
+every supply pin on VDD or VSS), the twelve timing models (dpd_func_SS:
+423 arcs, 0 pins missing or extra against the abstract) and, in OpenSTA,
+the netlist with each corner's SPEF and each mode's SDC, whose worst slack
+equalled the sign-off run's to 0.01 ps in both modes at SS, TT and FF:
+func setup +2.01, +212.61 and +301.28 ps, hold +10.78, +4.33 and -1.79 ps.
+The views carry the hold miss at FF; they are not release views.
 
 9 Open
 ======

@@ -66,7 +66,7 @@ Status) are given where signoff8 has none.
 | DRC | no class beyond a stock block's | none | signoff8, c3c83e5 |
 | Power, workload at the func clocks | judged | 108.1 mW | signoff8, c3c83e5 |
 | Static IR drop | at most 2% per rail | 1.63% VDD, 1.53% VSS | signoff8, c3c83e5 |
-| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views5 on signoff5, ab02868 |
+| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views8 on signoff8, c3c83e5 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7.
 The planned counts assumed about 400 cells for a 16-bit multiplier, and the
@@ -300,5 +300,5 @@ writes the hand-off views from the final database and the sign-off run's
 parasitics into `build/dpd/views/` (GDS, LEF abstract, netlists with and
 without physical cells, SPEF for each corner, SDC and Liberty for func and
 shift at SS, TT and FF) and reads each back in the tool that takes it
-(runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
+(runs/signoff8.rst, section 8, for run views8 on signoff8; runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
