@@ -11,6 +11,11 @@
 # scan_en free so that shift paths count too; the change at TT is scaled by
 # 1.5 for SS, and each side keeps a margin.
 #
+# The same session repairs the hold misses that the routed wires left on
+# the data side (below: data-side hold repair). Every change of the stage's
+# routing, clock moves and delay cells alike, goes through one detailed
+# routing session.
+#
 # The moved pins' old and new leaf nets lose their wires and are routed
 # again by the global router here. A leaf left without a register loses
 # its buffer, and the net above it is routed again instead. The database goes to eco/clock_moved.odb
@@ -32,6 +37,24 @@ set clock_move_setup_margin 3.0
 set clock_move_hold_margin 2.0
 set clock_move_ss_scale 1.5
 
+# Data-side hold repair: an endpoint whose hold slack at FF (scan_en free)
+# is under the target gets delay cells ahead of it, one at a time, up to
+# the count below, while its setup slack at SS stays over the floor. The
+# target leaves room for the change of extraction after routing and for the
+# 4 to 6 ps that a flat top may read worse (doc/integration.rst, section 8).
+set eco_hold_target 7.0
+set eco_hold_setup_floor 30.0
+set eco_hold_cell BUFx2_ASAP7_75t_$main_vt
+set eco_hold_cells_max 3
+# The changed nets keep no extracted wires: the old net loses the wire to
+# the moved pin from its figure, and the new net has none. Where that
+# outweighs the cell's delay (run hold2: u_basis_regen.u_poly_b.
+# s6_radicand[9]_reg/SI read 5.05 ps before three cells and 4.48 ps
+# after), the figure says nothing about the routed result, so a further
+# cell goes in only while the last one raised the figure by this much.
+set eco_hold_gain_min 2.0
+set eco_hold_endpoints_max 200
+
 open_stage_corners $eco_input
 set block [ord::get_db_block]
 
@@ -40,6 +63,14 @@ read_constraints $sdc_func
 unset_case_analysis [get_ports $scan_enable_port]
 read_spef -corner slow $eco_dir/clock.spef
 read_spef -corner fast $eco_dir/clock.spef
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
 
 proc pin_slack {pin min_max} {
     set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
@@ -105,10 +136,121 @@ foreach line $report_lines {
     puts "eco clock: $line"
 }
 
+# ----------------------------------------------------------------------------
+# Data-side hold repair: selection
+# ----------------------------------------------------------------------------
+
+# Run signoff8: global-route repair with a 12 ps margin left +12.0 ps, and
+# the routed wires left -1.8 ps at FF on the scan shift path
+# u_cov.u_lane1.shift_2_reg/QN -> u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI,
+# whose capture clock arrives 39.9 ps after its launch. The ECO hold round
+# of eco_apply.tcl swaps capture-side LVT clock buffers, and the clk_core
+# tree is SLVT throughout, so it had nothing to swap. The endpoints are
+# chosen here, on the extraction of the routed wires, before any change of
+# this session.
+# The path ends are read before any other query, which would free them.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_target \
+                      -group_path_count $eco_hold_endpoints_max -endpoint_path_count 1] {
+    lappend hold_pins [get_full_name [$path_end pin]]
+}
+set hold_ends {}
+foreach pin_name $hold_pins {
+    set pin [get_pins $pin_name]
+    lappend hold_ends [list $pin_name [pin_slack $pin min] [pin_slack $pin max]]
+}
+if {[llength $hold_ends] >= $eco_hold_endpoints_max} {
+    error "eco clock: $eco_hold_endpoints_max or more hold endpoints under $eco_hold_target ps; repair hold before routing"
+}
+puts [format "eco clock: %d endpoints under %.1f ps of hold at FF" [llength $hold_ends] $eco_hold_target]
+
 set changed {}
-if {[llength $accepted]} {
+set hold_lines {}
+set hold_cells {}
+if {[llength $accepted] || [llength $hold_ends]} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Data-side hold repair: delay cells
+# ----------------------------------------------------------------------------
+
+# Each endpoint's pin gets a delay cell at its instance, and the next one
+# goes ahead of the pin again, while hold is under the target and setup
+# over the floor. The new nets carry no extracted wires until they are
+# routed, so the figures after the change are estimates; the ECO stage's
+# last session (eco.tcl) reads hold on the routed and extracted wires.
+foreach end $hold_ends {
+    lassign $end pin_name hold_before setup_before
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+        lappend hold_lines [format "kept     %-56s hold %6.2f ps  setup %7.2f ps  not a single pin" \
+            $pin_name $hold_before $setup_before]
+        continue
+    }
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set count 0
+    set hold $hold_before
+    set setup $setup_before
+    set gain 1e6
+    while {$hold < $eco_hold_target && $setup >= $eco_hold_setup_floor && $count < $eco_hold_cells_max
+           && $gain >= $eco_hold_gain_min} {
+        set from_net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        lassign [center $load_inst] x y
+        # insert_buffer appends a number to the names it is given.
+        set sta_buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list $x $y] \
+                            -buffer_name eco_hold_buf -net_name eco_hold_net]
+        if {$sta_buffer eq ""} {
+            error "eco clock: insert_buffer made no cell ahead of $pin_name"
+        }
+        set buffer [sta::sta_to_db_inst $sta_buffer]
+        lappend hold_cells [$buffer getName]
+        dict set changed $from_net 1
+        dict set changed [[[$buffer findITerm Y] getNet] getName] 1
+        incr count
+        set last_hold $hold
+        set hold [pin_slack $pin min]
+        set setup [pin_slack $pin max]
+        set gain [expr {$hold - $last_hold}]
+    }
+    lappend hold_lines [format "%-8s %-56s hold %6.2f -> %6.2f ps  setup %7.2f -> %7.2f ps  %d cells" \
+        [expr {$count ? "repaired" : "kept"}] $pin_name $hold_before $hold $setup_before $setup $count]
+}
+foreach line $hold_lines {
+    puts "eco clock: hold $line"
+}
+
+# The delay cells stand where they were put, over other cells. They are
+# placed legally with every other cell locked, so that nothing else moves,
+# and the others get their status back.
+if {[llength $hold_cells]} {
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $hold_cells} {
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $statuses $name] && [$inst getPlacementStatus] ne [dict get $statuses $name]} {
+            $inst setPlacementStatus [dict get $statuses $name]
+        }
+    }
+    foreach name $hold_cells {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        puts [format "eco clock: %s placed at (%.3f, %.3f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+if {[llength $accepted]} {
     foreach entry $accepted {
         lassign $entry inst_name from to
         # The database keeps the brackets of a name escaped, so the
@@ -156,6 +298,8 @@ if {[llength $accepted]} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
     }
+}
+if {[llength $accepted] || [llength $hold_ends]} {
     foreach name [dict keys $changed] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
@@ -174,6 +318,11 @@ puts $report [format "%d of %d moves applied; %d leaf nets routed again" \
     [llength $accepted] [llength $moves] [dict size $changed]]
 if {[llength $accepted]} {
     puts $report [format "%d leaf buffers left without a register removed: %s" [llength $removed] [join $removed " "]]
+}
+puts $report [format "Data-side hold repair: %d endpoints under %.1f ps at FF (scan_en free), %d %s cells, setup floor %.1f ps at SS" \
+    [llength $hold_ends] $eco_hold_target [llength $hold_cells] $eco_hold_cell $eco_hold_setup_floor]
+foreach line $hold_lines {
+    puts $report "  $line"
 }
 close $report
 puts [format "eco clock: %d of %d moves applied, %d nets to route again" \
