@@ -347,11 +347,13 @@ with their fixes. Rows I19 and I20 are the misses of run signoff2 that remained
 or stood within a few ps of their limit; run signoff3 is the first with
 their fixes, and run signoff5, make signoff from a clean clone, shows them
 up to the sign-off verdict. Rows I21 to I26 are the findings of a reading
-of signoff5's records, reports and layout, and rows I27 and I28 the faults
-of the ECO stage's clock step that run signoff8 met. Runs signoff6 and signoff7 are
+of signoff5's records, reports and layout, rows I27 and I28 the faults
+of the ECO stage's clock step that run signoff8 met, and rows I29 and
+I30 its hold miss at FF and what the fix of it showed in run signoff9. Runs signoff6 and signoff7 are
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
-stage, after detailed routing ended clean.
+stage, after detailed routing ended clean. Run signoff9 (release 1.2, SIGNOFF
+PASS) holds the fixes of rows I21 to I29.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +591,9 @@ stage, after detailed routing ended clean.
      - runs signoff7 and repeat1: +12.0 ps at global routing (repeat1);
        run signoff8: -1.8 ps at FF at sign-off on one scan shift endpoint
        (the routed wires took 13.8 ps of the margin, and the ECO hold
-       round has no LVT clock buffer to swap); still open
+       round has no LVT clock buffer to swap); run signoff9, with the
+       data-side repair of row I29: see rows I29 and I30 (6 ps at FF not
+       reached)
    * - I24
      - The detailed router peaked at 42.9 GB, and 46.2 GB in the ECO
        stage's routing of five nets, on a 47 GB machine (run signoff5).
@@ -636,3 +640,36 @@ stage, after detailed routing ended clean.
      - A leaf buffer left without a register is removed with its net, and
        the net above it is routed again (commit c3c83e5).
      - run signoff8, resumed at c3c83e5
+   * - I29
+     - Hold -1.8 ps at FF at sign-off on the scan shift endpoint
+       u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI (run signoff8). The ECO
+       stage's only hold repair swapped capture-side LVT clock buffers to
+       SLVT, and the all-SLVT clk_core tree leaves none.
+     - high
+     - The ECO clock step's second session puts a BUFx2 delay cell ahead
+       of every endpoint under 7 ps of hold at FF (scan_en free) on the
+       extraction of the routed wires, where setup keeps 30 ps at SS,
+       places it with every other cell locked, and routes it in the clock
+       step's routing session (commit be9ce3c).
+     - run hold2 (the session on signoff8's routed database: 21
+       endpoints, -1.79 ps estimated at +9.7 ps); run signoff9: 21 cells,
+       hold +2.8 ps at FF in the ECO stage's view after routing and
+       +2.826 ps at sign-off on another endpoint (row I30); slack passes
+       and the pending row is removed
+   * - I30
+     - In run signoff9 the worst hold at FF after the ECO stage's routing
+       (+2.8 ps, u_cov.u_lane0.u_mult_rr.carry[23]_reg/QN to
+       carry[24]_reg/SI) was at 19.85 ps before it. Seven registers moved
+       off clk_cov_leaf394, whose wire then ran shorter: the launch
+       register that stayed on it is clocked 11.5 ps earlier, with 3.7 ps
+       less clock-to-output, and the capture register's leaf393, which
+       took six of them, 1.4 ps later. The clock step judges each move
+       only by the moved register's own arrival change, and chooses the
+       hold endpoints before the moves.
+     - medium
+     - None yet: the registers that stay on a source or target leaf need
+       their arrival change judged too, or the hold endpoints chosen on
+       an extraction after the clock routing, at the cost of a second
+       routing session.
+     - run signoff9: +2.8 ps at FF (slack passes; the 6 ps aim of row
+       I23 is missed)

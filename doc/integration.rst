@@ -17,9 +17,9 @@ and the ports and registers in the Lauenburg-DPD Interface Specification.
 The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
 inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
 y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
-lower-left corner of the die). The final database of run signoff8 holds
-135,729 placed cells and the ten macros at 56.37% utilization (signoff5:
-135,328 and 56.31%).
+lower-left corner of the die). The final database of run signoff9
+(release 1.2) holds 135,750 placed cells and the ten macros at 56.37%
+utilization (signoff8: 135,729; signoff5: 135,328 and 56.31%).
 
 Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
 east edges and on M5 on the north and south edges. The power grid has rails
@@ -45,9 +45,9 @@ u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south,
    :width: 100%
 
    Final layout by clock region, with the clk_core trunk, the regional gates
-   and the macros (run signoff8, drawn by scripts/layout_regions.py; the
-   tables of these notes still give run signoff5's figures where they say
-   so).
+   and the macros (run signoff9, release 1.2, drawn by
+   scripts/layout_regions.py; the tables of these notes give earlier runs'
+   figures where they say so).
 
 2 Pins
 ======
@@ -121,9 +121,10 @@ given relative to the register that the sign-off command's
 ``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
 An input budget of 400 ps means that the data reaches the pin at most 400 ps
 after the clock edge reaches the block's registers on average, and a minimum
-of 0 that it changes no earlier than that edge. In run signoff8 the mean
-arrival at SS was 277.4 ps for clk_core, 187.6 ps for clk_orx and 91.3 ps
-for pclk, and the clk_core port registers lay within 9.8 ps of it. In run
+of 0 that it changes no earlier than that edge. In run signoff9 (and
+signoff8) the mean arrival at SS was 277.4 ps for clk_core, 187.6 ps for
+clk_orx and 91.3 ps for pclk, and the clk_core port registers lay within
+9.7 ps of it (9.8 ps in signoff8). In run
 signoff5 it was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
 for pclk (signoff2: 312.1, 186.6 and 83.7 ps; signoff1: 311.9, 185.0 and
 83.7 ps; route1: 406.5, 166.1 and 82.0 ps). The specification places the
@@ -255,9 +256,9 @@ straps, joined to the core grid's M6 straps, are new since run signoff1,
 where the core grid's 5.4 um pitch crossed each 8.36 um wide register file
 with one or two straps a rail.
 
-The sign-off power check of run signoff8 reported 108.1 mW for the block,
-with 52.2 mW in the macros, 15.5 mW in the clock network (SLVT tree) and
-1.6 mW of leakage. The sign-off power check of run signoff5 reported 105.9 mW for the block
+The sign-off power check of run signoff9 reported 108.1 mW for the block
+(108.15 against signoff8's 108.14), with 52.2 mW in the macros, 15.5 mW in
+the clock network (SLVT tree) and 1.6 mW of leakage. The sign-off power check of run signoff5 reported 105.9 mW for the block
 (the workload at the func clocks, clk_core 0.888 ns, clk_orx 4.07 ns and
 pclk 10 ns, corner TT, 100% of 491,403 pins annotated from the simulation
 activity). Of these the check counts 52.2 mW in the macros, 13.2 mW in the
@@ -266,7 +267,7 @@ cell delays, so glitch power is left out. Run signoff2 reported the same
 105.9 mW. Run route1 reported
 114.6 mW with a workload that clocked clk_orx at 3.552 ns.
 
-The static IR drop of run signoff8, with the M1-M2 rail vias 288 nm
+The static IR drop of runs signoff9 and signoff8, with the M1-M2 rail vias 288 nm
 apart, was 1.63% on VDD (11.4 mV at clk_cov_level3_buffer6) and 1.53% on
 VSS (10.7 mV at u_vec_1.u_rf). The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
 VSS (10.7 mV), the same as signoff2's, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
@@ -334,7 +335,12 @@ the corners differ in the cell libraries only. The SRAM layouts are not in
 the GDS and must be merged at chip level. Each timing model is written in
 a session with only its corner's libraries loaded, and from constraints
 without set_driving_cell, so that no model takes another corner's delays
-or the clock port's driver into its arcs. The views of run signoff8 (run
+or the clock port's driver into its arcs. The views of release 1.2 are
+those of run signoff9 (run views9, runs/signoff9.rst, section 5).
+They read back with OpenSTA's worst setup and hold slack equal to the
+sign-off run's to 0.01 ps in both modes at SS, TT and FF (hold +2.83 ps
+at FF).
+The views of run signoff8 (run
 views8, runs/signoff8.rst, section 8) read back with OpenSTA's worst setup
 and hold slack equal to the sign-off run's to 0.01 ps in both modes at SS,
 TT and FF, the hold slack of -1.79 ps at FF included, which the block's
@@ -356,10 +362,11 @@ ECO stage extracts from the routed wires by the platform's rules (the same
 rules as the sign-off run's, which gave the same worst slack on run
 route1). The table of the final run follows.
 
-The table of run signoff8 (make signoff in a clean clone of commit
-d3bff2d, resumed at c3c83e5, runs/signoff8.rst) is given below, at SS with
-a 5% late derate, in ps. The macro column counts the clk_core macro clock
-pins in the region.
+The table of run signoff9 (release 1.2, make signoff at commit 98f1943 on
+the database of the ECO stage of be9ce3c over run signoff8's routed
+database, runs/signoff9.rst) is given below, at SS with a 5% late derate,
+in ps. The macro column counts the clk_core macro clock pins in the
+region.
 
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 Region    Gate        Gate at (um)    Gate   Earliest  Latest  Skew  Flops  Macros  Share
@@ -369,27 +376,30 @@ ACT_B     u_cg_act_b  135.86, 89.91   83.7   285.0     306.8   21.8  2,073  0   
 COV       u_cg_cov    129.17, 89.91   83.8   283.8     324.7   40.9  9,096  4       55.2%
 SOLVE     u_cg_solve  142.13, 89.91   84.1   292.0     317.5   25.4  1,932  4       11.7%
 CAP       u_cg_cap    125.93, 90.18   83.9   283.4     308.0   24.5  410    4       2.5%
-CTRL      -           -               -      284.4     311.6   27.2  897    0       5.4%
+CTRL      -           -               -      282.5     311.6   29.1  897    0       5.4%
 clk_orx   -           -               -      177.2     229.4   52.3  156    2       -
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 
-Over all clk_core sinks the skew is 41.3 ps, within the limit of 80 ps, and
+Over all clk_core sinks the skew is 42.2 ps, within the limit of 80 ps, and
 the insertion reaches 324.7 ps at a COV leaf, within the limit of 350 ps
-(signoff5: 361.7 ps at a SOLVE leaf and 57.0 ps). The whole clk_core tree
+(signoff8: 324.7 ps and 41.3 ps; signoff5: 361.7 ps at a SOLVE leaf and
+57.0 ps). The ECO stage's clock moves of two CTRL registers brought
+CTRL's earliest sink from 284.4 to 282.5 ps. The whole clk_core tree
 is SLVT, and tree edges over 100 um carry a repeater. A top that balances
 its own tree to this block should take the clk_core latency from the
 block's timing views. clk_orx meets both limits. Every register clock pin
 meets the clock-pin slew limit of 60 ps at TT, the worst at 54.0 ps
-(sign-off clock check of run signoff8).
+(sign-off clock check of run signoff9).
 
-Hold at FF is -1.8 ps on one endpoint in the sign-off timing of run
-signoff8 (+4.3 ps at TT, +10.8 ps at SS), a scan shift path into
-u_cov.u_lane0.u_mult_ir.sum[10]_reg/SI, and the block is not signed off
-for it (signoff/pending). In run signoff5 it was +5.9 ps (+10.6 ps at TT,
-+12.3 ps at SS). The notes of the sign-off command's help on closing
-report that a block's hold read 4 to 6 ps worse in flat timing at a top
-than in the block alone. The block's margin therefore covers that loss only
-just, and the chip's flat timing must judge hold on the block's paths
+Hold at FF is +2.8 ps in the sign-off timing of run signoff9 (+12.5 ps at
+TT, +19.2 ps at SS), on the scan shift path
+u_cov.u_lane0.u_mult_rr.carry[23]_reg/QN to carry[24]_reg/SI, in func and
+shift. In run signoff8 it was -1.8 ps on another scan shift endpoint,
+which the ECO stage now repairs with a delay cell, and in run signoff5
++5.9 ps. The notes of the sign-off command's help on closing report that
+a block's hold read 4 to 6 ps worse in flat timing at a top than in the
+block alone. The block's margin of 2.8 ps does not cover that loss, so the
+chip's flat timing must judge hold on the block's scan shift paths at FF
 again; it has not been run (section 9).
 
 9 Checks run and not run
@@ -401,6 +411,18 @@ following table.
 ======================================  ========  ================================================
 Check                                   Run       Result
 ======================================  ========  ================================================
+Whole sign-off run, release 1.2         signoff9  SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
+                                                  slack, clocks, electrical, power, equiv,
+                                                  gatesim, record among them); frozen,
+                                                  antenna, rebuilt, levels and faults not
+                                                  applicable.
+Release run of the sign-off command     release9  SIGNOFF PASS: 29 passed, as above.
+Own checks                              signoff9  All seven passed: clock table (clk_core
+                                                  324.7 ps, 42.2 ps), SLVT share, utilization,
+                                                  gated share, scan shift and the X check on
+                                                  the RTL and the final netlist.
+Hand-off views and their readback       views9    written from run signoff9 and read back;
+                                                  slack equal to sign-off's (release 1.2)
 Whole sign-off run                      signoff8  SIGNOFF FAIL. 27 checks passed, rtl, lvs,
                                                   drc, ir, clocks, electrical, power, equiv
                                                   and gatesim among them; slack failed on
@@ -443,17 +465,18 @@ SRAM timing beyond the typical views    -         not run (10% derate on the typ
 ATPG patterns and fault coverage        -         not run
 ======================================  ========  ================================================
 
-The figures of run signoff8 are in runs/signoff8.rst and those of run
-signoff5 in runs/signoff5.rst; each figure in these notes names its run.
-The hand-off views of run signoff8 (run views8) were written and read
-back, but carry its hold miss at FF. The block is not signed off, and the
-open items are listed in signoff/pending. Run signoff8 is the first of
-the changed flow (synthesis names, an all-SLVT clk_core tree, 12 ps of
-hold margin, sparse rail vias, tree repeaters, the ECO clock step's two
-fixes) to reach the verdict; runs signoff6 and signoff7 stopped before it
-(runs/treevt.rst, runs/signoff7.rst). Run vias1 passed the sign-off
-command's grid, routing, drc and ir checks with the sparse rail vias on
-signoff7's routed database (1.72% static drop on VDD, 1.61% on VSS).
+The figures of run signoff9 are in runs/signoff9.rst, those of run
+signoff8 in runs/signoff8.rst and those of run signoff5 in
+runs/signoff5.rst; each figure in these notes names its run. Release 1.2
+is commit 98f1943, and its sign-off run, signoff9, ran there on a database
+whose synthesis to detailed routing are run signoff8's stages (made at
+d3bff2d from inputs of the same content) and whose ECO, finish and GDS
+stages ran at be9ce3c; a fresh clone of 98f1943 taken through every stage
+has not been run. The one open item in signoff/pending is the placed cell
+count against the specification's 50,000, which the sign-off command does
+not judge. Run vias1 passed the sign-off command's grid, routing, drc and
+ir checks with the sparse rail vias on signoff7's routed database (1.72%
+static drop on VDD, 1.61% on VSS).
 
 ``make signoff`` at its default thread counts has run on a machine of 15
 cores and 47 GB of memory with 16 GB of swap, which is the machine it is
@@ -461,5 +484,5 @@ known to need. The detailed
 router at 8 threads peaked at 32.3 GB in run signoff7, with the rail
 vias 288 nm apart, against 42.9 GB in run signoff5 with pdngen's dense
 rail vias, and at 31.9 GB in run signoff8. The ECO stage's routing, 46.2 GB
-in signoff5, peaked at 32.0 GB in signoff8 (process high-water mark,
-sampled every 20 s).
+in signoff5, peaked at 32.0 GB in signoff8 and 32.6 GB in signoff9
+(process high-water mark, sampled every 20 s).
