@@ -53,6 +53,14 @@ set eco_hold_cells_max 3
 # after), the figure says nothing about the routed result, so a further
 # cell goes in only while the last one raised the figure by this much.
 set eco_hold_gain_min 2.0
+# A clock move changes the arrival of every register left on its source
+# and target leaves, since the leaf nets are routed again with other loads
+# (run signoff9: seven registers moved off clk_cov_leaf394, and the launch
+# register that stayed on it was clocked 11.5 ps earlier, with 3.7 ps less
+# clock-to-output; its path to carry[24]_reg/SI went from 19.85 to 2.83 ps).
+# The extraction here holds the wires before the moves, so hold paths
+# launched or captured on a changed leaf get this much more target.
+set eco_hold_leaf_margin 20.0
 set eco_hold_endpoints_max 200
 
 open_stage_corners $eco_input
@@ -154,10 +162,44 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $eco
                       -group_path_count $eco_hold_endpoints_max -endpoint_path_count 1] {
     lappend hold_pins [get_full_name [$path_end pin]]
 }
+# Registers clocked by a leaf that a move changes, and the hold endpoints
+# of the paths they launch or capture under the raised target
+set leaf_target [expr {$eco_hold_target + $eco_hold_leaf_margin}]
+set changed_leaves {}
+foreach entry $accepted {
+    lassign $entry inst_name from to
+    dict set changed_leaves $from 1
+    dict set changed_leaves $to 1
+}
+set leaf_registers {}
+foreach name [dict keys $changed_leaves] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend leaf_registers [string map {\\ {}} [[$iterm getInst] getName]]
+        }
+    }
+}
+set leaf_pins {}
+foreach register $leaf_registers {
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $leaf_target \
+                          -from [get_cells $register] -group_path_count 100 -endpoint_path_count 1] {
+        lappend leaf_pins [get_full_name [$path_end pin]]
+    }
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $leaf_target \
+                          -to [get_cells $register] -group_path_count 100 -endpoint_path_count 1] {
+        lappend leaf_pins [get_full_name [$path_end pin]]
+    }
+}
+set leaf_pins [lsort -unique $leaf_pins]
+puts [format "eco clock: %d registers on %d changed leaves, %d of their hold endpoints under %.1f ps" \
+    [llength $leaf_registers] [dict size $changed_leaves] [llength $leaf_pins] $leaf_target]
+
 set hold_ends {}
-foreach pin_name $hold_pins {
+foreach pin_name [lsort -unique [concat $hold_pins $leaf_pins]] {
     set pin [get_pins $pin_name]
-    lappend hold_ends [list $pin_name [pin_slack $pin min] [pin_slack $pin max]]
+    set target [expr {$pin_name in $leaf_pins ? $leaf_target : $eco_hold_target}]
+    lappend hold_ends [list $pin_name [pin_slack $pin min] [pin_slack $pin max] $target]
 }
 if {[llength $hold_ends] >= $eco_hold_endpoints_max} {
     error "eco clock: $eco_hold_endpoints_max or more hold endpoints under $eco_hold_target ps; repair hold before routing"
@@ -182,7 +224,7 @@ if {[llength $accepted] || [llength $hold_ends]} {
 # routed, so the figures after the change are estimates; the ECO stage's
 # last session (eco.tcl) reads hold on the routed and extracted wires.
 foreach end $hold_ends {
-    lassign $end pin_name hold_before setup_before
+    lassign $end pin_name hold_before setup_before target
     set pin [get_pins $pin_name]
     if {[llength $pin] != 1} {
         lappend hold_lines [format "kept     %-56s hold %6.2f ps  setup %7.2f ps  not a single pin" \
@@ -194,7 +236,7 @@ foreach end $hold_ends {
     set hold $hold_before
     set setup $setup_before
     set gain 1e6
-    while {$hold < $eco_hold_target && $setup >= $eco_hold_setup_floor && $count < $eco_hold_cells_max
+    while {$hold < $target && $setup >= $eco_hold_setup_floor && $count < $eco_hold_cells_max
            && $gain >= $eco_hold_gain_min} {
         set from_net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
         lassign [center $load_inst] x y
@@ -214,8 +256,8 @@ foreach end $hold_ends {
         set setup [pin_slack $pin max]
         set gain [expr {$hold - $last_hold}]
     }
-    lappend hold_lines [format "%-8s %-56s hold %6.2f -> %6.2f ps  setup %7.2f -> %7.2f ps  %d cells" \
-        [expr {$count ? "repaired" : "kept"}] $pin_name $hold_before $hold $setup_before $setup $count]
+    lappend hold_lines [format "%-8s %-56s hold %6.2f -> %6.2f ps  setup %7.2f -> %7.2f ps  %d cells  target %.1f" \
+        [expr {$count ? "repaired" : "kept"}] $pin_name $hold_before $hold $setup_before $setup $count $target]
 }
 foreach line $hold_lines {
     puts "eco clock: hold $line"
