@@ -204,7 +204,8 @@ foreach pin_name [lsort -unique [concat $hold_pins $leaf_pins]] {
 if {[llength $hold_ends] >= $eco_hold_endpoints_max} {
     error "eco clock: $eco_hold_endpoints_max or more hold endpoints under $eco_hold_target ps; repair hold before routing"
 }
-puts [format "eco clock: %d endpoints under %.1f ps of hold at FF" [llength $hold_ends] $eco_hold_target]
+puts [format "eco clock: %d hold endpoints at FF: %d under %.1f ps, and %d on changed leaves under %.1f ps" \
+    [llength $hold_ends] [llength $hold_pins] $eco_hold_target [llength $leaf_pins] $leaf_target]
 
 set changed {}
 set hold_lines {}
@@ -361,8 +362,8 @@ puts $report [format "%d of %d moves applied; %d leaf nets routed again" \
 if {[llength $accepted]} {
     puts $report [format "%d leaf buffers left without a register removed: %s" [llength $removed] [join $removed " "]]
 }
-puts $report [format "Data-side hold repair: %d endpoints under %.1f ps at FF (scan_en free), %d %s cells, setup floor %.1f ps at SS" \
-    [llength $hold_ends] $eco_hold_target [llength $hold_cells] $eco_hold_cell $eco_hold_setup_floor]
+puts $report [format "Data-side hold repair: %d endpoints at FF (scan_en free), under %.1f ps or on changed leaves under %.1f ps, %d %s cells, setup floor %.1f ps at SS" \
+    [llength $hold_ends] $eco_hold_target $leaf_target [llength $hold_cells] $eco_hold_cell $eco_hold_setup_floor]
 foreach line $hold_lines {
     puts $report "  $line"
 }
