@@ -667,9 +667,10 @@ PASS) holds the fixes of rows I21 to I29.
        only by the moved register's own arrival change, and chooses the
        hold endpoints before the moves.
      - medium
-     - None yet: the registers that stay on a source or target leaf need
-       their arrival change judged too, or the hold endpoints chosen on
-       an extraction after the clock routing, at the cost of a second
-       routing session.
+     - Hold paths launched or captured by a register on a leaf that a
+       move changes get a target 20 ps higher, 27 ps instead of 7 ps
+       (commit 5fa2411, after release 1.2).
      - run signoff9: +2.8 ps at FF (slack passes; the 6 ps aim of row
-       I23 is missed)
+       I23 is missed); run hold4 (ECO stage by hand on signoff8's routed
+       database, sign-off command on the result, no make signoff):
+       +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS

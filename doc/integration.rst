@@ -400,7 +400,9 @@ which the ECO stage now repairs with a delay cell, and in run signoff5
 a block's hold read 4 to 6 ps worse in flat timing at a top than in the
 block alone. The block's margin of 2.8 ps does not cover that loss, so the
 chip's flat timing must judge hold on the block's scan shift paths at FF
-again; it has not been run (section 9).
+again; it has not been run (section 9). The flow after release 1.2 (commit
+5fa2411) repairs the paths on the leaves that the ECO clock moves change;
+run hold4, not a release, read +6.5 ps at FF with it (runs/hold4.rst).
 
 9 Checks run and not run
 ========================

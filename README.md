@@ -203,7 +203,13 @@ moved seven registers off the launch register's leaf, whose wire was then
 routed shorter, so the launch clock came 11.5 ps earlier; the step judges
 a move only by the moved register's own arrival and chooses the hold
 endpoints before the moves (doc/design_review.rst, row I30). This is
-listed as a weakness. The clock tree is attempt C
+listed as a weakness of release 1.2. After the release, commit 5fa2411
+gives hold paths launched or captured on a leaf that a move changes a
+target 20 ps higher. Run hold4 ran its ECO stage by hand on signoff8's
+routed database (137 delay cells) and the sign-off command on the result:
+SIGNOFF PASS, with hold +6.515 ps at FF and setup +2.433 ps at SS
+([runs/hold4.rst](runs/hold4.rst)). That was no make signoff, so the flow
+at 5fa2411 and later is not yet signed off; release 1.2 is. The clock tree is attempt C
 ([runs/junction2.rst](runs/junction2.rst)) built from SLVT cells: the five
 regional gates sit together at the end of the trunk, each region has its
 own balanced tree on M5 to M7 with BUFx24 upper levels, BUFx2 chains delay
