@@ -80,10 +80,12 @@ Wire length                       739,311 um                  739,513 um
 ================================  ==========================  ==========================
 
 The project's own checks (scripts/own_checks.sh) then ran on that build.
-The first four passed: vt_share, utilization (55.43% starting),
-gated_share, and the clock table (clk_core 324.7 ps insertion and 41.2 ps
-skew over all 16,493 sinks, clk_orx 229.8 ps and 52.6 ps, gated share
-94.56%). The scan shift and the two reset checks were still running when this record was written.
+All seven passed (``own checks: 7 passed, 0 failed``): vt_share (SLVT 6.75%),
+utilization (55.43% starting), gated_share, the clock table (clk_core
+324.7 ps insertion and 41.2 ps skew over all 16,493 sinks, clk_orx
+229.8 ps and 52.6 ps, gated share 94.56%), scan_shift through all ten
+chains (1,366 s), and reset_x_rtl and reset_x_gate (531 samples, 0
+errors each).
 
 This is not a make signoff: the ECO outputs came from the scratch folder
 and the finish and GDS recipes were run by hand, so it is no release run.

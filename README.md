@@ -207,8 +207,8 @@ listed as a weakness of release 1.2. After the release, commit 5fa2411
 gives hold paths launched or captured on a leaf that a move changes a
 target 20 ps higher. Run hold4 ran its ECO stage by hand on signoff8's
 routed database (137 delay cells) and the sign-off command on the result:
-SIGNOFF PASS, with hold +6.515 ps at FF and setup +2.433 ps at SS
-([runs/hold4.rst](runs/hold4.rst)). That was no make signoff, so the flow
+SIGNOFF PASS, with hold +6.515 ps at FF and setup +2.433 ps at SS, and
+all seven own checks passed on it ([runs/hold4.rst](runs/hold4.rst)). That was no make signoff, so the flow
 at 5fa2411 and later is not yet signed off; release 1.2 is. The clock tree is attempt C
 ([runs/junction2.rst](runs/junction2.rst)) built from SLVT cells: the five
 regional gates sit together at the end of the trunk, each region has its
@@ -272,7 +272,8 @@ the ECO stage of signoff8, in 1,274 s, 21.2 minutes (run ci12), and on
 commit 1b0f47d, after signoff8's sign-off, in 1,004 s, 16.7 minutes (run
 ci13). On a clean clone of the release commit 98f1943 with an empty HOME,
 beside the views readback of run views9 and an ECO trial, it passed all
-six in 1,124 s, 18.7 minutes (run ci14). The flow
+six in 1,124 s, 18.7 minutes (run ci14), and on commit 4a444b7, beside
+run hold4's own checks, in 994 s, 16.6 minutes (run ci15). The flow
 step sets the time; the 20-minute aim is met on that machine alone or
 beside a light load (ci6, ci8, ci9) and was missed by 3 to 6 minutes on
 the earlier machine and under the load of ci7, and by 0.1 and 1.2 minutes in ci10 and ci12.
