@@ -353,7 +353,9 @@ I30 its hold miss at FF and what the fix of it showed in run signoff9. Runs sign
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
 stage, after detailed routing ended clean. Run signoff9 (release 1.2, SIGNOFF
-PASS) holds the fixes of rows I21 to I29.
+PASS) holds the fixes of rows I21 to I29, and run signoff10 (release 1.3,
+SIGNOFF PASS, every stage built from a fresh clone) those of rows I21 to
+I30.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +595,8 @@ PASS) holds the fixes of rows I21 to I29.
        (the routed wires took 13.8 ps of the margin, and the ECO hold
        round has no LVT clock buffer to swap); run signoff9, with the
        data-side repair of row I29: see rows I29 and I30 (6 ps at FF not
-       reached)
+       reached); run signoff10 (release 1.3), with the fix of row I30:
+       +6.5 ps at FF at sign-off, the 6 ps aim met
    * - I24
      - The detailed router peaked at 42.9 GB, and 46.2 GB in the ECO
        stage's routing of five nets, on a 47 GB machine (run signoff5).
@@ -673,4 +676,6 @@ PASS) holds the fixes of rows I21 to I29.
      - run signoff9: +2.8 ps at FF (slack passes; the 6 ps aim of row
        I23 is missed); run hold4 (ECO stage by hand on signoff8's routed
        database, sign-off command on the result, no make signoff):
-       +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS
+       +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS; run signoff10
+       (make signoff from a fresh clone of 6ddd969, release 1.3): 137
+       cells, +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS

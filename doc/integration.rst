@@ -17,9 +17,10 @@ and the ports and registers in the Lauenburg-DPD Interface Specification.
 The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
 inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
 y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
-lower-left corner of the die). The final database of run signoff9
-(release 1.2) holds 135,750 placed cells and the ten macros at 56.37%
-utilization (signoff8: 135,729; signoff5: 135,328 and 56.31%).
+lower-left corner of the die). The final database of run signoff10
+(release 1.3) holds 135,866 placed cells and the ten macros at 56.39%
+utilization (signoff9, release 1.2: 135,750 and 56.37%; signoff5: 135,328
+and 56.31%).
 
 Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
 east edges and on M5 on the north and south edges. The power grid has rails
@@ -45,7 +46,7 @@ u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south,
    :width: 100%
 
    Final layout by clock region, with the clk_core trunk, the regional gates
-   and the macros (run signoff9, release 1.2, drawn by
+   and the macros (run signoff10, release 1.3, drawn by
    scripts/layout_regions.py; the tables of these notes give earlier runs'
    figures where they say so).
 
@@ -121,10 +122,12 @@ given relative to the register that the sign-off command's
 ``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
 An input budget of 400 ps means that the data reaches the pin at most 400 ps
 after the clock edge reaches the block's registers on average, and a minimum
-of 0 that it changes no earlier than that edge. In run signoff9 (and
-signoff8) the mean arrival at SS was 277.4 ps for clk_core, 187.6 ps for
-clk_orx and 91.3 ps for pclk, and the clk_core port registers lay within
-9.7 ps of it (9.8 ps in signoff8). In run
+of 0 that it changes no earlier than that edge. In run signoff10
+(release 1.3) the mean arrival at SS was 277.3 ps for clk_core, 187.5 ps
+for clk_orx and 91.3 ps for pclk, and the clk_core port registers lay
+within 9.7 ps of it. In run signoff9 (and signoff8) the mean arrival at SS
+was 277.4 ps for clk_core, 187.6 ps for clk_orx and 91.3 ps for pclk, and
+the clk_core port registers lay within 9.7 ps of it (9.8 ps in signoff8). In run
 signoff5 it was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
 for pclk (signoff2: 312.1, 186.6 and 83.7 ps; signoff1: 311.9, 185.0 and
 83.7 ps; route1: 406.5, 166.1 and 82.0 ps). The specification places the
@@ -256,8 +259,8 @@ straps, joined to the core grid's M6 straps, are new since run signoff1,
 where the core grid's 5.4 um pitch crossed each 8.36 um wide register file
 with one or two straps a rail.
 
-The sign-off power check of run signoff9 reported 108.1 mW for the block
-(108.15 against signoff8's 108.14), with 52.2 mW in the macros, 15.5 mW in
+The sign-off power check of run signoff10 reported 108.1 mW for the block
+(108.147 mW; signoff9 108.145 mW, signoff8 108.14 mW), with 52.2 mW in the macros, 15.5 mW in
 the clock network (SLVT tree) and 1.6 mW of leakage. The sign-off power check of run signoff5 reported 105.9 mW for the block
 (the workload at the func clocks, clk_core 0.888 ns, clk_orx 4.07 ns and
 pclk 10 ns, corner TT, 100% of 491,403 pins annotated from the simulation
@@ -267,7 +270,9 @@ cell delays, so glitch power is left out. Run signoff2 reported the same
 105.9 mW. Run route1 reported
 114.6 mW with a workload that clocked clk_orx at 3.552 ns.
 
-The static IR drop of runs signoff9 and signoff8, with the M1-M2 rail vias 288 nm
+The static IR drop of run signoff10 (release 1.3) was 1.60% on VDD (11.2 mV
+at u_vec_1.u_rf) and 1.53% on VSS (10.7 mV at u_vec_1.u_rf). That of runs
+signoff9 and signoff8, with the M1-M2 rail vias 288 nm
 apart, was 1.63% on VDD (11.4 mV at clk_cov_level3_buffer6) and 1.53% on
 VSS (10.7 mV at u_vec_1.u_rf). The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
 VSS (10.7 mV), the same as signoff2's, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
@@ -335,7 +340,11 @@ the corners differ in the cell libraries only. The SRAM layouts are not in
 the GDS and must be merged at chip level. Each timing model is written in
 a session with only its corner's libraries loaded, and from constraints
 without set_driving_cell, so that no model takes another corner's delays
-or the clock port's driver into its arcs. The views of release 1.2 are
+or the clock port's driver into its arcs. The views of release 1.3 are
+those of run signoff10 (run views10, runs/signoff10.rst, section 5). They
+read back with OpenSTA's worst setup and hold slack equal to the sign-off
+run's to 0.01 ps in both modes at SS, TT and FF (hold +6.52 ps at FF).
+The views of release 1.2 are
 those of run signoff9 (run views9, runs/signoff9.rst, section 5).
 They read back with OpenSTA's worst setup and hold slack equal to the
 sign-off run's to 0.01 ps in both modes at SS, TT and FF (hold +2.83 ps
@@ -362,11 +371,10 @@ ECO stage extracts from the routed wires by the platform's rules (the same
 rules as the sign-off run's, which gave the same worst slack on run
 route1). The table of the final run follows.
 
-The table of run signoff9 (release 1.2, make signoff at commit 98f1943 on
-the database of the ECO stage of be9ce3c over run signoff8's routed
-database, runs/signoff9.rst) is given below, at SS with a 5% late derate,
-in ps. The macro column counts the clk_core macro clock pins in the
-region.
+The table of run signoff10 (release 1.3, make signoff at commit 6ddd969
+from a fresh clone, runs/signoff10.rst) is given below, at SS with a 5%
+late derate, in ps. The macro column counts the clk_core macro clock pins
+in the region.
 
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 Region    Gate        Gate at (um)    Gate   Earliest  Latest  Skew  Flops  Macros  Share
@@ -376,33 +384,33 @@ ACT_B     u_cg_act_b  135.86, 89.91   83.7   285.0     306.8   21.8  2,073  0   
 COV       u_cg_cov    129.17, 89.91   83.8   283.8     324.7   40.9  9,096  4       55.2%
 SOLVE     u_cg_solve  142.13, 89.91   84.1   292.0     317.5   25.4  1,932  4       11.7%
 CAP       u_cg_cap    125.93, 90.18   83.9   283.4     308.0   24.5  410    4       2.5%
-CTRL      -           -               -      282.5     311.6   29.1  897    0       5.4%
-clk_orx   -           -               -      177.2     229.4   52.3  156    2       -
+CTRL      -           -               -      284.3     311.4   27.1  897    0       5.4%
+clk_orx   -           -               -      177.2     229.8   52.6  156    2       -
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 
-Over all clk_core sinks the skew is 42.2 ps, within the limit of 80 ps, and
+Over all clk_core sinks the skew is 41.2 ps, within the limit of 80 ps, and
 the insertion reaches 324.7 ps at a COV leaf, within the limit of 350 ps
-(signoff8: 324.7 ps and 41.3 ps; signoff5: 361.7 ps at a SOLVE leaf and
-57.0 ps). The ECO stage's clock moves of two CTRL registers brought
-CTRL's earliest sink from 284.4 to 282.5 ps. The whole clk_core tree
-is SLVT, and tree edges over 100 um carry a repeater. A top that balances
-its own tree to this block should take the clk_core latency from the
-block's timing views. clk_orx meets both limits. Every register clock pin
-meets the clock-pin slew limit of 60 ps at TT, the worst at 54.0 ps
-(sign-off clock check of run signoff9).
+(signoff9, release 1.2: 324.7 ps and 42.2 ps, with CTRL's earliest sink
+at 282.5 ps; signoff5: 361.7 ps at a SOLVE leaf and 57.0 ps). The five
+regional gates are clocked within 0.4 ps of each other (83.7 to 84.1 ps).
+The whole clk_core tree is SLVT, and tree edges over 100 um carry a
+repeater. A top that balances its own tree to this block should take the
+clk_core latency from the block's timing views. clk_orx meets both limits
+(229.8 ps and 52.6 ps). Every register clock pin meets the clock-pin slew
+limit of 60 ps at TT, the worst at 54.0 ps (sign-off clock check of run
+signoff10).
 
-Hold at FF is +2.8 ps in the sign-off timing of run signoff9 (+12.5 ps at
-TT, +19.2 ps at SS), on the scan shift path
-u_cov.u_lane0.u_mult_rr.carry[23]_reg/QN to carry[24]_reg/SI, in func and
-shift. In run signoff8 it was -1.8 ps on another scan shift endpoint,
-which the ECO stage now repairs with a delay cell, and in run signoff5
-+5.9 ps. The notes of the sign-off command's help on closing report that
-a block's hold read 4 to 6 ps worse in flat timing at a top than in the
-block alone. The block's margin of 2.8 ps does not cover that loss, so the
-chip's flat timing must judge hold on the block's scan shift paths at FF
-again; it has not been run (section 9). The flow after release 1.2 (commit
-5fa2411) repairs the paths on the leaves that the ECO clock moves change;
-run hold4, not a release, read +6.5 ps at FF with it (runs/hold4.rst).
+Hold at FF is +6.5 ps in the sign-off timing of run signoff10 (+13.2 ps
+at TT, +19.2 ps at SS), on u_solver.vec1_raddr[1]_reg/QN to
+u_vec_1.u_rf/raddr_in[1], in func and shift. The notes of the sign-off
+command's help on closing report that a block's hold read 4 to 6 ps worse
+in flat timing at a top than in the block alone; the block's 6.5 ps
+covers that, but only by 0.5 ps, and the chip's flat timing has not been
+run (section 9). In release 1.2 (run signoff9) it was +2.8 ps on the scan
+shift path u_cov.u_lane0.u_mult_rr.carry[23]_reg/QN to carry[24]_reg/SI,
+whose launch leaf the ECO stage's clock moves had changed; the flow of
+release 1.3 gives such paths a hold target 20 ps higher. In run signoff8
+it was -1.8 ps, and in run signoff5 +5.9 ps.
 
 9 Checks run and not run
 ========================
@@ -410,75 +418,90 @@ run hold4, not a release, read +6.5 ps at FF with it (runs/hold4.rst).
 The checks on the block, and the checks that were not run, are listed in the
 following table.
 
-======================================  ========  ================================================
-Check                                   Run       Result
-======================================  ========  ================================================
-Whole sign-off run, release 1.2         signoff9  SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
-                                                  slack, clocks, electrical, power, equiv,
-                                                  gatesim, record among them); frozen,
-                                                  antenna, rebuilt, levels and faults not
-                                                  applicable.
-Release run of the sign-off command     release9  SIGNOFF PASS: 29 passed, as above.
-Own checks                              signoff9  All seven passed: clock table (clk_core
-                                                  324.7 ps, 42.2 ps), SLVT share, utilization,
-                                                  gated share, scan shift and the X check on
-                                                  the RTL and the final netlist.
-Hand-off views and their readback       views9    written from run signoff9 and read back;
-                                                  slack equal to sign-off's (release 1.2)
-Whole sign-off run                      signoff8  SIGNOFF FAIL. 27 checks passed, rtl, lvs,
-                                                  drc, ir, clocks, electrical, power, equiv
-                                                  and gatesim among them; slack failed on
-                                                  hold at FF (-1.8 ps, one endpoint) and
-                                                  record on power and excepted endpoints.
-Release run of the sign-off command     release8  SIGNOFF FAIL: 27 passed; failed slack and
-                                                  record, as above.
-Own checks                              signoff8  All seven passed: clock table (clk_core
-                                                  324.7 ps, 41.3 ps), SLVT share, utilization,
-                                                  gated share, scan shift and the X check on
-                                                  the RTL and the final netlist.
-Grid, routing, drc, ir, sparse vias     vias1     passed on signoff7's routed database
-Whole sign-off run                      signoff5  SIGNOFF OPEN. 27 checks passed, lvs, drc,
-                                                  ir, slack, clocks, electrical, power,
-                                                  equiv, gatesim and crossings among them;
-                                                  rtl open on its 'tool:' pending row
-                                                  (501 of 17,127 registers).
-Release run of the sign-off command     release5  SIGNOFF FAIL: 27 passed, failed only rtl,
-                                                  whose open row a release does not allow.
-Own checks                              signoff5  Clock table missed the clk_core insertion
-                                                  (361.7 ps); skew (57.0 ps) and clk_orx passed.
-                                                  SLVT share, utilization, gated share, scan
-                                                  shift, bank registers and the X check on the
-                                                  RTL and the final netlist passed.
-Whole sign-off run                      signoff2  SIGNOFF FAIL (clock-pin slew 64.5 ps at TT
-                                                  on 9 pins; rtl open)
-Whole sign-off run                      signoff1  SIGNOFF FAIL (hold -7.5 ps at FF, IR drop
-                                                  3.16%, clock-pin slew 70.1 ps, slew 342.0 ps)
-Whole sign-off run                      route1    SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
-                                                  electrical, clocks, sdc, drc)
-Hand-off views and their readback       views8    written from run signoff8 and read back;
-                                                  slack equal to sign-off's, hold -1.79 ps
-                                                  at FF included
-Hand-off views and their readback       views5    written from run signoff5 and read back;
-                                                  slack equal to sign-off's
-Chip-level flat timing                  -         not run
-Chip-level IR drop                      -         not run
-Current density, dynamic drop           -         not run
-SRAM timing beyond the typical views    -         not run (10% derate on the typical views)
-ATPG patterns and fault coverage        -         not run
-======================================  ========  ================================================
+======================================  =========  ================================================
+Check                                   Run        Result
+======================================  =========  ================================================
+Whole sign-off run, release 1.3         signoff10  SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
+                                                   slack, clocks, electrical, power, equiv,
+                                                   gatesim, record among them); frozen,
+                                                   antenna, rebuilt, levels and faults not
+                                                   applicable. Every stage built in one
+                                                   make signoff from a fresh clone.
+Release run of the sign-off command     release10  SIGNOFF PASS: 29 passed, as above.
+Own checks                              signoff10  All seven passed: clock table (clk_core
+                                                   324.7 ps, 41.2 ps), SLVT share, utilization,
+                                                   gated share, scan shift and the X check on
+                                                   the RTL and the final netlist.
+Hand-off views and their readback       views10    written from run signoff10 and read back;
+                                                   slack equal to sign-off's (release 1.3)
+Whole sign-off run, release 1.2         signoff9   SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
+                                                   slack, clocks, electrical, power, equiv,
+                                                   gatesim, record among them); frozen,
+                                                   antenna, rebuilt, levels and faults not
+                                                   applicable.
+Release run of the sign-off command     release9   SIGNOFF PASS: 29 passed, as above.
+Own checks                              signoff9   All seven passed: clock table (clk_core
+                                                   324.7 ps, 42.2 ps), SLVT share, utilization,
+                                                   gated share, scan shift and the X check on
+                                                   the RTL and the final netlist.
+Hand-off views and their readback       views9     written from run signoff9 and read back;
+                                                   slack equal to sign-off's (release 1.2)
+Whole sign-off run                      signoff8   SIGNOFF FAIL. 27 checks passed, rtl, lvs,
+                                                   drc, ir, clocks, electrical, power, equiv
+                                                   and gatesim among them; slack failed on
+                                                   hold at FF (-1.8 ps, one endpoint) and
+                                                   record on power and excepted endpoints.
+Release run of the sign-off command     release8   SIGNOFF FAIL: 27 passed; failed slack and
+                                                   record, as above.
+Own checks                              signoff8   All seven passed: clock table (clk_core
+                                                   324.7 ps, 41.3 ps), SLVT share, utilization,
+                                                   gated share, scan shift and the X check on
+                                                   the RTL and the final netlist.
+Grid, routing, drc, ir, sparse vias     vias1      passed on signoff7's routed database
+Whole sign-off run                      signoff5   SIGNOFF OPEN. 27 checks passed, lvs, drc,
+                                                   ir, slack, clocks, electrical, power,
+                                                   equiv, gatesim and crossings among them;
+                                                   rtl open on its 'tool:' pending row
+                                                   (501 of 17,127 registers).
+Release run of the sign-off command     release5   SIGNOFF FAIL: 27 passed, failed only rtl,
+                                                   whose open row a release does not allow.
+Own checks                              signoff5   Clock table missed the clk_core insertion
+                                                   (361.7 ps); skew (57.0 ps) and clk_orx passed.
+                                                   SLVT share, utilization, gated share, scan
+                                                   shift, bank registers and the X check on the
+                                                   RTL and the final netlist passed.
+Whole sign-off run                      signoff2   SIGNOFF FAIL (clock-pin slew 64.5 ps at TT
+                                                   on 9 pins; rtl open)
+Whole sign-off run                      signoff1   SIGNOFF FAIL (hold -7.5 ps at FF, IR drop
+                                                   3.16%, clock-pin slew 70.1 ps, slew 342.0 ps)
+Whole sign-off run                      route1     SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
+                                                   electrical, clocks, sdc, drc)
+Hand-off views and their readback       views8     written from run signoff8 and read back;
+                                                   slack equal to sign-off's, hold -1.79 ps
+                                                   at FF included
+Hand-off views and their readback       views5     written from run signoff5 and read back;
+                                                   slack equal to sign-off's
+Chip-level flat timing                  -          not run
+Chip-level IR drop                      -          not run
+Current density, dynamic drop           -          not run
+SRAM timing beyond the typical views    -          not run (10% derate on the typical views)
+ATPG patterns and fault coverage        -          not run
+======================================  =========  ================================================
 
-The figures of run signoff9 are in runs/signoff9.rst, those of run
-signoff8 in runs/signoff8.rst and those of run signoff5 in
-runs/signoff5.rst; each figure in these notes names its run. Release 1.2
-is commit 98f1943, and its sign-off run, signoff9, ran there on a database
-whose synthesis to detailed routing are run signoff8's stages (made at
-d3bff2d from inputs of the same content) and whose ECO, finish and GDS
-stages ran at be9ce3c; a fresh clone of 98f1943 taken through every stage
-has not been run. The one open item in signoff/pending is the placed cell
-count against the specification's 50,000, which the sign-off command does
-not judge. Run vias1 passed the sign-off command's grid, routing, drc and
-ir checks with the sparse rail vias on signoff7's routed database (1.72%
-static drop on VDD, 1.61% on VSS).
+The figures of run signoff10 are in runs/signoff10.rst, those of run
+signoff9 in runs/signoff9.rst, those of run signoff8 in runs/signoff8.rst
+and those of run signoff5 in runs/signoff5.rst; each figure in these
+notes names its run. Release 1.3 is commit 6ddd969, and its sign-off run,
+signoff10, built every stage there in one ``make signoff`` from a fresh
+clone. Release 1.2 is commit 98f1943, and its sign-off run, signoff9, ran
+there on a database whose synthesis to detailed routing are run
+signoff8's stages (made at d3bff2d from inputs of the same content) and
+whose ECO, finish and GDS stages ran at be9ce3c. The one open item in
+signoff/pending is the placed cell count against the specification's
+50,000, which the sign-off command does not judge. Run vias1 passed the
+sign-off command's grid, routing, drc and ir checks with the sparse rail
+vias on signoff7's routed database (1.72% static drop on VDD, 1.61% on
+VSS).
 
 ``make signoff`` at its default thread counts has run on a machine of 15
 cores and 47 GB of memory with 16 GB of swap, which is the machine it is
@@ -487,4 +510,7 @@ router at 8 threads peaked at 32.3 GB in run signoff7, with the rail
 vias 288 nm apart, against 42.9 GB in run signoff5 with pdngen's dense
 rail vias, and at 31.9 GB in run signoff8. The ECO stage's routing, 46.2 GB
 in signoff5, peaked at 32.0 GB in signoff8 and 32.6 GB in signoff9
-(process high-water mark, sampled every 20 s).
+(process high-water mark, sampled every 20 s). In run signoff10 the
+detailed router peaked at 32.5 GB and the ECO stage's routing, with 137
+delay cells, at 32.3 GB, sampled the same way (31.8 and 31.5 GB in the
+router's log).

@@ -12,7 +12,7 @@ that swaps in at the next frame boundary. The block is ASAP7 at 1.125 GHz,
 implemented flat as level `dpd`, with ten SRAM macros and a regionally gated
 clk_core.
 
-![Final layout of run signoff9 by clock region, with the macros, the regional gates and the clk_core trunk, drawn by scripts/layout_regions.py](runs/layout_regions.png)
+![Final layout of run signoff10 by clock region, with the macros, the regional gates and the clk_core trunk, drawn by scripts/layout_regions.py](runs/layout_regions.png)
 
 The block specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review record is
@@ -24,51 +24,46 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 The targets and the measured results are listed below. Each figure names the
 run and the commit of the flow that made it; the runs are recorded in
-[runs/](runs/). Run signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) is
-`make signoff` at the release commit 98f1943 in run signoff8's clone,
-after the ECO, finish and GDS stages of commit be9ce3c (data-side hold
-repair) had run there on signoff8's routed database, and ended SIGNOFF
-PASS. Run signoff8 is one `make signoff NUM_CORES=4 ROUTE_CORES=8` in a
-clean clone of commit d3bff2d, resumed in the same clone at commits
-ed608fc and c3c83e5 after two faults of the ECO stage's clock step
-([runs/signoff8.rst](runs/signoff8.rst)); its synthesis to detailed
-routing are the stages of signoff9's database, so the stage figures up to
-routing name signoff8.
+[runs/](runs/). Run signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) is
+one `make signoff NUM_CORES=4 ROUTE_CORES=8` in a fresh clone of the
+release commit 6ddd969, with an empty HOME and a plain build/ folder,
+which built every stage from synthesis to GDS and ended SIGNOFF PASS.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff9 bench, 98f1943 |
-| TX latency | at most 24 cycles | 23 | signoff9 bench, 98f1943 |
-| Update time | at most 55,000 cycles | 45,844 in the workload | signoff9 bench, 98f1943 |
-| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff9, 98f1943 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff9, 98f1943 |
-| Placed cells | about 50,000 | 135,750 (missed) | signoff9, 98f1943 |
-| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,684 | signoff9, 98f1943 (synthesis of signoff8) |
-| Starting utilization | 56% | 55.43% (56.37% final) | signoff9, 98f1943 |
-| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff9, 98f1943 |
-| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff9, 98f1943 |
-| Hold buffers after the tree and global routing | as few as the skew allows | 3,781 (signoff5 3,491) | signoff8, c3c83e5 |
-| Global routing overflow, M2 to M7 | none | 0 | signoff8, c3c83e5 |
-| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations (signoff8), and 0 after the ECO stage's 4 (signoff9) | signoff8, c3c83e5; signoff9, be9ce3c |
-| clk_core insertion, SS | at most 350 ps | 324.7 ps | signoff9 clock table, 98f1943 |
-| clk_core skew, all sinks, SS | at most 80 ps | 42.2 ps | signoff9 clock table, 98f1943 |
-| clk_orx insertion and skew | 350 ps, 80 ps | 229.4 ps, 52.3 ps | signoff9 clock table, 98f1943 |
-| Regional gates clocked together | within 10 ps | 0.4 ps (83.7 to 84.1 ps) | signoff9 clock table, 98f1943 |
-| Setup, SS, both modes | 0 ps | +2.0 ps | signoff9, 98f1943 |
-| Hold, SS, TT and FF, both modes | 0 ps | +19.2 ps SS, +12.5 ps TT, +2.8 ps FF | signoff9, 98f1943 |
-| Clock pin slew, TT | at most 60 ps | 54.0 ps, no pin over | signoff9, 98f1943 |
-| Data slew, SS | at most 320 ps | 301.6 ps, no pin over | signoff9, 98f1943 |
-| Port buffers | a buffer at every port | pass | signoff9, 98f1943 |
-| Port registers from mean clock arrival | within 44.4 ps | clk_core 9.7 ps | signoff9, 98f1943 |
-| Gated clk_core flip-flops | at least 85% | 94.56% | signoff9, 98f1943 |
-| SLVT share, final netlist | at most 32% of cells | 6.76% | signoff9, 98f1943 |
-| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff9, 98f1943 |
-| Final netlist against the RTL | every register | rtl check passes, 1 of 52,139 compare points on 20,000 random cycles | signoff9, 98f1943 |
-| LVS (metal traced to cell pins) | clean | pass | signoff9, 98f1943 |
-| DRC | no class beyond a stock block's | none | signoff9, 98f1943 |
-| Power, workload at the func clocks | judged | 108.1 mW | signoff9, 98f1943 |
-| Static IR drop | at most 2% per rail | 1.63% VDD, 1.53% VSS | signoff9, 98f1943 |
-| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views9 on signoff9, 98f1943 |
+| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff10 bench, 6ddd969 |
+| TX latency | at most 24 cycles | 23 | signoff10 bench, 6ddd969 |
+| Update time | at most 55,000 cycles | 45,844 in the workload | signoff10 bench, 6ddd969 |
+| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff10, 6ddd969 |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff10, 6ddd969 |
+| Placed cells | about 50,000 | 135,866 (missed) | signoff10, 6ddd969 |
+| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,684 | signoff10, 6ddd969 |
+| Starting utilization | 56% | 55.43% (56.39% final) | signoff10, 6ddd969 |
+| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff10, 6ddd969 |
+| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff10, 6ddd969 |
+| Hold buffers after the tree and global routing | as few as the skew allows | 3,781 (signoff5 3,491) | signoff10, 6ddd969 |
+| Global routing overflow, M2 to M7 | none | 0 | signoff10, 6ddd969 |
+| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations, and 0 after the ECO stage's 4 | signoff10, 6ddd969 |
+| Data-side hold cells of the ECO stage | as few as hold needs | 137 BUFx2 on 104 endpoints | signoff10, 6ddd969 |
+| clk_core insertion, SS | at most 350 ps | 324.7 ps | signoff10 clock table, 6ddd969 |
+| clk_core skew, all sinks, SS | at most 80 ps | 41.2 ps | signoff10 clock table, 6ddd969 |
+| clk_orx insertion and skew | 350 ps, 80 ps | 229.8 ps, 52.6 ps | signoff10 clock table, 6ddd969 |
+| Regional gates clocked together | within 10 ps | 0.4 ps (83.7 to 84.1 ps) | signoff10 clock table, 6ddd969 |
+| Setup, SS, both modes | 0 ps | +2.4 ps | signoff10, 6ddd969 |
+| Hold, SS, TT and FF, both modes | 0 ps, and 6 ps at FF (review row I23) | +19.2 ps SS, +13.2 ps TT, +6.5 ps FF | signoff10, 6ddd969 |
+| Clock pin slew, TT | at most 60 ps | 54.0 ps, no pin over | signoff10, 6ddd969 |
+| Data slew, SS | at most 320 ps | 301.6 ps, no pin over | signoff10, 6ddd969 |
+| Port buffers | a buffer at every port | pass | signoff10, 6ddd969 |
+| Port registers from mean clock arrival | within 44.4 ps | clk_core 9.7 ps | signoff10, 6ddd969 |
+| Gated clk_core flip-flops | at least 85% | 94.56% | signoff10, 6ddd969 |
+| SLVT share, final netlist | at most 32% of cells | 6.75% | signoff10, 6ddd969 |
+| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff10, 6ddd969 |
+| Final netlist against the RTL | every register | rtl check passes, 1 of 52,139 compare points on 20,000 random cycles | signoff10, 6ddd969 |
+| LVS (metal traced to cell pins) | clean | pass | signoff10, 6ddd969 |
+| DRC | no class beyond a stock block's | none | signoff10, 6ddd969 |
+| Power, workload at the func clocks | judged | 108.1 mW | signoff10, 6ddd969 |
+| Static IR drop | at most 2% per rail | 1.60% VDD, 1.53% VSS | signoff10, 6ddd969 |
+| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views10 on signoff10, 6ddd969 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7.
 The planned counts assumed about 400 cells for a 16-bit multiplier, and the
@@ -81,60 +76,71 @@ N_TERMS from 6 to 12 changes much (run place1).
 
 A release is named by a commit. Releases 1.0 and 1.1 are the commits that
 first held their README text, with figures from runs at earlier commits;
-release 1.2 is the commit at which its sign-off run ran. The releases so
-far are listed in the following table. Later commits changed the README
-and the flow, so the README at a newer commit describes that commit, not
-the release.
+releases 1.2 and 1.3 are the commits at which their sign-off runs ran. The
+releases so far are listed in the following table. Later commits changed
+the README and the records, so the README at a newer commit describes that
+commit, not the release.
 
 | Release | Commit | Figures from | Release run |
 |---|---|---|---|
 | 1.0 | 40e6543 | make signoff run signoff2 at commit 31287bf, views run views3 | release1: SIGNOFF FAIL, rtl and clocks failed |
 | 1.1 | 65cf776 | make signoff run signoff5 at commit ab02868, views run views5 | release5: SIGNOFF FAIL, rtl failed |
 | 1.2 | 98f1943 | make signoff run signoff9 at commit 98f1943, views run views9 | release9: SIGNOFF PASS |
+| 1.3 | 6ddd969 | make signoff run signoff10 at commit 6ddd969 from a fresh clone, views run views10 | release10: SIGNOFF PASS |
 
 `signoff run signoff/dpd.toml --release --out build/signoff/release` on
-signoff9's build (run release9, at commit 98f1943, beside the sign-off run)
-ended:
+signoff10's build (run release10, at commit 6ddd969, beside the sign-off
+run) ended:
 
     SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A release allows nothing open, and none of the 29 checks had an open item;
 the record check passed 18 of 18 figures against the runs/signoff.csv
-that run record9 wrote from the same build. The release run on
-signoff5's build (run release5, at ab02868 with runs/signoff.csv of
-65cf776) ended `SIGNOFF FAIL dpd (not signed off): 27 passed; failed:
-rtl`, on the rtl check's 'tool:' row (501 of 17,127 registers), and that
-on signoff8's build (run release8) `SIGNOFF FAIL dpd (not signed off): 27
-passed; failed: slack, record`, as its sign-off run did.
+that run record9 wrote from signoff9's build. Run release9 on signoff9's
+build (release 1.2) gave the same verdict. The release run on signoff5's
+build (run release5, at ab02868 with runs/signoff.csv of 65cf776) ended
+`SIGNOFF FAIL dpd (not signed off): 27 passed; failed: rtl`, on the rtl
+check's 'tool:' row (501 of 17,127 registers), and that on signoff8's
+build (run release8) `SIGNOFF FAIL dpd (not signed off): 27 passed;
+failed: slack, record`, as its sign-off run did.
 
 ## Status
 
-The design is **signed off** at release 1.2, commit 98f1943. Run
-signoff9, `make signoff` at that commit (runs/signoff9.rst), ended
+The design is **signed off** at release 1.3, commit 6ddd969. Run
+signoff10, one `make signoff` in a fresh clone of that commit with an
+empty HOME and a plain build/ folder (runs/signoff10.rst), built every
+stage from synthesis to GDS in 2 h 19 min and ended
 
     SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with the lock check passed against the locked limits beside the checkout,
 and all seven own checks passed: the clock table (clk_core insertion
-324.7 ps and skew 42.2 ps over all 16,493 sinks, clk_orx 229.4 ps and
-52.3 ps, gated share 94.56%), SLVT share 6.76%, starting utilization
+324.7 ps and skew 41.2 ps over all 16,493 sinks, clk_orx 229.8 ps and
+52.6 ps, gated share 94.56%), SLVT share 6.75%, starting utilization
 55.43%, the scan shift through all ten chains, and the four-state reset
 check on the RTL and the final netlist (0 errors each). The release run
-(release9) gave the same verdict.
+(release10) gave the same verdict. The whole run took 3 h 14 min. Its
+synthesized netlist and its databases up to detailed routing have the
+same MD5 sums as those of run signoff8, and its ECO database and final
+netlist the same as those of run hold4, so the stages repeat exactly at
+the default thread counts.
 
-How the run was made matters for reading it. Run signoff9 ran in the
-clone of run signoff8 (a clean clone of d3bff2d with an empty HOME and a
-plain build/ folder), brought with no local change to commit be9ce3c,
-where `make gds` reran the ECO, finish and GDS stages, and then to the
-release commit 98f1943, where `make signoff` rebuilt nothing and ran the
-sign-off command and the own checks. Synthesis to detailed routing are
-therefore signoff8's stages, kept by make because their inputs' content
-is the same at 98f1943. Between the two, run record9 (`signoff run
---record` on the same build) wrote runs/signoff.csv, which commit 98f1943
-holds. A fresh clone of 98f1943 taken through every stage in one `make
-signoff` has not been run; it takes about 5.5 hours on this machine.
+Setup is +2.4 ps at SS and hold +19.2 ps at SS, +13.2 ps at TT and
++6.5 ps at FF (u_solver.vec1_raddr[1]_reg to u_vec_1.u_rf/raddr_in[1]),
+which meets the 6 ps that review row I23 aims for at FF, so that the block
+covers the 4 to 6 ps that flat timing at a top can read worse
+(doc/integration.rst, section 8). Release 1.2 (run signoff9) read +2.8 ps
+there. The ECO stage's clock step now gives the hold paths launched or
+captured on a leaf that a clock move changes a target of 27 ps instead of
+7 ps (commit 5fa2411, review row I30), and put in 137 delay cells on 104
+endpoints in run signoff10, against 21 in signoff9.
 
-The run before it that reached a verdict, signoff8, ended
+Release 1.2 (commit 98f1943, run signoff9) was signed off too, but its
+synthesis to detailed routing were run signoff8's stages, kept by make in
+signoff8's clone because their inputs' content was the same; release 1.3
+is the first release that one `make signoff` built from a fresh clone.
+
+Before release 1.2, run signoff8 ended
 
     SIGNOFF FAIL dpd (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -145,7 +151,7 @@ signoff5 at ab02868, the last before those changes, ended
 
     SIGNOFF OPEN dpd (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Since signoff5 the flow has changed in eight places, each with its own run
+Since signoff5 the flow has changed in nine places, each with its own run
 record:
 
 - Synthesis keeps the name of every register (runs rtl18 to rtl22). The
@@ -176,6 +182,9 @@ record:
   routes it with the clock moves (commit be9ce3c, runs hold2 and
   signoff9: 21 cells; the worst hold at FF at sign-off went from
   -1.787 ps in signoff8 to +2.826 ps, on another endpoint).
+- Hold endpoints on the leaves that the clock moves change get a target
+  20 ps higher (commit 5fa2411; runs hold4 and signoff10: 137 cells,
+  +6.515 ps at FF).
 
 Run signoff7, `make signoff` with the first five of these, routed clean (0
 violations) and was ended in the ECO stage, before the sign-off verdict
@@ -187,37 +196,24 @@ faults of the clock step, which the seventh change fixes, and the run was
 resumed in the same clone at each fix. Run vias1 judged the sparse rail
 vias with the sign-off command's grid, routing, drc and ir checks on
 signoff7's routed database: all passed, with a static drop of 1.72% on VDD
-and 1.61% on VSS ([runs/vias1.rst](runs/vias1.rst)); signoff9's sign-off
-read 1.63% and 1.53%.
+and 1.61% on VSS ([runs/vias1.rst](runs/vias1.rst)); signoff10's sign-off
+read 1.60% and 1.53%.
 
 [signoff/pending](signoff/pending) lists one open item, with its figure
-and cause: 135,750 placed cells against the specification's 50,000
-(signoff9). The sign-off command has no check on it.
+and cause: placed cells against the specification's 50,000 (135,750 in
+run record9, the figure the row gives; 135,866 in signoff10). The
+sign-off command has no check on it.
 
-Hold at FF is +2.8 ps at sign-off (signoff9), under the 6 ps that review
-row I23 aims for, so that the block covers the 4 to 6 ps that flat timing
-at a top can read worse (doc/integration.rst, section 8). The
-worst endpoint, the scan shift path u_cov.u_lane0.u_mult_rr.carry[23]_reg
-to carry[24]_reg/SI, read 19.85 ps before the ECO stage. The clock step
-moved seven registers off the launch register's leaf, whose wire was then
-routed shorter, so the launch clock came 11.5 ps earlier; the step judges
-a move only by the moved register's own arrival and chooses the hold
-endpoints before the moves (doc/design_review.rst, row I30). This is
-listed as a weakness of release 1.2. After the release, commit 5fa2411
-gives hold paths launched or captured on a leaf that a move changes a
-target 20 ps higher. Run hold4 ran its ECO stage by hand on signoff8's
-routed database (137 delay cells) and the sign-off command on the result:
-SIGNOFF PASS, with hold +6.515 ps at FF and setup +2.433 ps at SS, and
-all seven own checks passed on it ([runs/hold4.rst](runs/hold4.rst)). That was no make signoff, so the flow
-at 5fa2411 and later is not yet signed off; release 1.2 is. The clock tree is attempt C
+The clock tree is attempt C
 ([runs/junction2.rst](runs/junction2.rst)) built from SLVT cells: the five
 regional gates sit together at the end of the trunk, each region has its
 own balanced tree on M5 to M7 with BUFx24 upper levels, BUFx2 chains delay
 the early subtrees, and leaves wider than 60 um are split. The ECO stage
 works on the extracted routed database in two steps. Its clock step moves
 register clock pins over 55 ps of slew at TT to the nearest leaf of the
-same region, puts delay cells ahead of hold endpoints under 7 ps at FF,
-and routes only the changed nets again. Its repair step then swaps cells
+same region, puts delay cells ahead of hold endpoints under 7 ps at FF
+(27 ps on the leaves that its moves change), and routes only the changed
+nets again. Its repair step then swaps cells
 between LVT and SLVT, which share outline and pins, with no routing. With
 the whole clk_core tree in SLVT, its hold round, which swaps capture-side
 LVT clock buffers, has no candidate left on clk_core.
@@ -283,7 +279,7 @@ The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 (trunk, branches and regional trees), `cts` (regional balance and repair at
 SS and FF), `grt`, `route`, `eco` (on the extracted routed database: clock-pin
 moves to a nearer leaf and delay cells ahead of hold endpoints under 7 ps
-at FF, with the changed nets routed again, then swaps between LVT and SLVT
+at FF, 27 ps on the leaves that the moves change, with the changed nets routed again, then swaps between LVT and SLVT
 for setup, slew and hold),
 `finish` and `gds` (the
 streamed layout with the database's own wire rectangles added), each writing a
@@ -298,7 +294,9 @@ log). The ECO routing held 3.2 to 3.5 GB less at every step (run
 routemem), and with the sparse vias it peaked at 32.0 GB, sampled every
 20 s, against 46.2 GB in signoff5 (run signoff8; the router's own log gave
 31.6 GB for its second round). With the delay cells it peaked at 32.6 GB,
-sampled the same way (31.8 GB in the router's log; run signoff9).
+sampled the same way (31.8 GB in the router's log; run signoff9), and
+with 137 cells at 32.3 GB (31.5 GB in the log; run signoff10), where the
+detailed router peaked at 32.5 GB (31.8 GB in the log).
 Vectors for the bench are made by `python3 model/gen_cases.py`.
 
 `build/` may be an ordinary folder, as in a fresh clone, and git ignores
@@ -313,7 +311,11 @@ project's own checks in `scripts/own_checks.sh` beside it: SLVT share,
 utilization, gated share, the per-region clock table, the scan shift
 simulation through all ten chains, and the four-state reset check on the
 RTL and on the final netlist.
-In run signoff8 synthesis to the routed database took 2 h 27 min, the ECO
+In run signoff10, from a fresh clone, synthesis to the routed database
+took 1 h 31 min, the ECO stage 47 minutes, finish and GDS 3, and the
+sign-off command 55 minutes beside the own checks (the scan shift 30
+minutes), a release run and `make views`: 3 h 14 min in all. In run signoff8 synthesis to the routed database took 2 h 27 min (the
+detailed router beside another run's sign-off checks), the ECO
 stage 81 minutes in the start that ended, and the sign-off command 58
 minutes beside the own checks, a release run and `make views`. In run
 signoff9 the ECO stage with the delay cells took 70 minutes and finish and
@@ -332,8 +334,8 @@ the check paired it with the RTL's slot 1. Synthesis now maps the arrays to
 registers before Yosys's memory pass and keeps the name of every register.
 On the synthesized netlist the check then passes, with 17,127 of 17,128
 registers proved and u_solver.bank_rd_slot[3] on 64 random runs, so its
-pending row is removed. On the final netlist of run signoff9 (and of
-signoff8) the check passed 7 of 7, with 1 of 52,139 compare points (u_solver.bank_rd_slot[3])
+pending row is removed. On the final netlist of run signoff10 (and of
+signoff9 and signoff8) the check passed 7 of 7, with 1 of 52,139 compare points (u_solver.bank_rd_slot[3])
 resting on 20,000 random cycles. Runs rtl18 to rtl22 are recorded in The
 rtl check and its register pairs, sections 7 to 11.
 
@@ -343,5 +345,5 @@ writes the hand-off views from the final database and the sign-off run's
 parasitics into `build/dpd/views/` (GDS, LEF abstract, netlists with and
 without physical cells, SPEF for each corner, SDC and Liberty for func and
 shift at SS, TT and FF) and reads each back in the tool that takes it
-(runs/signoff9.rst, section 5, for run views9 on signoff9; runs/signoff8.rst, section 8, for run views8 on signoff8; runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
+(runs/signoff10.rst, section 5, for run views10 on signoff10; runs/signoff9.rst, section 5, for run views9 on signoff9; runs/signoff8.rst, section 8, for run views8 on signoff8; runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
