@@ -90,6 +90,7 @@ ci12       01046df  placement  -3.1      -3.1      not read  not read  -    not 
 ci13       1b0f47d  placement  -3.1      -3.1      not read  not read  -    not read
 ci14       98f1943  placement  -3.1      -3.1      not read  not read  -    not read
 ci15       4a444b7  placement  -3.1      -3.1      not read  not read  -    not read
+ci16       709c820  placement  -3.1      -3.1      not read  not read  -    not read
 hold4      5fa2411  routed     -11.4     -61.3     +6.5 ps   0         -    not read
 hold4      5fa2411  ECO        +2.4      0.0       +6.5 ps   0         -    not read
 hold4      5fa2411  signoff    +2.4      0.0       +6.5 ps   0         0    19,955 um2
@@ -284,7 +285,8 @@ signoff8's routed database, the finish and GDS recipes by hand, and the
 sign-off command on the result: SIGNOFF PASS with hold +6.515 ps at FF
 (hold4.rst), and all seven own checks passed on it. It is not a make
 signoff. Run ci15 is ``.ci/run`` on a clean clone of 4a444b7 with an
-empty HOME: 6 of 6 passed in 994 s.
+empty HOME: 6 of 6 passed in 994 s. Run ci16 is the same on a clean
+clone of 709c820, after run signoff10: 6 of 6 passed in 612 s.
 
 Run signoff10 is one ``make signoff`` in a fresh clone of commit 6ddd969,
 with an empty HOME and a plain build/ folder, that built every stage from

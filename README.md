@@ -269,7 +269,9 @@ commit 1b0f47d, after signoff8's sign-off, in 1,004 s, 16.7 minutes (run
 ci13). On a clean clone of the release commit 98f1943 with an empty HOME,
 beside the views readback of run views9 and an ECO trial, it passed all
 six in 1,124 s, 18.7 minutes (run ci14), and on commit 4a444b7, beside
-run hold4's own checks, in 994 s, 16.6 minutes (run ci15). The flow
+run hold4's own checks, in 994 s, 16.6 minutes (run ci15), and on
+commit 709c820, after run signoff10 with the machine otherwise idle, in
+612 s, 10.2 minutes (run ci16). The flow
 step sets the time; the 20-minute aim is met on that machine alone or
 beside a light load (ci6, ci8, ci9) and was missed by 3 to 6 minutes on
 the earlier machine and under the load of ci7, and by 0.1 and 1.2 minutes in ci10 and ci12.
