@@ -6,7 +6,7 @@ DESIGN     ?= dpd
 BUILD_DIR  ?= build/$(DESIGN)
 RTL_DIR    ?= rtl
 NUM_CORES  ?= 4
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 FLOW_HOME  ?= /opt/orfs/flow
 
 export BUILD_DIR RTL_DIR NUM_CORES FLOW_HOME

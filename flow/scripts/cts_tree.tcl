@@ -237,7 +237,16 @@ foreach entry $macro_clock_pins {
         if {!$leaf} {
             continue
         }
-        set driver_box [$driver getBBox]
+        # The macro hangs on the leaf's input net, so the wire that counts
+        # runs from that net's driver to the pin. Run signoff11 chose the
+        # leaf nearest the pin, 16.2 um from u_cov_b0.u_ram/clk, whose
+        # driver stood 43 um away, and that wire took 50.5 ps (363.0 ps of
+        # insertion, the latest clk_core sink).
+        set parent [clock_driver [[$driver findITerm A] getNet]]
+        if {$parent eq ""} {
+            continue
+        }
+        set driver_box [$parent getBBox]
         set distance [expr {abs([$driver_box xMin] - $macro_x) + abs([$driver_box yMin] - $macro_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
@@ -249,16 +258,19 @@ foreach entry $macro_clock_pins {
     } elseif {$root_name eq "clk_orx"} {
         set target [[$best findITerm A] getNet]
     } else {
-        set macro_buffer [$block findInst [$best getName]_macro]
+        # One buffer for each macro: two macros on one buffer would share
+        # the wire between their pins.
+        set macro_name [regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+        set macro_buffer [$block findInst [$best getName]_macro_$macro_name]
         if {$macro_buffer eq "NULL"} {
             lassign [clear_of_macros [expr {double($macro_x) / $dbu}] [expr {double($macro_y) / $dbu}]] x y
-            set macro_buffer [new_buffer [$best getName]_macro BUFx12f_ASAP7_75t_$clock_tree_vt $x $y \
-                [[$best findITerm A] getNet] [new_net [[[$best findITerm Y] getNet] getName]_macro]]
+            set macro_buffer [new_buffer [$best getName]_macro_$macro_name BUFx12f_ASAP7_75t_$clock_tree_vt $x $y \
+                [[$best findITerm A] getNet] [new_net [[[$best findITerm Y] getNet] getName]_macro_$macro_name]]
         }
         set target [[$macro_buffer findITerm Y] getNet]
     }
     $iterm connect $target
-    puts [format "macro pin %-28s on %-32s (leaf buffer %.1f um away)" \
+    puts [format "macro pin %-28s on %-32s (its driver %.1f um away)" \
         "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$target getName] [expr {$best_distance / double($dbu)}]]
 }
 

@@ -46,13 +46,14 @@ set eco_hold_target 7.0
 set eco_hold_setup_floor 30.0
 set eco_hold_cell BUFx2_ASAP7_75t_$main_vt
 set eco_hold_cells_max 3
-# The changed nets keep no extracted wires: the old net loses the wire to
-# the moved pin from its figure, and the new net has none. Where that
-# outweighs the cell's delay (run hold2: u_basis_regen.u_poly_b.
-# s6_radicand[9]_reg/SI read 5.05 ps before three cells and 4.48 ps
-# after), the figure says nothing about the routed result, so a further
-# cell goes in only while the last one raised the figure by this much.
-set eco_hold_gain_min 2.0
+# The changed nets keep no extracted wires, so the slack read after a cell
+# goes in leaves out the routed wire from the driver to the pin. In run
+# signoff11 that read 4.19 -> -7.31 ps ahead of u_vec_0.u_rf/raddr_in[0],
+# and in a trial on its routed database u_capture.apb_rd_valid_reg/SI read
+# 1.14 ps before a cell and -13.67 ps with the cell taken out again, on the
+# same connections as before, only without the wire. The cell stands at the
+# pin, so the wire to it stays that wire, and each cell's effect is taken
+# as its own delay: at the fast corner for hold, at the slow one for setup.
 # A clock move changes the arrival of every register left on its source
 # and target leaves, since the leaf nets are routed again with other loads
 # (run signoff9: seven registers moved off clk_cov_leaf394, and the launch
@@ -74,18 +75,31 @@ read_spef -corner fast $eco_dir/clock.spef
 
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
 proc pin_slack {pin min_max} {
     set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
     if {$slack eq "" || $slack eq "INF"} {
         return 1e6
     }
     return $slack
+}
+
+# Delay of a buffer from its input to its output: the least of the rising
+# and falling arcs on early arrivals (the fast corner), the largest on late
+# ones (the slow corner).
+proc cell_delay {name min_max} {
+    set delays {}
+    foreach edge {rise fall} {
+        set in [get_property [get_pins $name/A] arrival_${min_max}_$edge]
+        set out [get_property [get_pins $name/Y] arrival_${min_max}_$edge]
+        if {$in eq "" || $out eq "" || $in eq "INF" || $out eq "INF"} {
+            error "eco clock: no $min_max arrival through $name"
+        }
+        lappend delays [expr {$out - $in}]
+    }
+    if {$min_max eq "min"} {
+        return [tcl::mathfunc::min {*}$delays]
+    }
+    return [tcl::mathfunc::max {*}$delays]
 }
 
 # Worst slack into a register (its data, scan and enable inputs) and of the
@@ -219,11 +233,11 @@ if {[llength $accepted] || [llength $hold_ends]} {
 # Data-side hold repair: delay cells
 # ----------------------------------------------------------------------------
 
-# Each endpoint's pin gets a delay cell at its instance, and the next one
-# goes ahead of the pin again, while hold is under the target and setup
-# over the floor. The new nets carry no extracted wires until they are
-# routed, so the figures after the change are estimates; the ECO stage's
-# last session (eco.tcl) reads hold on the routed and extracted wires.
+# Each endpoint's pin gets a delay cell at the pin, and the next one goes
+# ahead of the pin again, while the estimate of hold (above: the cells'
+# delays added to the extracted figure) is under the target and that of
+# setup over the floor. The ECO stage's last session (eco.tcl) reads hold
+# on the routed and extracted wires.
 foreach end $hold_ends {
     lassign $end pin_name hold_before setup_before target
     set pin [get_pins $pin_name]
@@ -232,15 +246,20 @@ foreach end $hold_ends {
             $pin_name $hold_before $setup_before]
         continue
     }
-    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set load_iterm [sta::sta_to_db_pin $pin]
     set count 0
     set hold $hold_before
     set setup $setup_before
-    set gain 1e6
-    while {$hold < $target && $setup >= $eco_hold_setup_floor && $count < $eco_hold_cells_max
-           && $gain >= $eco_hold_gain_min} {
+    while {$hold < $target && $setup >= $eco_hold_setup_floor && $count < $eco_hold_cells_max} {
         set from_net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
-        lassign [center $load_inst] x y
+        # The cell stands at the pin, not at the instance's centre, which
+        # for a macro lies deep inside it.
+        lassign [$load_iterm getAvgXY] placed pin_x pin_y
+        if {!$placed} {
+            error "eco clock: no pin shape for $pin_name"
+        }
+        set x [expr {$pin_x / double($dbu)}]
+        set y [expr {$pin_y / double($dbu)}]
         # insert_buffer appends a number to the names it is given.
         set sta_buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list $x $y] \
                             -buffer_name eco_hold_buf -net_name eco_hold_net]
@@ -248,17 +267,17 @@ foreach end $hold_ends {
             error "eco clock: insert_buffer made no cell ahead of $pin_name"
         }
         set buffer [sta::sta_to_db_inst $sta_buffer]
+        set name [get_full_name $sta_buffer]
+        set hold [expr {$hold + [cell_delay $name min]}]
+        set setup [expr {$setup - [cell_delay $name max]}]
         lappend hold_cells [$buffer getName]
         dict set changed $from_net 1
         dict set changed [[[$buffer findITerm Y] getNet] getName] 1
         incr count
-        set last_hold $hold
-        set hold [pin_slack $pin min]
-        set setup [pin_slack $pin max]
-        set gain [expr {$hold - $last_hold}]
     }
-    lappend hold_lines [format "%-8s %-56s hold %6.2f -> %6.2f ps  setup %7.2f -> %7.2f ps  %d cells  target %.1f" \
-        [expr {$count ? "repaired" : "kept"}] $pin_name $hold_before $hold $setup_before $setup $count $target]
+    set state [expr {$count ? "repaired" : "kept"}]
+    lappend hold_lines [format "%-8s %-56s hold %6.2f -> %6.2f ps  setup %7.2f -> %7.2f ps (estimates)  %d cells  target %.1f" \
+        $state $pin_name $hold_before $hold $setup_before $setup $count $target]
 }
 foreach line $hold_lines {
     puts "eco clock: hold $line"

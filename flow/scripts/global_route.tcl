@@ -37,7 +37,7 @@ report_worst_slack -min -digits 1
 # so nets within the slew margin (percent) of the limit are buffered here.
 global_route -start_incremental
 repair_design -slew_margin $grt_slew_margin
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_dont_use $hold_delay_cells

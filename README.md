@@ -253,8 +253,8 @@ for setup, slew and hold),
 streamed layout with the database's own wire rectangles added), each writing a
 database under `build/dpd/`. A stage is rerun when the content of its inputs
 changes. `NUM_CORES` (default 4) pins the OpenROAD thread count and
-`ROUTE_CORES` (default 8) that of the detailed router, so a run repeats
-exactly. At 8 threads the detailed router peaked at 42.9 GB, and 46.2 GB in
+`ROUTE_CORES` (default 12 from run signoff12 on, 8 before) that of the
+detailed router, so a run repeats exactly. At 8 threads the detailed router peaked at 42.9 GB, and 46.2 GB in
 the ECO stage's routing, on a machine of 47 GB with 16 GB of swap (run
 signoff5). With the rail vias 288 nm apart it held 20.3 GB at 30% of its
 first iteration against 30.3 GB, and peaked at 32.3 GB against 42.9 GB (run signoff7 against signoff5, the router's own
