@@ -396,7 +396,10 @@ their fixes, and run signoff5, make signoff from a clean clone, shows them
 up to the sign-off verdict. Rows I21 to I26 are the findings of a reading
 of signoff5's records, reports and layout, rows I27 and I28 the faults
 of the ECO stage's clock step that run signoff8 met, and rows I29 and
-I30 its hold miss at FF and what the fix of it showed in run signoff9. Runs signoff6 and signoff7 are
+I30 its hold miss at FF and what the fix of it showed in run signoff9.
+Rows I31 to I36 are the findings of a reading of release 1.3 for area
+(its size, synthesis, outline, floorplan, margins and power), and rows
+I37 to I39 what runs signoff11 and signoff12 of the area flow showed. Runs signoff6 and signoff7 are
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
 stage, after detailed routing ended clean. Run signoff9 (release 1.2, SIGNOFF
@@ -726,3 +729,117 @@ I30.
        +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS; run signoff10
        (make signoff from a fresh clone of 6ddd969, release 1.3): 137
        cells, +6.515 ps at FF, setup +2.433 ps, SIGNOFF PASS
+   * - I31
+     - No run measured the size that the README and the plan gave: about
+       1,400 cells for a 16-bit product and about 60 products, and section
+       6.1 still gave the estimate of 9,100 flip-flops and a core of 196 by
+       131 um, not the outline that was built. The pending row and the
+       README cited different runs.
+     - medium
+     - Run units1 measured release 1.3 by unit and kind and one 16-bit
+       product alone: 1,012 logic cells a product, 53 products, which hold
+       36% of the cells. Section 6.1 gives the measured figures, and the
+       pending row and the README cite signoff10's 135,866 placed cells.
+     - runs units1 and units2 (the same table for the area flow)
+   * - I32
+     - Synthesis mapped arithmetic in its largest form: Kogge-Stone carry
+       networks on every adder, ABC's delay script with buffering, and no
+       small cells at all.
+     - medium
+     - Cells from xp5 up in LVT, Brent-Kung networks except the lanes and
+       the basis polynomials, ABC's delay target 752 ps, HB delay cells
+       for hold repair only (commit bc77651). The RTL already forms every
+       product from radix-4 Booth rows and 3:2 trees, so Yosys's Booth pass
+       has nothing to do; full-adder cells (1,305 against 988 cells a
+       product) and ABC's area script (119,585 logic cells, as before) were
+       measured and not taken. No flip-flop is duplicated beyond 36 kept
+       for the rtl check and 10 on tie nets.
+     - runs area1, area2 and units2: area -12.8% by unit, cells -2.0%;
+       run signoff12: 127,974 synthesized cells and 22,548.8 um2 with
+       macros (release 1.3: 132,684 and 25,470.8 um2)
+   * - I33
+     - The outline was derived from the synthesized area, 8 um2 below a
+       step of the core, so any synthesis change moved the die.
+     - low
+     - The core is fixed in the settings at 253.962 by 170.640 um, 56% of
+       run area4's measured area, 3:2 with the long side east-west, and
+       the floorplan reports the size this netlist would have asked for
+       (sections 6.1 and 6.4, row A6).
+     - floorplan report of run signoff12: 55.66% after the scan swap
+   * - I34
+     - The floorplan of release 1.3 interleaved the actuators and spread
+       COV from the west edge to the capture macros, on a die that is now
+       smaller.
+     - medium
+     - Capture macros at the north-west facing one channel beside the
+       regenerating basis, TX windows split by branch (row A6, rows F1 to
+       F4). The clock trunk stays at the north edge centre with the
+       junction of the five gates below the covariance row.
+     - region-span table of run signoff11; clock table of run signoff12 on global-route parasitics
+       (row I38)
+   * - I35
+     - Margins were thin in release 1.3 (+2.4 ps setup at SS, +6.5 ps hold
+       at FF), and the area flow read -97.9 ps at placement and, in run
+       signoff11, -2.7 ps after global routing but -40.2 ps at SS after
+       detailed routing, on the register read-back select
+       u_ctrl.apb_ack_rdata, whose decode fans out across the die on
+       xp5 cells.
+     - high
+     - Setup repair at global routing keeps 15 ps of margin (commit
+       b8215e9), since the ECO stage after routing only swaps threshold
+       voltages. Hold repair keeps its 12 ps margin, with HB delay cells.
+     - run signoff12: +2.0 ps setup and +11.9 ps hold after global
+       routing; 2,513 and 394 hold cells before routing and 72 in the ECO
+       stage (release 1.3: 3,509, 272 and 137); the sign-off
+       figures are in runs/signoff12.rst
+   * - I36
+     - Power of the area flow was not measured.
+     - low
+     - Measured by the sign-off command's power check on the final
+       database.
+     - run signoff12 (runs/signoff12.rst)
+   * - I37
+     - The ECO stage's clock step put each delay cell at its instance's
+       centre (for a macro, deep inside it) and judged it by the slack read
+       after the insertion, which leaves out the driver's routed wire. In
+       run signoff11 one cell ahead of u_vec_0.u_rf/raddr_in[0] read
+       4.19 -> -7.31 ps, and on signoff11's routed database
+       u_capture.apb_rd_valid_reg/SI read 1.14 ps before a cell and
+       -13.67 ps with the cell taken out again on the old connections.
+     - medium
+     - The cell stands at the pin, and its estimate adds the cell's own
+       delay, at the fast corner for hold and the slow one for setup
+       (commit b8215e9). The last session of the stage reads hold on the
+       routed and extracted wires.
+     - trial on signoff11's routed database (41 endpoints, every estimate
+       over its target); run signoff12: 72 cells on 54 endpoints, every estimate over its
+       target
+   * - I38
+     - clk_core insertion 363.0 ps on global-route parasitics in run
+       signoff11, over 350 ps, at u_cov_b0's clock pin and 136 COV sinks
+       over 350 ps, most of them in u_cov.u_lane0. The tree stage
+       estimates clock wires with M6's resistance (11.9 ohm/um), and the
+       edge from clk_cov_level3_buffer5 at (129.3, 109.9) to
+       clk_cov_level2_buffer51 at (155.8, 155.5) reads 50.5 ps on global-
+       route parasitics, and three delay-chain buffers (68.0 ps) that the
+       tree stage's balance put in on its own estimate stand on that
+       path. Run signoff11's record put the 50.5 ps on the macro's own
+       feed, which was wrong.
+     - high
+     - Not fixed. Trial treem5 estimated the tree's clock wires with M5's
+       resistance: COV's skew halved, but the latest sink stayed at
+       354.6 ps, with worse setup at global routing, and it was not taken.
+       Planned: chain buffers above sinks that global-route parasitics
+       show late are taken out at the global-route stage, before the
+       routes are fixed.
+     - clock table of run signoff12 on global-route parasitics:
+       363.0 ps; trial treem5: 354.6 ps; the extracted table is in runs/signoff12.rst
+   * - I39
+     - Detailed routing took 2 h 16 min in run signoff11 against 53 minutes
+       in release 1.3, at 8 threads with 7.7 cores busy, with 10% more
+       signal pins per um2 of core.
+     - low
+     - The router runs at 12 threads (commit b8215e9); the pin density
+       is that of the smaller cells and the fixed outline.
+     - run signoff12: 1 h 38 min, clean after five iterations, 30.8 GB
+       peak in the router's log
