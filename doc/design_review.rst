@@ -351,7 +351,8 @@ Specification is named.
        the covariance row on the trunk, at about (127, 81) (section 5).
      - clock table of run signoff11 on global-route parasitics: gates at
        88.4 to 88.7 ps, but 363.0 ps of insertion at a COV macro clock
-       pin, over the limit (open)
+       pin, over the limit (row I38); extracted final table of run
+       signoff12: 336.8 ps, within it
    * - F2
      - The north band west of the covariance row has 4,305 um2 free beside
        the capture macros, and the regenerating basis and the term former
@@ -369,7 +370,8 @@ Specification is named.
      - The text is corrected. About 115 ps of wire stays well within
        350 ps of insertion (section 5).
      - clock table of run signoff11 on global-route parasitics: 325.9 ps
-       and 77.9 ps of skew, 2 ps inside the limit (open until extracted)
+       and 77.9 ps of skew, 2 ps inside the limit; extracted final table
+       of run signoff12: 276.1 ps and 64.5 ps
    * - F4
      - ``u_vec_0`` cannot be flush with the north edge with its pins on the
        M4 tracks, and the east-flush x is off the site grid.
@@ -790,14 +792,17 @@ I30.
        voltages. Hold repair keeps its 12 ps margin, with HB delay cells.
      - run signoff12: +2.0 ps setup and +11.9 ps hold after global
        routing; 2,513 and 394 hold cells before routing and 72 in the ECO
-       stage (release 1.3: 3,509, 272 and 137); the sign-off
-       figures are in runs/signoff12.rst
+       stage (release 1.3: 3,509, 272 and 137); sign-off: setup
+       +2.1 ps at SS, hold +7.07 ps at FF in func and +7.02 ps in shift
+       (1.3: +2.4 and +6.5 ps)
    * - I36
      - Power of the area flow was not measured.
      - low
      - Measured by the sign-off command's power check on the final
        database.
-     - run signoff12 (runs/signoff12.rst)
+     - run signoff12: 104.1 mW for the workload (macros 52.2 mW, clock
+       15.9 mW, leakage 1.5 mW, other cells 34.5 mW), against 108.1 mW
+       in release 1.3 (52.2, 15.5, 1.6 and 38.8 mW)
    * - I37
      - The ECO stage's clock step put each delay cell at its instance's
        centre (for a macro, deep inside it) and judged it by the slack read
@@ -833,7 +838,8 @@ I30.
        show late are taken out at the global-route stage, before the
        routes are fixed.
      - clock table of run signoff12 on global-route parasitics:
-       363.0 ps; trial treem5: 354.6 ps; the extracted table is in runs/signoff12.rst
+       363.0 ps; trial treem5: 354.6 ps; the extracted table of run
+       signoff12 passes at 336.8 ps (56.6 ps of skew)
    * - I39
      - Detailed routing took 2 h 16 min in run signoff11 against 53 minutes
        in release 1.3, at 8 threads with 7.7 cores busy, with 10% more

@@ -523,4 +523,9 @@ in signoff5, peaked at 32.0 GB in signoff8 and 32.6 GB in signoff9
 (process high-water mark, sampled every 20 s). In run signoff10 the
 detailed router peaked at 32.5 GB and the ECO stage's routing, with 137
 delay cells, at 32.3 GB, sampled the same way (31.8 and 31.5 GB in the
-router's log).
+router's log). The area flow's ``make signoff`` (run signoff12, ROUTE_CORES=12, a
+machine of 15 cores and 47 GB without swap) peaked at 30.8 GB in the
+detailed router's log and 31.1 GB in the ECO stage's routing, and took
+4 h 57 min from synthesis to the sign-off verdict. A second sign-off run
+on the same build beside it and the own checks ran the machine out of
+memory, and that second run was killed.

@@ -119,6 +119,9 @@ units2     b8215e9  synthesis  not read  not read  not read  not read  -    16,5
 signoff12  b8215e9  placement  -97.9     -2,990.7  not read  not read  -    16,570 um2
 signoff12  b8215e9  CTS        +5.2      0.0       +11.6 ps  -         -    not read
 signoff12  b8215e9  grt        +2.0      0.0       +11.9 ps  0         -    not read
+signoff12  b8215e9  routed     -23.9     -100.9    +7.1 ps   0         -    not read
+signoff12  b8215e9  ECO        +2.1      0.0       +7.1 ps   0         -    not read
+signoff12  b8215e9  signoff    +2.1      0.0       +7.0 ps   0         0    17,365 um2
 treem5     patch    CTS        +5.1      0.0       +11.5 ps  -         -    not read
 treem5     patch    grt        -37.4     not read  +12.0 ps  not read  -    not read
 =========  =======  =========  ========  ========  ========  ========  ===  ==========

@@ -152,4 +152,128 @@ address pins of u_vec_0 that signoff11's step made worse read::
 The first routing round stopped on ``[ERROR DRT-1231] Pin
 u_act_a.shadow\[2\]\[28\]_reg/SE does not have access point``, as in
 runs signoff8 to signoff11, and the second, with that net's wires removed,
-began at about 04:14.
+began at about 04:14 and ended clean at about 05:00 after four iterations
+(161, 19, 17 and 0 violations, 34.1 minutes of the router, peak 31.1 GB in
+its log): ``eco clock route: round 2 passed, 1 pins without access before
+it``.
+
+The repair step read, on its own extraction of the routed wires::
+
+    routed   setup   -23.9 ps  TNS    -100.9 ps  hold     7.1 ps  TNS       0.0 ps
+    eco      setup     2.1 ps  TNS       0.0 ps  hold     7.1 ps  TNS       0.0 ps
+    8 cells swapped for setup, 0 for slew and 0 clock buffers for hold, between LVT and SLVT; 134829 nets keep their wires
+
+The worst setup endpoints before the swaps were again the register
+read-back select, ``u_ctrl.apb_ack_rdata[1]``, ``[3]``, ``[25]`` and
+``[6]`` (-23.9 to -14.2 ps), against -40.2 ps in signoff11's extraction
+without the 15 ps margin at global routing. The worst hold at FF was
++7.1 ps, u_cov.u_terms.yo_tap[0][7]_reg to yo_tap[0][14]_reg/SI.
+
+5 Sign-off run
+==============
+
+``signoff run signoff/dpd.toml``, as make calls it (signoff 1.6d), ran
+from 05:08 to 05:47 with the own checks beside it, and ended::
+
+    SIGNOFF FAIL dpd (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check failed 6 of 18 figures, as expected, since runs/signoff.csv
+holds release 1.3's figures (run record9) and the area flow moved them::
+
+    fail cell_area_um2: 17365, recorded as 19946 (within 399)
+    fail core_area_um2: 43336, recorded as 48803 (within 976)
+    fail die_area_um2: 45189, recorded as 50767 (within 1.02e+03)
+    fail power_mw: 104.13, recorded as 108.14 (within 2.16)
+    fail synth_cells: 1.2797e+05, recorded as 1.3268e+05 (within 2.65e+03)
+    fail wire_length_um: 6.6245e+05, recorded as 7.3931e+05 (within 1.48e+04)
+
+Every other check passed, the lock check (3 of 3) against the locked limits
+beside the clone included. The tool's lines for the main figures were:
+
+* slack, 42 of 42: ``setup/func/SS: 0.002084 ns (at least 0),
+  u_cov.mode_mv_reg/QN to u_cov.u_lane0.u_mult_rr.carry[24]_reg/D``; hold
+  +28.4 ps at SS and +16.7 ps at TT, and ``hold/func/FF: 0.007071 ns (at
+  least 0), u_cov.u_terms.yo_tap[0][7]_reg/QN to
+  u_cov.u_terms.yo_tap[0][14]_reg/SI``; in shift, hold +7.017 ps at FF
+  (scan_en to u_act_b.lane[1].u_lane.v_im[16]_reg/SE), setup +145.3 ps at SS.
+* power, 5 of 5: 104.1 mW for the workload at the func clocks at TT:
+  macros 52.2 mW, clock 15.9 mW, leakage 1.5 mW, and 34.5 mW in the other
+  cells (release 1.3: 108.1 mW; 52.2, 15.5, 1.6 and 38.8 mW).
+* placement, 4 of 4: 133,913 placed cells, 57.50% utilization of the
+  253.962 by 170.640 um core (43,336 um2; die 45,189 um2).
+* size, 2 of 2: 127,974 synthesized cells, 119,575 logic cells.
+* clocks, 22 of 22: clock-pin slew 36.6 ps at TT (at most 60) at
+  u_cov.u_lane0.rows_im[53]_reg/CLK, 0 of 16,771 pins over; clk_core port
+  registers within 13.1 ps of the mean arrival (limit 44.4 ps).
+* electrical, 13 of 13: worst data slew 314.4 ps at SS (limit 320 ps).
+* ir, 2 of 2: ``drop/VDD 1.0826 % (at most 2), 7.58 mV at u_txref_a.u_ram``,
+  ``drop/VSS 1.0049 %, 7.03 mV at clk_cov_level2_buffer50``.
+* drc, 3 of 3: 258 rules on 94 of 468 windows, 0 judged markers; 59,756
+  markers in 17 rules that stock blocks break too, not judged.
+* rtl, 7 of 7 on the final netlist: 17,127 of 17,128 registers proved, 1 of
+  52,139 compare points (u_solver.bank_rd_slot[3]) on 20,000 random
+  cycles (64 random runs, 0 differences).
+* lvs 7 of 7 (0 of 134,962 nets open), routing 6 of 6 (0 of 134,960
+  signal nets open, 662,454 um of wire), parasitics, equiv, gatesim 24 of
+  24, crossings, mutants (100%, and 70% of the control mutants with six
+  survivors), coverage (lines 99.7%, branches 99.5%), bench 17 of 17,
+  macros, corners, goals, sdc, constrained and exceptions.
+
+6 Own checks
+============
+
+The project's seven own checks ran beside the sign-off command, and all
+passed (``own checks: 7 passed, 0 failed``): vt_share (SLVT 4.28% of
+cells), utilization (55.66% starting, 57.50% final), gated_share
+(94.57%), clock_table, scan_shift (all ten chains of 2,067, 2,065, 2,064,
+2,065, 2,064, 2,065, 2,064, 2,065, 152 and 86 flip-flops, 1,581 s),
+reset_x_rtl and reset_x_gate (531 samples, 0 errors each). The clock table
+on the final database, with the ECO stage's extraction, read::
+
+    ACT_A    u_cg_act_a         131.49, 79.11         83.2    297.8    315.6    17.8   2073      0   12.5%
+    ACT_B    u_cg_act_b         128.20, 78.84         83.0    296.0    315.1    19.2   2073      0   12.5%
+    COV      u_cg_cov           121.72, 79.65         83.2    280.2    336.8    56.6   9140      4   55.3%
+    SOLVE    u_cg_solve         134.68, 79.11         83.4    299.5    323.3    23.8   1932      4   11.7%
+    CAP      u_cg_cap           118.48, 79.11         83.3    298.2    315.4    17.2    410      4    2.5%
+    CTRL     -                  -                        -    290.2    313.0    22.7    897      0    5.4%
+    clk_orx  -                  -                        -    211.6    276.1    64.5    156      2       -
+    pass  clk_core max insertion  336.8 ps (limit 350 ps)
+    pass  clk_core skew over all sinks   56.6 ps (limit 80 ps), 16537 sinks
+    pass  clk_orx  max insertion  276.1 ps (limit 350 ps)
+    pass  clk_orx  skew over all sinks   64.5 ps (limit 80 ps), 158 sinks
+
+The latest sink is still u_cov_b0's clock pin, 26.2 ps below its figure on
+global-route parasitics (15.6 ps in release 1.3), so the extracted table
+meets the limit that the estimate before routing missed.
+
+7 Record run
+============
+
+``signoff run signoff/dpd.toml --record --out build/signoff/record12`` in a
+second clone of b8215e9 whose build/ links to this run's, started beside
+the sign-off run at 05:08, was killed at 05:20 (exit 137) when the machine
+ran out of memory: from 05:18 to 05:20 the samples read 0 GB free, with
+both sign-off runs and the own checks' scan-shift simulation in memory.
+The plain run and the own checks went on. The record run was started
+again alone at 05:50. It had not ended when this section was first written.
+
+The final database by clock region is drawn below (run signoff12,
+``scripts/layout_regions.py`` on its 6_final.odb).
+
+.. figure:: layout_signoff12.png
+   :width: 100%
+
+   Run signoff12, final database, by clock region.
+
+8 Open
+======
+
+* The record check failed on the moved figures, so this run is not
+  signed off; the record is renewed from it (section 7), and a
+  ``make signoff`` in a fresh clone of the commit that holds the new
+  record has not run yet. Release 1.3 stays the signed-off release.
+* The clock table on global-route parasitics read 363.0 ps of clk_core
+  insertion, over the 350 ps that the tree should meet before routing;
+  only the extracted figure (336.8 ps) meets it. Review row I38.
+* Placed cells: 133,913 against the specification's 50,000 (signoff/pending).
+* ``make views`` and the release run did not run on this build.

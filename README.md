@@ -73,7 +73,8 @@ cells, adders 17%, flip-flops 12% and other logic 29%, and one 16-bit
 product synthesized alone takes 1,012 logic cells, not the 1,400 that this
 README gave before. The RTL already forms every product from radix-4 Booth
 rows and 3:2 compressor trees. The area flow at the head of main (below)
-cuts the area by 12% but the placed cells by only 1.1%, and no choice of
+cuts the area by 12% but the placed cells by only 1.4% (133,913 in run
+signoff12), and no choice of
 N_TERMS from 6 to 12 changes the count much (run place1).
 
 ## Releases
@@ -92,8 +93,10 @@ commit, not the release.
 | 1.2 | 98f1943 | make signoff run signoff9 at commit 98f1943, views run views9 | release9: SIGNOFF PASS |
 | 1.3 | 6ddd969 | make signoff run signoff10 at commit 6ddd969 from a fresh clone, views run views10 | release10: SIGNOFF PASS |
 
-The area flow at the head of main (commit bc77651 and later, run
-signoff11) is not a release, since it has no sign-off verdict yet.
+The area flow at the head of main (commit bc77651 and later, runs
+signoff11 and signoff12) is not a release: run signoff12 failed the
+record check on the figures that the flow moved, and the run against the
+renewed record has not been made.
 
 `signoff run signoff/dpd.toml --release --out build/signoff/release` on
 signoff10's build (run release10, at commit 6ddd969, beside the sign-off
@@ -124,8 +127,9 @@ and all seven own checks passed. The table above gives its figures, and the
 integration notes describe that block. The flow changes up to 1.3, each
 with its run record, are listed in runs/runs.rst.
 
-The head of main holds the area flow (commit bc77651 and the records
-after it), which is **not signed off**. Its changes are these:
+The head of main holds the area flow (commit bc77651, with the fixes of
+commit b8215e9 and the records after it), which is **not signed off** yet.
+Its changes are these:
 
 - Synthesis maps with LVT cells from xp5 up (XOR2xp5, XNOR2xp5, MAJIxp5,
   NAND2xp5, AOI21xp5 and the like). The xp33, xp25 and xp2 cells stay out,
@@ -140,42 +144,48 @@ after it), which is **not signed off**. Its changes are these:
   under 70 ps of placed slack in release 1.3 (run units1).
 - ABC's delay target is the period less the flop's clock-to-output, its
   setup and the uncertainty (752 ps).
-- Hold repair before routing may use the HB delay cells. Run signoff11 put
-  in 2,906 HB4xp67 there, against 3,781 BUFx2 in signoff10.
+- Hold repair before routing may use the HB delay cells.
 - The outline is fixed in the settings: a core of 253.962 by 170.640 um
   and a die of 258.282 by 174.960 um (45,189 um2, against 50,767 um2), the
   56% outline of run area4's synthesized area, so a later synthesis no
   longer moves the die. The capture macros stand at the north-west beside
   the regenerating basis, and each TX window is split by branch
   (doc/spec.rst, sections 6.1 to 6.4, review rows A6 and F1 to F4).
+- Setup repair at global routing keeps 15 ps of margin, and the ECO
+  stage's delay cells stand at their pins and are judged by their own
+  delay (commit b8215e9, review rows I35 and I37). The detailed router
+  runs at 12 threads.
 - `SYNTH_UNIT_REPORT=1` with `scripts/unit_cells.py` gives cells by unit
   and kind, and `scripts/mult16.sh` one product synthesized alone.
 
-Run signoff11, `make signoff` in a fresh clone of bc77651
-(runs/signoff11.rst), gave 127,974 synthesized cells (132,684 in 1.3) and
-22,549 um2 of chip area with the macros (25,471 um2). After global
-routing it held 133,773 cells without taps and macros, setup -2.7 ps and
-hold +11.9 ps on the global router's parasitics, and no overflow.
-Detailed routing ended with no violation after six iterations, in
-2 h 16 min of the router against 53 minutes in release 1.3, and an
-extraction of the routed database read setup -40.2 ps at SS (at
-u_ctrl.apb_ack_rdata, the register read-back select) and hold -0.1 ps at
-FF before the ECO stage. The session ended in the ECO stage, before the
-sign-off command, so the area flow has no verdict. These items need work
-before it can be released:
+Run signoff12, `make route` and then `make signoff` in a fresh clone of
+b8215e9 (runs/signoff12.rst), gave 127,974 synthesized cells (132,684 in
+1.3) and 22,549 um2 of chip area with the macros (25,471 um2); by unit the
+area falls 12.8% and the cells 2.0% (run units2). Global routing read
++2.0 ps of setup and +11.9 ps of hold after repair, with no overflow, and
+the detailed router ended clean in 1 h 38 min (2 h 16 min at 8 threads in
+run signoff11). The ECO stage took the routed setup of -23.9 ps (the
+register read-back select u_ctrl.apb_ack_rdata) to +2.1 ps with 8
+threshold swaps, and put in 72 hold cells at FF. The sign-off command on
+its final database ended `SIGNOFF FAIL dpd (not signed off): 28 passed;
+failed: record`: every check but the record passed, with setup +2.1 ps
+at SS, hold +7.07 ps at FF (+7.02 ps in shift; the 6 ps aim of review row
+I23 is met), 104.1 mW for the workload (macros 52.2 mW, clock 15.9 mW,
+leakage 1.5 mW, other cells 34.5 mW, against 108.1 mW in 1.3), IR drop
+1.08% and 133,913 placed cells; all seven own checks passed, with clk_core
+insertion 336.8 ps and 56.6 ps of skew, clk_orx 276.1 ps and 64.5 ps, and
+SLVT 4.28%. The record check failed on the six figures that the area flow
+moved (cell, core and die area, power, synthesized cells and wire length),
+against runs/signoff.csv of release 1.3. The record run on this build was killed once when the machine ran out of memory and was started again alone (runs/signoff12.rst, section 7). These items remain
+before release 1.4:
 
-- Setup at SS after routing, -40.2 ps against -11.4 ps in release 1.3,
-  which the ECO stage's swaps took to +2.4 ps there.
-- The ECO clock step kept two hold cells at u_vec_0's read address that
-  lowered hold at FF to -7.3 ps by its own estimate; it must undo such a
-  cell.
+- One `make signoff` in a fresh clone of the commit that holds the renewed
+  record, then `make views` and the release run on its build.
 - The clock table on global-route parasitics read 363.0 ps of clk_core
-  insertion at a COV macro clock pin (limit 350 ps; 340.3 ps there in
-  release 1.3, 324.7 ps when extracted) and 77.9 ps of clk_orx skew
-  (limit 80 ps).
-- The detailed router took 2 h 16 min against 53 minutes, with 10% more
-  signal pins per um2 of core.
-- The placed cells stay far from 50,000, and power was not measured.
+  insertion before routing (review row I38); only the extracted table
+  meets the 350 ps limit.
+- The placed cells stay far from 50,000 (signoff/pending).
+
 
 The clock tree is attempt C (runs/junction2.rst) built from SLVT cells: the
 five regional gates sit together at the end of the trunk, each region has
@@ -193,7 +203,8 @@ report, a review or a failing test. The area flow leaves the RTL as it is.
 
 [signoff/pending](signoff/pending) lists one open item, with its figure
 and cause: placed cells against the specification's 50,000 (135,866 in
-run signoff10, release 1.3). The sign-off command has no check on it.
+run signoff10, release 1.3, and 133,913 in run signoff12 of the area
+flow). The sign-off command has no check on it.
 
 ## Build, test and hand-off
 
