@@ -255,7 +255,15 @@ the sign-off run at 05:08, was killed at 05:20 (exit 137) when the machine
 ran out of memory: from 05:18 to 05:20 the samples read 0 GB free, with
 both sign-off runs and the own checks' scan-shift simulation in memory.
 The plain run and the own checks went on. The record run was started
-again alone at 05:50. It had not ended when this section was first written.
+again alone at 05:50. It ran from 05:50 to 06:21 and ended::
+
+    SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv (commit after this run's records), with the
+figures of this build: cell area 17,364.7 um2, core 43,336.1 um2, die
+45,189 um2, power 104.134 mW, setup +2.084 ps, hold +7.017 ps, 127,974
+synthesized cells, 85,805 timed endpoints and 662,454 um of wire; the
+bench figures, exceptions and periods are as before.
 
 The final database by clock region is drawn below (run signoff12,
 ``scripts/layout_regions.py`` on its 6_final.odb).
@@ -269,7 +277,7 @@ The final database by clock region is drawn below (run signoff12,
 ======
 
 * The record check failed on the moved figures, so this run is not
-  signed off; the record is renewed from it (section 7), and a
+  signed off; the record is renewed from its build (section 7), and a
   ``make signoff`` in a fresh clone of the commit that holds the new
   record has not run yet. Release 1.3 stays the signed-off release.
 * The clock table on global-route parasitics read 363.0 ps of clk_core

@@ -176,7 +176,7 @@ leakage 1.5 mW, other cells 34.5 mW, against 108.1 mW in 1.3), IR drop
 insertion 336.8 ps and 56.6 ps of skew, clk_orx 276.1 ps and 64.5 ps, and
 SLVT 4.28%. The record check failed on the six figures that the area flow
 moved (cell, core and die area, power, synthesized cells and wire length),
-against runs/signoff.csv of release 1.3. The record run on this build was killed once when the machine ran out of memory and was started again alone (runs/signoff12.rst, section 7). These items remain
+against runs/signoff.csv of release 1.3. `signoff run signoff/dpd.toml --record` on the same build (run record12, alone, after a first attempt beside it was killed when the machine ran out of memory) ended `SIGNOFF PASS dpd: 28 passed; not applicable: ..., record` and renewed runs/signoff.csv. These items remain
 before release 1.4:
 
 - One `make signoff` in a fresh clone of the commit that holds the renewed
