@@ -123,12 +123,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 # Interrupt: a level with no hold relation to pclk.
 set_false_path -hold -from [get_clocks clk_core] -to $irq_sync
 
-# ORx arm: the toggle enters a synchronizer on clk_orx, and the delays are
-# held in the core until the next arm and taken only on the arm event.
-set orx_arm [get_pins {u_orx_capture.u_sync_arm.meta_q_reg/D u_orx_capture.delay_a_q[*]_reg/D u_orx_capture.delay_b_q[*]_reg/D}]
+# ORx arm and stop: each toggle enters a synchronizer on clk_orx, and the
+# delays are held in the core until the next arm and taken only on the arm
+# event. The two toggles move in turn, at least three clk_core cycles apart,
+# so a bound of one clk_core period keeps the pair in order at the
+# synchronizers.
+set orx_arm [get_pins {u_orx_capture.u_sync_arm.meta_q_reg/D u_orx_capture.u_sync_stop.meta_q_reg/D u_orx_capture.delay_a_q[*]_reg/D u_orx_capture.delay_b_q[*]_reg/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $orx_arm
 
-# ORx arm: clk_orx samples the delays only after the toggle.
+# ORx arm and stop: clk_orx samples the delays only after the arm toggle.
 set_false_path -hold -from [get_clocks clk_core] -to $orx_arm
 
 # ORx done: the toggle, tag and error are launched on clk_orx and held until

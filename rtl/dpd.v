@@ -441,6 +441,7 @@ module dpd (
     // ------------------------------------------------------------------------
 
     wire        orx_arm_toggle;
+    wire        orx_stop_toggle;
     wire [8:0]  orx_delay_a;
     wire [8:0]  orx_delay_b;
     wire        orx_done_toggle;
@@ -455,6 +456,7 @@ module dpd (
         .orx_valid      (orx_valid),
         .orx_branch     (orx_branch),
         .arm_toggle     (orx_arm_toggle),
+        .stop_toggle    (orx_stop_toggle),
         .delay_a        (orx_delay_a),
         .delay_b        (orx_delay_b),
         .done_toggle    (orx_done_toggle),
@@ -861,6 +863,7 @@ module dpd (
         .cap_apb_data       (cap_apb_data),
         .cap_apb_valid      (cap_apb_valid),
         .orx_arm_toggle     (orx_arm_toggle),
+        .orx_stop_toggle    (orx_stop_toggle),
         .orx_delay_a        (orx_delay_a),
         .orx_delay_b        (orx_delay_b),
         .orx_done_toggle    (orx_done_toggle),

@@ -57,6 +57,7 @@ module dpd_ctrl #(
     input  wire         cap_apb_valid,
 
     output wire         orx_arm_toggle,
+    output wire         orx_stop_toggle,
     output wire [8:0]   orx_delay_a,
     output wire [8:0]   orx_delay_b,
     input  wire         orx_done_toggle,
@@ -235,6 +236,9 @@ module dpd_ctrl #(
     reg         orx_clear_q;
     reg  [12:0] orx_count_q;
     reg         arm_q;
+    reg         stop_q;
+    reg         orx_busy_q;
+    reg         solve_shown_q;
     reg         update_branch_q;
     reg  [2:0]  update_lag_q;
     reg  [31:0] update_count_q;
@@ -464,17 +468,46 @@ module dpd_ctrl #(
     // ORx arm and done handshake, core half
     // ------------------------------------------------------------------------
 
+    // The arm toggle starts a capture on clk_orx and the stop toggle ends it.
+    // They move in turn, so the pair steps through a two-bit Gray sequence and
+    // the clk_orx half reads a capture as wanted while they differ. The stop
+    // is sent when the core stops waiting for the capture: on the done
+    // (orx_hit) and on any abort while armed, so no end of an update leaves
+    // the clk_orx half storing. A stop follows its arm by the 8,191-cycle
+    // capture time unless rst_orx_n ends the capture, and the next arm comes
+    // at least three cycles after a stop.
+    wire armed    = arm_q != stop_q;
+    wire stop_now = armed && (orx_hit || cap_abort);
+
     // The done toggle first shows the opposite of the new arm value and then
-    // the arm value itself, so orx_clear_q gates out a stale done.
+    // the arm value itself, so orx_clear_q gates out a stale done. The clk_orx
+    // half gives the arm value also when it has taken a stop, so orx_busy_q
+    // holds from the arm until the clk_orx half has stored its last word.
     always @(posedge clk) begin
         if (!rst_n || !orx_rst_n) begin
-            arm_q       <= 1'b0;
             orx_clear_q <= 1'b0;
+            orx_busy_q  <= 1'b0;
         end else if (arm_now) begin
-            arm_q       <= !arm_q;
             orx_clear_q <= 1'b0;
-        end else if (orx_wait && (done_sync != arm_q)) begin
+            orx_busy_q  <= 1'b1;
+        end else if (orx_busy_q && (done_sync != arm_q)) begin
             orx_clear_q <= 1'b1;
+        end else if (orx_clear_q && (done_sync == arm_q)) begin
+            orx_busy_q  <= 1'b0;
+        end
+    end
+
+    // The toggles keep their values through rst_orx_n, so the pair never
+    // jumps by two steps; the clk_orx half takes an even pair after its own
+    // reset as a stop.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            arm_q  <= 1'b0;
+            stop_q <= 1'b0;
+        end else if (arm_now) begin
+            arm_q  <= !arm_q;
+        end else if (stop_now) begin
+            stop_q <= !stop_q;
         end
     end
 
@@ -530,6 +563,16 @@ module dpd_ctrl #(
         end
     end
 
+    // The solver's updating flag falls in its finish step, two cycles before
+    // the done ends SEQ_SOLVE, so the coefficient update phase is held from
+    // its first cycle to the end of the update and PHASE never goes back.
+    always @(posedge clk) begin
+        if (!rst_n || seq_state_q != SEQ_SOLVE)
+            solve_shown_q <= 1'b0;
+        else if (solve_updating)
+            solve_shown_q <= 1'b1;
+    end
+
     reg [2:0] phase;
 
     always @(*) begin
@@ -539,7 +582,7 @@ module dpd_ctrl #(
             SEQ_ALIGN:    phase = 3'd2;
             SEQ_BUILD:    phase = 3'd3;
             SEQ_SOLVE_OPEN: phase = 3'd4;
-            SEQ_SOLVE:    phase = solve_updating ? 3'd5 : 3'd4;
+            SEQ_SOLVE:    phase = (solve_updating || solve_shown_q) ? 3'd5 : 3'd4;
             default:      phase = 3'd0;
         endcase
     end
@@ -597,7 +640,7 @@ module dpd_ctrl #(
     wire shadow_block  = running || (bank_b ? pend_b_q : pend_a_q);
     wire bank_block    = access_write_q && shadow_block;
     wire cov_block     = solve_phase && (update_branch_q == cov_sel_q[8]);
-    wire cap_block     = cap_run || tx_busy_q;
+    wire cap_block     = cap_run || tx_busy_q || orx_busy_q;
     wire vec_block     = solve_phase;
 
     // ------------------------------------------------------------------------
@@ -1067,7 +1110,8 @@ module dpd_ctrl #(
     assign cap_apb_mem   = cap_mem_q;
     assign cap_apb_word  = cap_word_q;
 
-    assign orx_arm_toggle = arm_q;
+    assign orx_arm_toggle  = arm_q;
+    assign orx_stop_toggle = stop_q;
     assign orx_delay_a    = delay_a_s;
     assign orx_delay_b    = delay_b_s;
 

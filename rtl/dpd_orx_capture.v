@@ -12,6 +12,7 @@ module dpd_orx_capture (
     input  wire        orx_branch,
 
     input  wire        arm_toggle,
+    input  wire        stop_toggle,
     input  wire [8:0]  delay_a,
     input  wire [8:0]  delay_b,
     output wire        done_toggle,
@@ -50,14 +51,24 @@ module dpd_orx_capture (
     end
 
     // ------------------------------------------------------------------------
-    // Arm handshake
+    // Arm and stop handshake
     // ------------------------------------------------------------------------
 
-    // Either reset clears this half of the arm and done handshake
+    // The core moves the arm and stop toggles in turn, so the pair steps
+    // through a two-bit Gray sequence and each sample of the two
+    // synchronizers is a pair that the core has held. A capture is wanted
+    // while the toggles differ: a change to a differing pair is an arm, and
+    // a change to an equal pair a stop. A stop and the next arm that both
+    // fall between two samples are seen as the arm alone.
+
+    // Either reset clears this half of the handshake
     wire cap_rst_n = rst_n && core_rst_n;
 
     wire arm_sync;
+    wire stop_sync;
     reg  arm_seen_q;
+    reg  stop_seen_q;
+    reg  stopped_q;
 
     dpd_sync u_sync_arm (
         .clk (clk),
@@ -65,13 +76,26 @@ module dpd_orx_capture (
         .q   (arm_sync)
     );
 
-    wire arm_event = arm_sync ^ arm_seen_q;
+    dpd_sync u_sync_stop (
+        .clk (clk),
+        .d   (stop_toggle),
+        .q   (stop_sync)
+    );
+
+    wire pair_event = (arm_sync ^ arm_seen_q) || (stop_sync ^ stop_seen_q);
+    wire arm_event  = pair_event && (arm_sync != stop_sync);
+    wire stop_event = pair_event && (arm_sync == stop_sync);
 
     always @(posedge clk) begin
-        if (!cap_rst_n)
-            arm_seen_q <= 1'b0;
-        else
-            arm_seen_q <= arm_sync;
+        if (!cap_rst_n) begin
+            arm_seen_q  <= 1'b0;
+            stop_seen_q <= 1'b0;
+            stopped_q   <= 1'b0;
+        end else begin
+            arm_seen_q  <= arm_sync;
+            stop_seen_q <= stop_sync;
+            stopped_q   <= stop_event;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -96,7 +120,7 @@ module dpd_orx_capture (
     wire [8:0] first_delay = in_branch_q ? delay_b_q : delay_a_q;
     wire       sample      = in_valid_q && (state_q != ST_IDLE);
     wire       tag_bad     = sample && (state_q != ST_FIRST) && (in_branch_q != tag_q);
-    wire       store       = sample && (state_q == ST_STORE) && !tag_bad;
+    wire       store       = sample && (state_q == ST_STORE) && !tag_bad && !stop_event;
 
     // Delays of this arm
     always @(posedge clk) begin
@@ -117,7 +141,7 @@ module dpd_orx_capture (
             state_q <= ST_FIRST;
             index_q <= 8'd0;
             last_q  <= 1'b0;
-        end else if (tag_bad) begin
+        end else if (stop_event || tag_bad) begin
             state_q <= ST_IDLE;
         end else if (sample) begin
             case (state_q)
@@ -176,7 +200,8 @@ module dpd_orx_capture (
 
     // On a new arm the done toggle first moves to the opposite of the arm
     // value, so a done left over from an abandoned capture can never match.
-    // It takes the arm value once the last word is in the memory.
+    // It takes the arm value once the last word is in the memory, or one
+    // cycle after a stop, when no write is left.
     always @(posedge clk) begin
         if (!cap_rst_n) begin
             done_toggle_q <= 1'b0;
@@ -192,6 +217,8 @@ module dpd_orx_capture (
             done_toggle_q <= arm_seen_q;
             done_tag_q    <= tag_q;
             done_error_q  <= 1'b0;
+        end else if (stopped_q) begin
+            done_toggle_q <= arm_seen_q;
         end
     end
 

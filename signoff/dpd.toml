@@ -126,9 +126,9 @@ reason = "reset synchronizers bypassed by scan_mode, so the pins reset every dom
 [[crossing]]
 scheme = "synchroniser"
 from   = ["frame_trig", "u_apb.req_toggle_reg", "u_ctrl.apb_ack_toggle_reg",
-          "u_ctrl.orx_arm_toggle_reg", "u_orx_capture.done_toggle_reg",
-          "u_ctrl.irq_core_reg"]
-reason = "frame trigger pin, APB request and acknowledge toggles, ORx arm and done toggles and the interrupt level, each into a two-flop synchronizer"
+          "u_ctrl.orx_arm_toggle_reg", "u_ctrl.orx_stop_toggle_reg",
+          "u_orx_capture.done_toggle_reg", "u_ctrl.irq_core_reg"]
+reason = "frame trigger pin, APB request and acknowledge toggles, ORx arm, stop and done toggles and the interrupt level, each into a two-flop synchronizer"
 
 # Held handshake data
 [[crossing]]
@@ -141,9 +141,12 @@ reason = "held until the next toggle and sampled only after the synchronized tog
 
 # The ORx register files u_orx_a and u_orx_b are written on clk_orx and read
 # on clk_core. That crossing lies inside the macro, which the check does not
-# search, so an entry for it would match nothing. The core reads a capture
-# only after the done toggle is synchronized, which every update in the bench
-# depends on.
+# search, so an entry for it would match nothing. The core reads a capture,
+# in an update or through CAP_DATA, only after the done toggle is
+# synchronized: the clk_orx half gives the done after the last word of a
+# full capture, after a tag change and one cycle after a stop, which the core
+# sends at every end of an update, and capture reads are refused from the
+# arm until that done (orx_busy_q in u_ctrl).
 
 # ----------------------------------------------------------------------------
 # Scan
