@@ -88,10 +88,11 @@ Specification is named.
        answered with pslverr, and an ORx reset during a capture fakes a done.
      - high
      - Each reset is synchronized into every domain that shares a handshake
-       with it and clears both halves. APB answers pslverr until it has seen
-       the core reset released, an ORx reset aborts a capture with ORX_RESET,
-       and the minimum reset lengths cover the other domains' synchronizers
-       (section 3).
+       with it and clears both halves, except that rst_orx_n leaves the
+       core's ORx arm and stop toggles as they are. APB answers pslverr
+       until it has seen the core reset released, an ORx reset aborts a
+       capture with ORX_RESET, and the minimum reset lengths cover the
+       other domains' synchronizers (section 3).
      - runs resets_alone, resets_together
    * - R8
      - Clearing EN_A stopped the actuator clock with samples in flight, so
@@ -232,8 +233,10 @@ Specification is named.
        ORx timeout after 8,192 cycles, since the reset was not asserted
        during the capture.
      - medium
-     - rst_orx_n asserted at any time in the capture phase, the arm
-       included, aborts with ORX_RESET (section 3).
+     - rst_orx_n asserted in the capture phase, the arm included, aborts
+       with ORX_RESET until the ORx capture has reported its last sample
+       to the core. A later assertion leaves the update running
+       (section 3).
      - runs resets_alone, orx_cases
    * - P6
      - After reset, SHADOW_A slot 0 is written with c = 8192, then

@@ -194,8 +194,9 @@ rst_core_n  40 ns    clk_core, clk_orx, pclk     Core logic, banks (identity), s
                                                  and the APB side answers with pslverr = 1
                                                  until it has seen the core reset released.
 rst_orx_n   20 ns    clk_orx, clk_core           ORx capture logic resets and ORx samples are
-                                                 dropped. An update in its capture phase
-                                                 aborts with ORX_RESET.
+                                                 dropped. An update whose ORx capture is not
+                                                 yet done aborts with ORX_RESET, and a later
+                                                 reset leaves the update running.
 presetn     40 ns    pclk, clk_core              APB slave resets. A core access in progress
                                                  completes with no answer.
 ==========  =======  ==========================  ==============================================

@@ -82,13 +82,19 @@ An access is refused when
   released,
 - the address is not in the map,
 - it writes a read-only register or reads a write-only one,
-- it writes a shadow bank while an update is running or a swap is pending
-  for that bank's branch,
+- it writes either shadow bank while an update runs, or a branch's shadow
+  bank while its swap is pending,
 - it writes COMMAND while an update is running, or with a bit set for a
   branch whose swap is already pending,
 - it reads a covariance entry above 229 or a vector word above 59,
-- it reads a covariance, capture or vector data register while the running
-  update is using that memory (section 4).
+- it reads a covariance, capture or vector data register in a case that
+  section 4 refuses.
+
+In the func mode, an access whose setup phase begins at one of the first two
+pclk edges after presetn rises is refused because the APB side has not yet
+seen the core reset released. It takes 3 pclk cycles if it begins at the
+first edge, where the slave samples apb_psel while it is still leaving
+reset, and 2 pclk cycles if it begins at the second.
 
 3 Register map
 ==============
@@ -113,7 +119,8 @@ Offset  Name          Access  Reset        Fields
 0x01C   LAMBDA        RW      0x00040000   regularization, Q8.24
 0x020   THRESH        RW      0x00000010   residual threshold, compared with rho
 0x024   MU            RW      0x00000001   [2:0] update shift
-0x028   UPD_CYCLES    RO      0x00000000   clk_core cycles of the last update, trigger to load
+0x028   UPD_CYCLES    RO      0x00000000   clk_core cycles from the trigger to the load, or to the
+                                           abort for codes 1 to 4 (codes 5 to 7 leave it unchanged)
 0x02C   COUNT         RO      0x00000000   [15:0] updates loaded, [31:16] updates aborted
 0x030   COMMAND       WO      -            [0] SWAP_A, [1] SWAP_B: set the swap pending
 0x040   COV_SEL       RW      0x00000000   [7:0] entry (0 to 229), [8] branch (0 A, 1 B)
@@ -134,11 +141,23 @@ Offset  Name          Access  Reset        Fields
 0x280   SHADOW_B      RW      identity     shadow bank B
 ======  ============  ======  ===========  =====================================================
 
+Bits outside the listed fields read as 0 and are ignored on write.
+
 PHASE is 0 idle, 1 capture, 2 alignment, 3 build, 4 solve, 5 coefficient
-update. A covariance data read returns the selected entry of the branch's
-current covariance buffer (the one written last). The vector words are
-delta (0 to 19), r (20 to 39) and p (40 to 59) in ``u_vec_0``, and q (0 to
-19), c of branch A (20 to 39) and c of branch B (40 to 59) in ``u_vec_1``.
+update. In an update it only steps forward, and it returns to 0 from the
+phase in which the update ends. LAST_CODE gives the status code
+(Lauenburg-DPD Block Specification, section 2.7). LAST_BRANCH gives the ORx
+tag once the ORx capture has reported it to the core, and 0 before that.
+LAST_LAG gives the chosen lag (-2 to +2), and 0 after an abort in the
+capture, where the field reads 2. The end of an update changes PHASE,
+SWAP_PEND and the LAST fields on one clk_core edge, so a STATUS read shows
+either the running update or its whole result.
+
+A covariance data read returns the selected entry of the branch's current
+covariance buffer, which is the buffer of the branch's last completed build.
+The vector words are delta (0 to 19), r (20 to 39) and p (40 to 59) in
+``u_vec_0``, and q (0 to 19), c of branch A (20 to 39) and c of branch B
+(40 to 59) in ``u_vec_1``.
 Bank slots beyond N_TERMS read as zero and are refused on write.
 
 4 Requests that meet
@@ -147,29 +166,56 @@ Bank slots beyond N_TERMS read as zero and are refused on write.
 The outcome where two requests meet on one register, memory or bank is given
 in the following table.
 
-=======================================  =================================================
-Case                                     Outcome
-=======================================  =================================================
-APB read of an active bank during the    Both reads are served, in either order; the APB
-solver's copy of it                      sees the bank as it is (it changes only on a swap)
-APB write of a shadow bank while an      Refused (pslverr 1); the solver's load wins
-update runs or a swap is pending
-APB read of a covariance buffer that     Refused (pslverr 1) while the build writes it or
-the update uses                          the solve reads it; the other buffer is readable
-APB read of a capture memory             Refused from capture start to build end
-APB read of a vector memory              Refused during the solve and coefficient update
-COMMAND during an update, or naming a    Refused
-branch with a swap pending
-frame_trig during an update              Pending swaps are applied; no update starts
-frame_trig with a swap pending and       The swap is applied, then the new update
-ADAPT set                                captures with the new bank live
-ORx sample with the other tag during     Update aborted with TAG_CHANGE
-the ORx capture
-ORx samples outside a capture            Ignored
-TX valid on one branch only              Pairs with a zero partner (section 2.4 of the
-                                         block specification)
-EN bit cleared during an update of that  The branch drains and stops; the update goes on,
-branch                                   and the bank load and swap still complete
-Write of GAIN, DELAY, LAMBDA, THRESH or  Takes effect at the next update
-MU during an update
-=======================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - APB read of an active bank during the solver's copy of it
+     - Both reads are served, in either order; the APB sees the bank as
+       it is (it changes only on a swap)
+   * - APB write of either shadow bank while an update runs, or of a
+       branch's shadow bank while its swap is pending
+     - Refused (pslverr 1); the solver's load wins
+   * - APB read of the target branch's covariance during an update
+     - Refused (pslverr 1) in the solve and coefficient update phases.
+       During the build the read returns the current buffer.
+   * - APB read of a capture memory
+     - Refused for all four capture memories in the capture, alignment
+       and build phases. After an abort in the capture the refusal lasts
+       until a TX capture has stored its 256 pairs (with the TX stream
+       stopped, that of a later update), and until the clk_orx half has
+       answered the abort's stop with its done (or rst_orx_n has been
+       asserted).
+   * - APB read of a vector memory
+     - Refused during the solve and coefficient update
+   * - COMMAND during an update, or naming a branch with a swap pending
+     - Refused
+   * - frame_trig during an update
+     - Pending swaps are applied; no update starts
+   * - frame_trig with a swap pending and ADAPT set
+     - The swap is applied, then the new update captures with the new
+       bank live
+   * - ORx sample with the other tag during the ORx capture
+     - Update aborted with TAG_CHANGE
+   * - ORx samples outside a capture, after an abort included
+     - Ignored
+   * - TX valid on one branch only
+     - Pairs with a zero partner (Lauenburg-DPD Block Specification,
+       section 2.4)
+   * - EN bit cleared during an update of that branch
+     - The branch drains and stops; the update goes on, and the bank load
+       and swap still complete
+   * - Write of GAIN, DELAY, LAMBDA, THRESH or MU during an update
+     - Takes effect at the next update
+   * - COMMAND or CTRL.ADAPT write against a frame_trig pulse, a pulse
+       against the end of an update, or an IRQ write-1-to-clear against
+       the flag that the end of an update sets
+     - The two take effect in either order, with the result of that
+       order. The pulse acts at the clk_core edge that raises it, and the
+       end of an update at the edge that returns PHASE to 0. On one edge
+       the pulse acts first, and the end of an update sets its flag after
+       the clear. For a branch whose ACT clock is stopped, a COMMAND write
+       counts as first only if the pulse comes three or more edges after
+       it.

@@ -103,10 +103,10 @@ once, at the input, and whole pairs feed the live basis, both actuators and
 the capture, so the live and the regenerated coupling terms always use the
 same partner sample.
 
-A pair opens in the cycle in which the first sample arrives at the input
-register while no pair is open. It accepts one sample of each branch that
-arrives in that cycle or in the three cycles after it, and it is issued at
-the end of the fourth cycle. A sample that arrives after that opens the next
+A pair opens at the clk_core edge that samples its first valid while no
+pair is open. It takes the samples whose valids are sampled at that edge and
+at the three edges after it, and it is issued at the fourth edge after the
+opening edge. A sample whose valid is sampled at a later edge opens the next
 pair. A branch whose EN bit is 0 contributes no sample (its valid is
 ignored). A member that is missing from a pair is taken as zero (sample 0,
 envelope 0) for the partner's coupling terms and for the capture.
@@ -147,20 +147,21 @@ sample. Branch B behaves alike.
 2.5 Capture, alignment and covariance
 -------------------------------------
 
-An update adapts one branch. It starts on a frame trigger (section 2.7) and
-runs these phases in order: capture, alignment, build, solve, coefficient
-update.
+An update adapts one branch, the target, which is the branch named by the
+ORx tag. It starts on a frame trigger (section 2.7) and runs these phases in
+order: capture, alignment, build, solve, coefficient update.
 
 **Capture.** The TX capture stores 256 consecutive pairs, starting with the
 marked pair of the trigger (section 2.7), in ``u_txref_a`` (branch A member)
 and ``u_txref_b`` (branch B member) at the same index n. The ORx capture is
-armed through a toggle handshake. In clk_orx it waits for the first sample
-with orx_valid high and latches orx_branch as the tag. That sample is not
-stored. It then skips the next D valid samples (D from DELAY for the tagged
-branch, 0 to 511) and stores the 256 valid samples after them into ``u_orx_a`` or ``u_orx_b`` by the tag. orx_branch is
-compared with the tag on every valid sample from the latch to the last stored
-one; a mismatch aborts the update with code TAG_CHANGE. Two samples are
-packed in one 64-bit word, the even index in bits 31:0.
+armed and stopped through a toggle handshake (section 3). In clk_orx it waits
+for the first sample with orx_valid high and latches orx_branch as the tag.
+That sample is not stored. It then skips the next D valid samples (D from
+DELAY for the tagged branch, 0 to 511) and stores the 256 valid samples after
+them into ``u_orx_a`` or ``u_orx_b`` by the tag. orx_branch is compared with
+the tag on every valid sample from the latch to the last stored one; a
+mismatch aborts the update with code TAG_CHANGE. Two samples are packed in one
+64-bit word, the even index in bits 31:0.
 
 **Alignment.** With x the target branch's TX block and yo its ORx block, for
 each lag L in -2 to +2
@@ -243,8 +244,9 @@ no slot names. The conjugate-gradient loop then runs from delta = 0:
 ``mag(v)`` is v for v >= 0 and ``~v`` otherwise, ``msb(0)`` is -1, and LAMBDA
 and THRESH are the zero-extended registers. If D(t) (below) is zero for every
 term, the capture held no signal of the target branch, and the update aborts
-with DENOM before the first iteration. After an abort LAST_ITER gives the
-iterations completed, and the vector memories keep the values reached. Products of real scalars with complex vectors
+with DENOM before the first iteration. This abort comes after delta has been
+cleared and the bank copied into c, and r, p and q are left as they were.
+After an abort LAST_ITER gives the iterations completed, and the vector memories keep the values reached. Products of real scalars with complex vectors
 apply to each part.
 
 **Coefficient update and pruning.** For every term
@@ -273,8 +275,10 @@ pair, ahead of every sample of that pair, whether or not the pair holds a
 sample of its branch. A branch that is disabled applies it once its pipeline
 has drained, unless a marked pair arrives first. Every sample of the branch in a pair issued before the marked pair uses
 the old bank, and every later one the new bank. A successful update sets the branch's swap pending,
-raises IRQ.DONE, and records its status. An abort sets IRQ.ABORT and the
-status code, and the sequencer waits for the next pulse.
+raises IRQ.DONE, and records its status. An abort sets IRQ.ABORT and records
+its status with the abort's code, and the sequencer waits for the next pulse.
+The status fields are given in the Lauenburg-DPD Interface Specification,
+section 3.
 
 The update phases and their cycle budget are given in the following table.
 The limit, from the frame_trig edge to the loaded shadow bank, is 55,000
@@ -307,7 +311,7 @@ Code  Name          Cause
 2     ALPHA_RANGE   alpha >= 2^31
 3     BETA_RANGE    beta >= 2^31
 4     COEF_RANGE    a kept coefficient outside the 16-bit range
-5     ORX_RESET     rst_orx_n asserted during the capture
+5     ORX_RESET     rst_orx_n asserted before the ORx capture was done
 6     TAG_CHANGE    orx_branch changed during the ORx capture
 7     CAP_TIMEOUT   TX or ORx capture not done within 8,192 cycles
 ====  ============  =====================================================
@@ -328,9 +332,20 @@ pclk        10 ns       APB fabric, asynchronous               APB slave
 The ``func`` mode has the three clocks, scan_mode = 0 and scan_en = 0. The
 ``shift`` mode clocks every domain at 10 ns with scan_mode = 1 and leaves
 scan_en free with an input delay. Crossings pass only through the ORx
-two-clock macros, the toggle handshakes (APB request and acknowledge, ORx arm
-and done) with their held address, data and parameters, and two-flop
+two-clock macros, the toggle handshakes (APB request and acknowledge, ORx arm,
+stop and done) with their held address, data and parameters, and two-flop
 synchronizers (frame_trig, levels such as irq).
+
+In the ORx handshake the core drives an arm toggle and a stop toggle, which
+move in turn and each reach clk_orx through a two-flop synchronizer of its
+own. A capture is wanted while the two toggles differ. The core sends the
+stop when it stops waiting for the capture, which is at the done (a tag
+change included) and at any abort while the capture is armed. The clk_orx
+half goes idle on the stop and stores no sample after it. Its done toggle
+takes the opposite of the arm value on an arm, and the arm value once the
+last word is in the memory, at a tag change or one cycle after a stop. The
+done toggle returns through a two-flop synchronizer on clk_core, with the
+tag and the tag error held.
 
 Each domain has an asynchronous active-low reset, synchronized in its own
 domain and also, through a reset synchronizer, in every domain with which it
@@ -346,17 +361,24 @@ Reset        Minimum   Effect of this reset alone
 rst_core_n   40 ns     Core logic, banks (identity), sequencer and registers reset.
                        TX samples are dropped and tx_out valids are low. A running
                        update is abandoned. The clk_orx side clears its half of the
-                       arm and done handshake and stops a capture. The pclk side
+                       ORx handshake and stops a capture. The pclk side
                        clears its half of the APB handshake and answers every
                        access with pslverr = 1 until it has seen the core reset
                        released.
 rst_orx_n    20 ns     ORx capture logic resets and ORx samples are dropped. The
-                       core clears its half of the arm and done handshake. If
-                       rst_orx_n is asserted at any time in the capture phase
-                       (the arm included), the update aborts with ORX_RESET.
+                       core keeps its arm and stop toggles, which only
+                       rst_core_n clears, and ends its wait for the done. After
+                       its reset the clk_orx half takes an equal pair of
+                       toggles as a stop and a differing pair as an arm. If
+                       rst_orx_n is asserted in the capture phase (the arm
+                       included) before the ORx capture has reported its last
+                       sample to the core, the update aborts with ORX_RESET. A
+                       later assertion leaves the update running.
 presetn      40 ns     APB slave resets. The core clears its half of the APB
                        handshake, and a core access in progress completes with no
-                       answer.
+                       answer. Accesses just after the release are refused as
+                       given in the Lauenburg-DPD Interface Specification,
+                       section 2.
 ===========  ========  =============================================================
 
 4 Registers
