@@ -58,12 +58,12 @@
       "+test=resets_together +verilator+rand+reset+2",
       "+test=branch_gating",
       "+test=pairing",
-      "+test=orx_cases",
+      "+test=orx_cases +then=orx_stop",
       "+test=apb_rules",
       "+test=first_update_random +verilator+rand+reset+2",
       "+test=blank_capture",
       "+test=phase_sweep",
-      "+test=solver_codes"
+      "+test=solver_codes +then=phase_end"
     ]
   },
   "spec": "doc/spec.rst",

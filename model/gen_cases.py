@@ -1225,6 +1225,90 @@ def case_solver_codes():
 
 
 # ---------------------------------------------------------------------------
+# Run: phase_end
+# ---------------------------------------------------------------------------
+
+# Both branches repeat eight samples of one envelope, so a capture holds one
+# of eight rotations whatever its trigger. GAIN_A = 0 makes the error -x,
+# and the residual then stays below THRESH, so every solve stops before its
+# first iteration. From the identity the update loads; with term 0 named
+# twice its c16 is 32768, one past the range, and it aborts with COEF_RANGE.
+END_PERIOD  = 8
+END_RADIUS  = 4000
+END_THRESH  = 0xFFFFFFFF
+END_DOUBLED = ((0, 16384, 0), (0, 16384, 0))
+
+
+def case_phase_end(seed):
+    case = Case("phase_end")
+    rings = [ring_signal(END_PERIOD, END_RADIUS, 1300 * seed + branch) for branch in (0, 1)]
+    length = 3 * END_PERIOD
+    for branch in (0, 1):
+        case.add_samples(branch, rings[branch] * 3)
+    case.locked(0, length)
+    case.wrap = (length, END_PERIOD)
+    case.orx_noise(0, length, 1300 * seed + 9)
+    settings(case, 0, 0x4000, 0, 0, thresh=END_THRESH)
+    doubled = bank(*END_DOUBLED)
+    doubled_number = case.add_bank(doubled)
+
+    def outcome(start, active):
+        block = [[words[(start + n) % len(words)] for n in range(model.CAPTURE_LENGTH)]
+                 for words in (rings[0], rings[1], [word for word, _, _ in case.orx])]
+        return model.update(*block, 0, gain=(0, 0), lam=LAMBDA, thresh=END_THRESH, mu=MU,
+                            active_bank=active, n_terms=N_TERMS)
+
+    # Every rotation, from the identity, from the bank it loads and from the
+    # doubled term
+    loaded = outcome(0, IDENTITY).shadow_bank
+    for start in range(END_PERIOD):
+        for active, code in ((IDENTITY, model.OK), (loaded, model.OK), (doubled, model.COEF_RANGE)):
+            result = outcome(start, active)
+            if result.code != code or result.iterations != 0:
+                raise ValueError(f"phase_end: rotation {start} gives code {result.code} "
+                                 f"after {result.iterations} iterations")
+            if code == model.OK and result.shadow_bank != loaded:
+                raise ValueError(f"phase_end: rotation {start} loads another bank")
+    loaded_column = case.add_column(0, loaded)
+    doubled_column = case.add_column(0, doubled)
+    case.params.update({P_RUN + 0: loaded_column, P_RUN + 1: doubled_number,
+                        P_RUN + 2: doubled_column})
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Run: orx_stop
+# ---------------------------------------------------------------------------
+
+# Two captures of branch B that time out: the ORx stream stops after the tag
+# and after 60 samples. Each abort is followed by a stream of 650 samples of
+# the same tag. P_RUN holds three words a capture: ORx index of the tag
+# sample, samples after it, ORx index of the stream after the abort.
+STOP_COUNTS = (0, 60)
+STOP_RESUME = 650
+STOP_WRAP   = 256
+
+
+def case_orx_stop(seed):
+    case = Case("orx_stop")
+    first = 0
+    for slot, count in enumerate(STOP_COUNTS):
+        resume = first + 1 + count + 8
+        case.orx_noise(first, 1 + count, 1400 * seed + 2 * slot, tag=1)
+        case.orx_noise(resume, STOP_RESUME, 1400 * seed + 2 * slot + 1, tag=1)
+        case.params.update({P_RUN + 3 * slot: first, P_RUN + 3 * slot + 1: count,
+                            P_RUN + 3 * slot + 2: resume})
+        first = resume + STOP_RESUME + 8
+    for branch in (0, 1):
+        words = tx_signal(first, 0.42, 1400 * seed + 10 + branch)
+        case.add_samples(branch, words + words[first - STOP_WRAP:])
+    case.locked(0, first + STOP_WRAP)
+    case.wrap = (first + STOP_WRAP, STOP_WRAP)
+    settings(case, 0x4000, 0x4000, 0, 0)
+    return case
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1248,6 +1332,8 @@ CASES = {
     "phase_sweep":         lambda: search("phase_sweep", case_phase_sweep,
                                           lambda results: results[0].code == model.OK),
     "solver_codes":        case_solver_codes,
+    "phase_end":           lambda: case_phase_end(1),
+    "orx_stop":            lambda: case_orx_stop(1),
 }
 
 

@@ -46,6 +46,7 @@ module dpd_tb;
     localparam logic [31:0] ABORT_EN     = 32'h0000_0200;
 
     localparam int CODE_OK          = 0;
+    localparam int CODE_COEF_RANGE  = 4;
     localparam int CODE_ORX_RESET   = 5;
     localparam int CODE_TAG_CHANGE  = 6;
     localparam int CODE_CAP_TIMEOUT = 7;
@@ -2912,10 +2913,374 @@ module dpd_tb;
             fail("the ORx block never slipped against TX over the sweep");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Run: phase_end
+    // ------------------------------------------------------------------------
+
+    localparam int END_DENSE   = 2;
+    localparam int END_UPDATES = 12;
+
+    // Core edge count at the pclk edge that ends the setup phase of the
+    // last access, where the slave samples apb_psel
+    longint access_taken = -1;
+    bit     psel_seen    = 1'b0;
+    bit     psel_rose    = 1'b0;
+
+    always @(posedge pclk) begin
+        if (psel_rose)
+            access_taken = cyc;
+        psel_rose = 1'b0;
+    end
+
+    always @(negedge pclk) begin
+        psel_rose = apb_psel === 1'b1 && !psel_seen;
+        psel_seen = apb_psel === 1'b1;
+    end
+
+    function automatic longint now_ps();
+        return longint'($realtime / 1ps);
+    endfunction
+
+    // Sweep state, reads keyed by their sampling edge from E
+    int     end_phase [longint];
+    longint end_cycles = -1;
+    longint end_quiet  = 0;
+    int     end_count  = 0;
+    string  end_what   = "";
+
+    // One update. With target >= 0, the slave takes one STATUS read exactly
+    // target clk_core cycles after edge E: the bench computes that pclk edge
+    // from the clock periods and places E before it. The setup edge, 11 or
+    // 12 clk_core cycles earlier by the phase of the two clocks, is no exact
+    // measure. Without a target STATUS is read back to back from the trigger
+    // to the end, else only from end_quiet on.
+    task automatic end_repeat(input int want, input longint target);
+        logic [31:0] status;
+        longint      t_pclk;
+        longint      t_core;
+        longint      c_core;
+        longint      p_base;
+        longint      n;
+        longint      placed;
+        longint      e;
+        longint      offset;
+        int          phase;
+        int          highest;
+        int          reads;
+        bit          swept;
+
+        // Swept pclk edge first, then E before it
+        @(pclk_edge);
+        t_pclk = now_ps();
+        p_base = pcyc;
+        @(core_edge);
+        t_core = now_ps();
+        c_core = cyc;
+        n      = target < 0 ? 0 : target * core_ps / pclk_ps;
+        placed = c_core + 40;
+        if (target >= 0) begin
+            do begin
+                n++;
+                placed = c_core + (t_pclk + n * pclk_ps - t_core) / core_ps;
+            end while (placed - target < c_core + 40);
+        end
+        e = target < 0 ? placed : placed - target;
+
+        // TX moves to three cycles either side of E, which keeps the marked
+        // pair clear of the swap boundary
+        pace_due = e - 3;
+        while (cyc < e - 2)
+            @(core_edge);
+        trig_raise_at = e - 1;
+        end_count++;
+
+        while (cyc < e + 8)
+            @(core_edge);
+        highest = 0;
+        phase   = -1;
+        reads   = 0;
+        swept   = target < 0;
+        while (phase != 0 && reads < 1000) begin
+            if (target >= 0 && reads > 0 && cyc < e + end_quiet)
+                core_cycles(int'(e + end_quiet - cyc));
+            if (!swept && pcyc + 12 > p_base + n) begin
+                while (pcyc < p_base + n - 2)
+                    @(pclk_edge);
+                #(1ns);
+                swept = 1'b1;
+                rd(R_STATUS, status);
+                if (access_taken != placed)
+                    fail($sformatf("bench plan: swept read taken at cycle %0d, planned for %0d", access_taken, placed));
+            end else begin
+                rd(R_STATUS, status);
+            end
+            reads++;
+            offset = access_taken - e;
+            phase  = int'(status[2:0]);
+            if (end_phase.exists(offset) && end_phase[offset] != phase)
+                fail($sformatf("%s %0d: PHASE %0d %0d cycles after edge E, %0d there in an earlier update",
+                               end_what, end_count, phase, offset, end_phase[offset]));
+            end_phase[offset] = phase;
+            if (phase != 0 && phase < highest)
+                fail($sformatf("%s %0d: STATUS.PHASE went from %0d to %0d, read %0d cycles after edge E",
+                               end_what, end_count, highest, phase, offset));
+            if (phase > highest)
+                highest = phase;
+        end
+        if (phase != 0)
+            fail($sformatf("%s %0d still running after %0d STATUS reads", end_what, end_count, reads));
+        end_result(want);
+    endtask
+
+    // Status, counters and interrupt of one update of a sweep
+    task automatic end_result(input int want);
+        logic [31:0] irq_reg;
+        logic [31:0] status;
+        logic [31:0] value;
+        wait_update(400, irq_reg);
+        rd(R_STATUS, status);
+        if (int'(status[10:8]) != want)
+            fail($sformatf("%s %0d: LAST_CODE %0d, expected %0d", end_what, end_count, status[10:8], want));
+        expect_equal(32'(status[16:12]), 32'h0, $sformatf("%s %0d LAST_ITER", end_what, end_count));
+        if (want == CODE_OK) begin
+            expect_equal(irq_reg & 32'h3, 32'h1, $sformatf("%s %0d IRQ", end_what, end_count));
+            expect_equal(32'(status[3]), 32'h1, $sformatf("%s %0d SWAP_PEND_A", end_what, end_count));
+            loaded_count++;
+            swap_pend[0]   = 1'b1;
+            swap_column[0] = param(P_RUN + 0);
+        end else begin
+            expect_equal(irq_reg & 32'h3, 32'h2, $sformatf("%s %0d IRQ", end_what, end_count));
+            aborted_count++;
+        end
+        rd_expect(R_COUNT, {16'(aborted_count), 16'(loaded_count)}, 32'hFFFF_FFFF, "COUNT");
+
+        // The sweep places its reads by E alone, so the end must not move
+        rd(R_UPD_CYCLES, value);
+        if (end_cycles >= 0 && longint'(value) != end_cycles)
+            fail($sformatf("%s %0d: UPD_CYCLES %0d, the sweep assumes %0d", end_what, end_count, value, end_cycles));
+        end_cycles = longint'(value);
+
+        upd_running = 1'b0;
+        wr(R_IRQ, irq_enables | 32'h3);
+        pclk_cycles(8);
+        if (irq_seen !== 1'b0)
+            fail("irq still high after IRQ was cleared");
+    endtask
+
+    // Follow one update, then halve the gap between the last read before the
+    // end and the first after it, and read in each of the last cycles before
+    // it. The updates are alike, so their reads together give one PHASE
+    // sequence, which must not step back either. Where UPD_CYCLES also
+    // counts an abort, the end of another sweep moved by the difference in
+    // UPD_CYCLES gives a first read within a cycle or two of the end.
+    task automatic end_sweep(input int want, input string what, input longint other_ended,
+                             input longint other_cycles, output longint ended, output longint cycles);
+        longint running;
+        longint hint;
+        longint target;
+        longint highest_at;
+        int     highest;
+        int     updates;
+        int     back;
+
+        end_phase.delete();
+        end_cycles = -1;
+        end_quiet  = 0;
+        end_count  = 0;
+        end_what   = what;
+        end_repeat(want, -1);
+        foreach (end_phase[offset])
+            if (end_phase[offset] == 4 && end_quiet == 0)
+                end_quiet = offset - 200;
+        hint = other_ended < 0 ? -1 : other_ended + end_cycles - other_cycles;
+
+        for (updates = 1; updates <= END_UPDATES; updates++) begin
+            running = -1;
+            ended   = -1;
+            foreach (end_phase[offset]) begin
+                if (end_phase[offset] != 0)
+                    running = offset;
+                else if (ended < 0)
+                    ended = offset;
+            end
+            if (running < 0 || ended < 0 || running > ended) begin
+                fail($sformatf("%s: a read %0d cycles after edge E shows the end, one %0d cycles after it a running update",
+                               what, ended, running));
+                return;
+            end
+            target = -1;
+            if (hint > running && hint < ended)
+                target = hint;
+            else if (hint >= 0 && running >= hint && running < hint + 2 && ended - running > 1)
+                target = running + 1;
+            else if (hint >= 0 && ended <= hint && ended > hint - 2 && ended - running > 1)
+                target = ended - 1;
+            else if (ended - running > 1)
+                target = (running + ended) / 2;
+            else
+                for (int d = END_DENSE; d >= 1; d--)
+                    if (!end_phase.exists(ended - d))
+                        target = ended - d;
+            if (target < 0)
+                break;
+            if (updates == END_UPDATES) begin
+                fail($sformatf("%s: the sweep did not close in %0d updates", what, END_UPDATES));
+                return;
+            end
+            end_repeat(want, target);
+        end
+        cycles = end_cycles;
+        note($sformatf("%s: PHASE 0 from the read %0d cycles after edge E, read in each of the %0d cycles before, %0d updates, UPD_CYCLES %0d",
+                       what, ended, END_DENSE, updates, cycles));
+
+        highest    = 0;
+        highest_at = 0;
+        back       = 0;
+        foreach (end_phase[offset]) begin
+            if (end_phase[offset] != 0 && end_phase[offset] < highest) begin
+                back++;
+                if (back == 1)
+                    fail($sformatf("%s: PHASE %0d %0d cycles after edge E, %0d at %0d cycles", what,
+                                   end_phase[offset], offset, highest, highest_at));
+            end else if (end_phase[offset] > highest) begin
+                highest    = end_phase[offset];
+                highest_at = offset;
+            end
+        end
+        if (back > 1)
+            fail($sformatf("%s: %0d reads show PHASE lower than an earlier one", what, back));
+    endtask
+
+    task automatic run_phase_end();
+        longint ended;
+        longint cycles;
+
+        reset_all(100000, 100000, 100000);
+        configure(EN_A | EN_B | ADAPT, DONE_EN | ABORT_EN);
+
+        // TX every six cycles, so the TX capture ends after the ORx capture
+        // and each update lasts the same number of clk_core cycles
+        tx_pace = 6;
+        stream_locked(0, -1, 1'b1, 1'b1, 0, -1, -1);
+        core_cycles(40);
+
+        // Loads from the identity bank
+        end_sweep(CODE_OK, "load", -1, 0, ended, cycles);
+
+        // Term 0 named twice: every update aborts with COEF_RANGE
+        ctrl_write(EN_A | EN_B);
+        trigger();
+        core_cycles(40);
+        write_bank(0, param(P_RUN + 1));
+        command_swap(1'b1, 1'b0, param(P_RUN + 2), 0);
+        ctrl_write(EN_A | EN_B | ADAPT);
+        end_sweep(CODE_COEF_RANGE, "COEF_RANGE abort", ended, cycles, ended, cycles);
+
+        tx_halt();
+        stream_stop();
+        tx_pace = 0;
+        sb_drain();
+        check_bank(R_BANK_A, MEM_BANK + 16 * param(P_RUN + 1), "active bank A after the aborts");
+        check_bank(R_SHADOW_A, MEM_BANK + 16 * param(P_RUN + 1), "shadow A after the aborts");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: orx_stop
+    // ------------------------------------------------------------------------
+
+    localparam int STOP_CAPTURES = 2;
+    localparam int STOP_RESUME   = 650;
+
+    logic [63:0] stop_words [2][128];
+
+    // u_orx_b through CAP_DATA0 and CAP_DATA1. A read refused just after
+    // the abort is tried again.
+    task automatic read_orx_b(input int pass);
+        logic [31:0] data;
+        bit          err;
+        int          tries;
+        int          refused;
+        refused = 0;
+        for (int w = 0; w < 128; w++) begin
+            wr(R_CAP_SEL, 32'h300 | 32'(w));
+            for (int part = 0; part < 2; part++) begin
+                tries = 0;
+                do begin
+                    apb_read(part == 0 ? R_CAP_DATA0 : R_CAP_DATA1, data, err);
+                    if (err) begin
+                        refused++;
+                        tries++;
+                        pclk_cycles(4);
+                    end
+                end while (err && tries < 50);
+                if (err)
+                    fail($sformatf("u_orx_b word %0d refused %0d times", w, tries));
+                stop_words[pass][w][32 * part +: 32] = data;
+            end
+        end
+        if (refused > 0)
+            note($sformatf("%0d capture reads refused and tried again", refused));
+    endtask
+
+    task automatic run_orx_stop();
+        int tag_at;
+        int count;
+        int resume;
+        int changed;
+
+        reset_all(100000, 100000, 100000);
+        configure(EN_A | EN_B | ADAPT, DONE_EN | ABORT_EN);
+        tx_pace = 4;
+        stream_locked(0, -1, 1'b1, 1'b1, 0, 0, -1);
+
+        for (int slot = 0; slot < STOP_CAPTURES; slot++) begin
+            tag_at = param(P_RUN + 3 * slot);
+            count  = param(P_RUN + 3 * slot + 1);
+            resume = param(P_RUN + 3 * slot + 2);
+
+            // Tag B after the arm, then count samples, then silence
+            trigger();
+            orx_cycles(16);
+            orx_only(tag_at, tag_at + 1 + count);
+            expect_abort(CODE_CAP_TIMEOUT, 12000);
+
+            read_orx_b(0);
+            for (int w = 0; w < count / 2; w++)
+                expect_equal(stop_words[0][w], {mem[MEM_ORX + tag_at + 2 + 2 * w], mem[MEM_ORX + tag_at + 1 + 2 * w]},
+                             $sformatf("u_orx_b word %0d after %0d samples", w, count));
+
+            // The same tag again after the abort
+            orx_only(resume, resume + STOP_RESUME);
+            orx_cycles(STOP_RESUME + 8);
+            rd_expect(R_STATUS, 32'h0000_0700, 32'h0000_0707, "STATUS after ORx samples outside a capture");
+            if (irq_seen !== 1'b0)
+                fail("irq after ORx samples outside a capture");
+
+            read_orx_b(1);
+            changed = 0;
+            for (int w = 0; w < 128; w++) begin
+                if (stop_words[1][w] !== stop_words[0][w]) begin
+                    changed++;
+                    if (changed <= 3)
+                        fail($sformatf("u_orx_b word %0d changed from %016h to %016h after the abort (stream stopped after %0d samples)",
+                                       w, stop_words[0][w], stop_words[1][w], count));
+                end
+            end
+            if (changed > 3)
+                fail($sformatf("%0d words of u_orx_b changed after the abort (stream stopped after %0d samples)", changed, count));
+        end
+
+        tx_halt();
+        tx_pace = 0;
+        sb_drain();
+    endtask
+
     // Each run is a process of its own, which keeps the generated code of
     // every process small enough to compile quickly
-    bit run_start = 1'b0;
-    bit run_done  = 1'b0;
+    bit    run_start  = 1'b0;
+    bit    run_done   = 1'b0;
+    bit    then_start = 1'b0;
+    string then_name  = "";
 
     initial begin
         wait (run_start);
@@ -3013,12 +3378,40 @@ module dpd_tb;
         end
     end
 
+    // Second test of a run, from +then
+    initial begin
+        wait (run_start);
+        if (test_name != "phase_end")
+            wait (then_start);
+        if (test_name == "phase_end") begin
+            run_phase_end();
+            run_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (run_start);
+        if (test_name != "orx_stop")
+            wait (then_start);
+        if (test_name == "orx_stop") begin
+            run_orx_stop();
+            run_done = 1'b1;
+        end
+    end
+
+    function automatic bit known_test(input string name);
+        return name inside {"workload", "update", "resets_alone", "resets_together", "branch_gating", "pairing",
+                            "orx_cases", "apb_rules", "first_update_random", "blank_capture", "phase_sweep",
+                            "solver_codes", "phase_end", "orx_stop"};
+    endfunction
+
     initial begin
         wait (run_start);
         #(1ps);
-        if (!(test_name inside {"workload", "update", "resets_alone", "resets_together", "branch_gating", "pairing", "orx_cases", "apb_rules", "first_update_random", "blank_capture", "phase_sweep", "solver_codes"})) begin
-            fail($sformatf("unknown test %s", test_name));
-            run_done = 1'b1;
+        if (!known_test(test_name) || (then_name != "" && !known_test(then_name))) begin
+            fail($sformatf("unknown test %s", known_test(test_name) ? then_name : test_name));
+            then_name = "";
+            run_done  = 1'b1;
         end
     end
 
@@ -3030,11 +3423,12 @@ module dpd_tb;
     longint watchdog_ns = 2000000;
 
     initial begin
-        string path;
-        int    value;
+        int value;
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        if (!$value$plusargs("then=%s", then_name))
+            then_name = "";
         if ($value$plusargs("period_ns=%f", period_ns))
             core_ps = even_ps(period_ns);
         if ($value$plusargs("orx_ps=%d", value))
@@ -3052,6 +3446,27 @@ module dpd_tb;
             default:         ;
         endcase
 
+        load_case();
+        clocks_on = 1'b1;
+
+        run_start = 1'b1;
+        wait (run_done);
+
+        // Second test on the same clocks
+        if (then_name != "") begin
+            test_name = then_name;
+            run_done  = 1'b0;
+            foreach (mem[i])
+                mem[i] = 32'h0;
+            load_case();
+            then_start = 1'b1;
+            wait (run_done);
+        end
+        finish_run();
+    end
+
+    task automatic load_case();
+        string path;
         path = {"tests/cases/", test_name, ".mem"};
         $readmemh(path, mem);
         if (mem[MEM_PARAM + P_MAGIC] !== 32'hD9D0_C0DE) begin
@@ -3060,12 +3475,7 @@ module dpd_tb;
             $finish;
         end
         $display("NOTE   test %s  clk_core %0d ps  clk_orx %0d ps  pclk %0d ps", test_name, core_ps, orx_ps, pclk_ps);
-        clocks_on = 1'b1;
-
-        run_start = 1'b1;
-        wait (run_done);
-        finish_run();
-    end
+    endtask
 
     initial begin
         #(1ns);
