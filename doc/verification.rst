@@ -15,6 +15,9 @@ It is written from the Lauenburg-DPD Block Specification and the Lauenburg-DPD
 Interface Specification, not from the RTL. Sign-off builds it with Verilator
 (``--binary --timing``) together with ``rtl/*.v`` and the macro models in
 ``sim/``, and runs it once per run in section 2 from the project root.
+Sign-off takes at most 12 runs, so two tests run after another test in the
+same simulation (``+then=NAME``). Each of them also runs alone with
+``+test=NAME``.
 
 The expected values come from ``model/gen_cases.py``, which imports the model
 and writes one case file per run, ``tests/cases/RUN.mem``. A case file holds
@@ -141,6 +144,13 @@ orx_cases                ``+test=orx_cases``            TAG_CHANGE in the middle
                                                         COEF_RANGE. B's first covariance is read during the
                                                         build, the new one, the vectors and the shadow bank
                                                         after it.
+orx_stop, after          ``+then=orx_stop``             Two CAP_TIMEOUT aborts with tag B, the ORx stream
+orx_cases                                               stopped after the tag and after 60 samples. All 128
+                                                        words of ``u_orx_b`` are read after each abort
+                                                        (a refused read is repeated), 650 more samples of
+                                                        the same tag are sent, and the words are read
+                                                        again. Any word that changes fails, and STATUS and
+                                                        ``irq`` must show no new update.
 apb_rules                ``+test=apb_rules``            Reset values, ``paddr[1:0]`` ignored, every read and
                                                         write register, writes of read-only registers, reads
                                                         of COMMAND, twelve unmapped addresses, bank slots past
@@ -172,9 +182,21 @@ solver_codes             ``+test=solver_codes``         Updates that abort with 
                                                         and ALPHA_RANGE. The shadow bank stays unchanged, no
                                                         swap is pending, and LAST_ITER, the covariance and
                                                         the vectors reached are checked.
+phase_end, after         ``+then=phase_end``            Identical short updates (TX every 6 cycles, the
+solver_codes                                            solve stopping before its first iteration), seven
+                                                        loads from the identity bank and four COEF_RANGE
+                                                        aborts. STATUS is read back to back through the
+                                                        first update, then one read of each later update is
+                                                        placed by the pclk edge at which the slave samples
+                                                        psel, halving the gap to the end, and the last two
+                                                        cycles before the end are read. PHASE must never
+                                                        go back within an update, nor differ from an
+                                                        earlier identical update at the same cycle.
 =======================  =============================  =====================================================
 
-The whole set takes about 20 s of simulation.
+The whole set took 39.8 s of simulation in sign-off's bench check (run
+tests13 in the run records, on a loaded machine), against 19.2 s before
+orx_stop and phase_end were added.
 
 3 Figures
 =========
@@ -214,10 +236,13 @@ Block 2.5, capture and covariance     update (all entries), every other update (
                                       buffers of A (update) and of B (orx_cases)
 Block 2.6, solver                     update (vectors), workload (20 iterations), solver_codes,
                                       orx_cases (a pruned term out of range)
-Block 2.7, sequencer and codes        every update, orx_cases, solver_codes, pairing
+Block 2.7, sequencer and codes        every update, orx_cases, orx_stop, solver_codes,
+                                      phase_end, pairing
 Block 3, resets                       resets_alone, resets_together, first_update_random
 Interface 2 and 3, APB and registers  apb_rules, workload, and every run
-Interface 4, requests that meet       workload, apb_rules, update, branch_gating, orx_cases
+Interface 3, PHASE                    workload, phase_end
+Interface 4, requests that meet       workload, apb_rules, update, branch_gating, orx_cases,
+                                      orx_stop
 ====================================  ==========================================================
 
 The findings of the design review that a bench can show are covered as in
@@ -278,6 +303,15 @@ Whole capture memories             Only the first and last words are read back. 
                                    word in between shows in the covariance.
 r and p after an empty capture     The model leaves them undefined when DENOM comes before
                                    the first iteration, so only delta and c are compared.
+Five control mutants               Sign-off's mutant check on the RTL of run tests13 left
+                                   five of its 20 control mutants alive (75%, against a bar
+                                   of 70%): ``kind == K_VEC`` stuck at 1 in the logic of
+                                   ``use_vec_q``, ``en_a_q || en_b_q || busy_a`` stuck at 1
+                                   in that of ``req_cov``, ``hold_act_a_q != 2'b00`` stuck
+                                   at 0 in that of ``gate_act_a_q``, and the lane 0 reset
+                                   stuck at 1 and inverted in the logic of ``sum_valid``
+                                   and ``hold_act_a_q``. No run tells these clock enables
+                                   and reset conditions apart at the ports yet.
 =================================  ==========================================================
 
 6 Readings of the specification
@@ -292,9 +326,9 @@ Point                                    Reading
 Undefined register bits                  Compared only in the reset values, which give whole words. A
                                          read-back after a write is masked to the listed fields, and
                                          a bank slot's term word to bits 4:0.
-LAST_LAG and LAST_BRANCH                 Checked after a loaded bank only, as block section 2.7
-                                         records only the code for an abort. LAST_ITER is also
-                                         checked after a solver abort (block section 2.6).
+LAST_LAG and LAST_BRANCH                 Checked after a loaded bank only. Their values after an
+                                         abort (interface section 3) are not checked. LAST_ITER is
+                                         also checked after a solver abort (block section 2.6).
 Swap with the branch on and idle         The swap waits for the next pair. Runs that need it at once
                                          switch the branch off first.
 Covariance read during a build           Performed, returning the last completed build.
@@ -302,8 +336,8 @@ presetn in scan_mode                     The synchronizer follows the pin, so th
                                          is out of reset at the release and serves an access
                                          whose setup phase is at the second pclk edge after
                                          it.
-Covariance read during the coefficient   Either outcome is accepted.
-update
+Covariance read during the coefficient   Either outcome is accepted, although interface section 4
+update                                   refuses the target branch's read in that phase.
 ORx arm latency                          Not specified. The bench finds the ORx start from the
                                          capture and computes the lag from it.
 =======================================  ===============================================================
@@ -330,3 +364,20 @@ apb_rules  a read of LAMBDA expecting one more, and an      ``read data c3c33333
 With the held done state, every apb_rules check before the transfers in a
 row still passed, so only those transfers show a slave that needs apb_psel
 to fall between accesses.
+
+The tests orx_stop and phase_end were run on the RTL before the mend of the
+ORx stop and of PHASE at the end of an update (run tests13). Each failed
+there and passed on the mended RTL, while every other run passed on both.
+The lines seen are listed in the following table.
+
+=========  ===============================================  ===================================================
+Test       RTL                                              Lines seen
+=========  ===============================================  ===================================================
+phase_end  PHASE from the solver's updating flag alone      ``load 6: STATUS.PHASE went from 5 to 4, read 32350
+                                                            cycles after edge E``, ``COEF_RANGE abort: PHASE 4
+                                                            32043 cycles after edge E, 5 at 31986 cycles``
+orx_stop   no stop from the core to the clk_orx half        ``128 words of u_orx_b changed after the abort
+                                                            (stream stopped after 0 samples)``, ``98 words of
+                                                            u_orx_b changed after the abort (stream stopped
+                                                            after 60 samples)``
+=========  ===============================================  ===================================================
