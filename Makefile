@@ -19,7 +19,7 @@ STAMP_DIR  := $(BUILD_DIR)/stamps
 LOG_DIR    := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan tree cts grt route eco finish gds ci-flow \
+.PHONY: all synth floorplan pdn place scan tree cts grt route eco pin finish gds ci-flow \
         check-floorplan check-sdc early clean FORCE
 
 all: place
@@ -49,6 +49,8 @@ ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
                     flow/scripts/eco_clock_select.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco_clock_route.tcl \
                     flow/scripts/eco_clock_route.sh \
                     flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(SDC_FILES)
+PIN_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/eco_pin.tcl \
+                    flow/scripts/eco_clock_route.tcl flow/scripts/eco_clock_route.sh $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
 
@@ -77,6 +79,7 @@ $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
+$(eval $(call content_stamp,pin,$(PIN_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 
@@ -115,6 +118,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
+pin: $(BUILD_DIR)/5_4_pin.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -156,7 +160,16 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
 	    || { tail -20 $(LOG_DIR)/5_3_eco_apply.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 
-$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_3_eco.odb
+# Clock buffers at the register clock pins that the clock step could not
+# move, routed like the clock step's nets in a build folder of their own.
+$(BUILD_DIR)/5_4_pin.odb: $(STAMP_DIR)/pin.sha256 $(BUILD_DIR)/5_3_eco.odb
+	@mkdir -p $(BUILD_DIR)/pin/reports $(LOG_DIR)/pin
+	$(OPENROAD) flow/scripts/eco_pin.tcl > $(LOG_DIR)/5_4_pin.log 2>&1 || { tail -20 $(LOG_DIR)/5_4_pin.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco_pin.txt
+	BUILD_DIR=$(BUILD_DIR)/pin ECO_OUTPUT=$(BUILD_DIR)/5_4_pin.odb NUM_CORES=$(ROUTE_CORES) \
+	    bash flow/scripts/eco_clock_route.sh $(BUILD_DIR)/pin $(LOG_DIR)/pin "$(OPENROAD)"
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_4_pin.odb
 	$(OPENROAD) flow/scripts/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
 
 # KLayout finds the LEF files relative to the DEF, so the technology file is

@@ -197,9 +197,17 @@ same region and puts delay cells ahead of hold endpoints under 7 ps at FF
 (27 ps on the leaves that its moves change), and its repair step swaps
 cells between LVT and SLVT with no routing.
 
-RTL freeze is declared at commit 2cbf980, the last change to `rtl/`. Since
-then coverage runs in CI, and any later RTL change needs a reason from a
-report, a review or a failing test. The area flow leaves the RTL as it is.
+RTL freeze is declared at commit 2cbf980. Since then coverage runs in CI,
+and any later RTL change needs a reason from a report, a review or a
+failing test. The area flow leaves the RTL as it is. The one change since
+the freeze is commit fe14f2a, whose reason is two failing tests (run
+tests13, runs/tests13.rst): phase_end, in which STATUS.PHASE read 4 for two
+cycles after 5 at the end of an update, and orx_stop, in which the clk_orx
+half kept storing ORx samples after a CAP_TIMEOUT abort. PHASE now holds 5
+to the end of an update, and the core stops the ORx capture at every end
+of an update through a stop toggle beside the arm toggle. The mend was laid
+out anew from synthesis (run signoff13), so no metal ECO or patch belongs
+to it.
 
 [signoff/pending](signoff/pending) lists one open item, with its figure
 and cause: placed cells against the specification's 50,000 (135,866 in
@@ -259,7 +267,9 @@ The flow stages are `make synth`, `floorplan`, `pdn`, `place`, `scan`
 SS and FF), `grt`, `route`, `eco` (on the extracted routed database: clock-pin
 moves to a nearer leaf and delay cells ahead of hold endpoints under 7 ps
 at FF, 27 ps on the leaves that the moves change, with the changed nets routed again, then swaps between LVT and SLVT
-for setup, slew and hold),
+for setup, slew and hold), `pin` (a clock buffer at each register clock
+pin still over 55 ps of slew at TT that the clock step found no leaf for,
+with its two nets routed again; added for run signoff13),
 `finish` and `gds` (the
 streamed layout with the database's own wire rectangles added), each writing a
 database under `build/dpd/`. A stage is rerun when the content of its inputs
