@@ -433,8 +433,11 @@ the write ports of ``u_orx_a`` and ``u_orx_b``. pclk clocks ``u_apb``.
 Each gate is driven by one enable flip-flop in CTRL. The flip-flop is reset to
 1, is placed beside its gate and drives the gate's enable pin with no logic
 after it. Because every enable resets to 1, all regions are clocked while
-rst_core_n is asserted and every synchronous reset takes effect. The next
-value of each enable is given in the following table.
+rst_core_n is asserted and every synchronous reset takes effect. Each
+enable is 1 in the cycle after its term in the following table is true and
+stays 1 for two more cycles after the term falls, which gives a unit the
+two edges that it takes after its done pulse. The terms are given in the
+following table.
 
 ======  ===================================================================
 Region  Enable
