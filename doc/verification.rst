@@ -124,8 +124,12 @@ branch_gating            ``+test=branch_gating``        EN_A cleared in mid-traf
                                                         cleared during a branch A update, and the cycle at
                                                         which an EN_A write takes effect, found with B's
                                                         coupling term, then A alone switched off one to four
-                                                        cycles after a sample. clk_orx at 4,440 ps and pclk
-                                                        at 10,656 ps, whole multiples of clk_core.
+                                                        cycles after a sample. COMMAND = SWAP_A against a
+                                                        frame trigger, with the first trigger offset that
+                                                        takes the swap found once with FORCE_ACT_A and once
+                                                        with the ACT_A clock stopped; the second must come
+                                                        two cycles later. clk_orx at 4,440 ps and pclk at
+                                                        10,656 ps, whole multiples of clk_core.
 pairing                  ``+test=pairing``              B one, two and three cycles late and early, in step,
                                                         four late (its own pair), with gaps, under banks with
                                                         every coupling term. Swaps at all five trigger
@@ -196,7 +200,8 @@ solver_codes                                            solve stopping before it
 
 The whole set took 39.8 s of simulation in sign-off's bench check (run
 tests13 in the run records, on a loaded machine), against 19.2 s before
-orx_stop and phase_end were added.
+orx_stop and phase_end were added. The COMMAND check adds about 3 us of
+simulated time to branch_gating.
 
 3 Figures
 =========
@@ -303,15 +308,24 @@ Whole capture memories             Only the first and last words are read back. 
                                    word in between shows in the covariance.
 r and p after an empty capture     The model leaves them undefined when DENOM comes before
                                    the first iteration, so only delta and c are compared.
-Five control mutants               Sign-off's mutant check on the RTL of run tests13 left
-                                   five of its 20 control mutants alive (75%, against a bar
-                                   of 70%): ``kind == K_VEC`` stuck at 1 in the logic of
-                                   ``use_vec_q``, ``en_a_q || en_b_q || busy_a`` stuck at 1
-                                   in that of ``req_cov``, ``hold_act_a_q != 2'b00`` stuck
-                                   at 0 in that of ``gate_act_a_q``, and the lane 0 reset
-                                   stuck at 1 and inverted in the logic of ``sum_valid``
-                                   and ``hold_act_a_q``. No run tells these clock enables
-                                   and reset conditions apart at the ports yet.
+Four control mutants               Of the five control mutants that survived sign-off's
+                                   check on the RTL of run tests13, the inverted reset
+                                   condition of ``hold_act_a_q`` (ACT_A never stops) now
+                                   fails branch_gating. The other four change no port in
+                                   any of the twelve runs. ``kind == K_VEC`` stuck at 1 in
+                                   ``use_vec_q`` and ``en_a_q || en_b_q || busy_a`` stuck
+                                   at 1 in ``req_cov`` only clock SOLVE and COV in cycles
+                                   where they are idle, and those enables drive nothing
+                                   but their gates. Without its reset, ``sum_valid``
+                                   still empties within five edges, since its input is
+                                   reset, and the stray lane sums it leaves are replaced
+                                   at the start of every pass. With
+                                   ``hold_act_a_q != 2'b00`` stuck at 0, ACT_A stops two
+                                   edges sooner. That delays the swap of a disabled branch
+                                   by two cycles, which block section 2.7 does not time,
+                                   and changes the order of a COMMAND and a trigger within
+                                   two cycles of an ACT_A request falling, where block
+                                   section 5.2 lists no hold and so reads like the mutant.
 =================================  ==========================================================
 
 6 Readings of the specification
@@ -364,6 +378,12 @@ apb_rules  a read of LAMBDA expecting one more, and an      ``read data c3c33333
 With the held done state, every apb_rules check before the transfers in a
 row still passed, so only those transfers show a slave that needs apb_psel
 to fall between accesses.
+
+The COMMAND check of branch_gating was run on the mutant whose
+``hold_act_a_q`` reset condition is inverted, which keeps the ACT_A clock
+running. It ended with BENCH FAIL and the line ``COMMAND with ACT_A stopped
+counts as first from offset 13, expected 15``, and passed unmutated with
+offsets 13 and 15.
 
 The tests orx_stop and phase_end were run on the RTL before the mend of the
 ORx stop and of PHASE at the end of an update (run tests13). Each failed

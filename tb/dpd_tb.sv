@@ -41,6 +41,7 @@ module dpd_tb;
     localparam logic [31:0] EN_A         = 32'h0000_0001;
     localparam logic [31:0] EN_B         = 32'h0000_0002;
     localparam logic [31:0] ADAPT        = 32'h0000_0004;
+    localparam logic [31:0] FORCE_ACT_A  = 32'h0000_0100;
     localparam logic [31:0] FORCE_ALL    = 32'h0000_1F00;
     localparam logic [31:0] DONE_EN      = 32'h0000_0100;
     localparam logic [31:0] ABORT_EN     = 32'h0000_0200;
@@ -1959,6 +1960,50 @@ module dpd_tb;
         seen_queue[1].delete();
     endtask
 
+    // Write COMMAND = SWAP_A and raise frame_trig d clk_core cycles after the
+    // first edge that follows its setup phase. A swap that this pulse did not
+    // take must still be pending, and the next trigger takes it.
+    task automatic command_point(input int d, output bit applied);
+        logic [31:0] status;
+        fork
+            wr(R_COMMAND, 32'h1);
+            begin
+                @(posedge apb_psel);
+                @(core_edge);
+                gate_ref = cyc;
+                while (cyc < gate_ref + d - 1)
+                    @(core_edge);
+                trig_raise_at = cyc + 1;
+            end
+        join
+        core_cycles(40);
+        rd(R_STATUS, status);
+        applied = !status[3];
+        if (!applied) begin
+            trigger();
+            core_cycles(40);
+            rd_expect(R_STATUS, 32'h0, 32'h8, $sformatf("swap A taken by the trigger after a COMMAND at offset %0d", d));
+        end
+    endtask
+
+    // First offset taking the swap
+    task automatic command_first(input logic [31:0] ctrl, output int first);
+        int low;
+        int d;
+        bit applied;
+        raw_ctrl(ctrl);
+        low   = 0;
+        first = 128;
+        while (first - low > 1) begin
+            d = (low + first) / 2;
+            command_point(d, applied);
+            if (applied)
+                first = d;
+            else
+                low = d;
+        end
+    endtask
+
     task automatic run_branch_gating();
         int  col;
         int  low;
@@ -1970,6 +2015,8 @@ module dpd_tb;
         longint probe_a;
         longint probe_b;
         longint single_a;
+        int  run_first;
+        int  stop_first;
         col      = param(P_RUN + 35);
         probe_a  = param(P_RUN + 36);
         probe_b  = param(P_RUN + 37);
@@ -2064,6 +2111,17 @@ module dpd_tb;
         en_state = '{1'b0, 1'b0};
         ctrl_value = 32'h0;
         sb_self = '{1'b0, 1'b0};
+
+        // COMMAND against a trigger. With the ACT_A clock running the COMMAND
+        // counts as first when the pulse comes one edge after it, and with
+        // the clock stopped only from three edges on.
+        command_first(FORCE_ACT_A, run_first);
+        command_first(32'h0, stop_first);
+        note($sformatf("COMMAND counts as first from trigger offset %0d with ACT_A running, %0d with it stopped",
+                       run_first, stop_first));
+        if (stop_first != run_first + 2)
+            fail($sformatf("COMMAND with ACT_A stopped counts as first from offset %0d, expected %0d",
+                           stop_first, run_first + 2));
     endtask
 
     // ------------------------------------------------------------------------
