@@ -128,8 +128,16 @@ branch_gating            ``+test=branch_gating``        EN_A cleared in mid-traf
                                                         frame trigger, with the first trigger offset that
                                                         takes the swap found once with FORCE_ACT_A and once
                                                         with the ACT_A clock stopped; the second must come
-                                                        two cycles later. clk_orx at 4,440 ps and pclk at
-                                                        10,656 ps, whole multiples of clk_core.
+                                                        two cycles later. Then a pending swap is A's only
+                                                        ACT term, and the pulse that applies it is moved
+                                                        until a second COMMAND is no longer refused, which
+                                                        puts the fall of the term one, two and three edges
+                                                        before that COMMAND. With the enable held for two
+                                                        cycles, the first two COMMANDs must meet a pulse
+                                                        one cycle after the running offset, and the third
+                                                        only a pulse at the stopped offset. clk_orx at
+                                                        4,440 ps and pclk at 10,656 ps, whole multiples of
+                                                        clk_core.
 pairing                  ``+test=pairing``              B one, two and three cycles late and early, in step,
                                                         four late (its own pair), with gaps, under banks with
                                                         every coupling term. Swaps at all five trigger
@@ -200,7 +208,7 @@ solver_codes                                            solve stopping before it
 
 The whole set took 39.8 s of simulation in sign-off's bench check (run
 tests13 in the run records, on a loaded machine), against 19.2 s before
-orx_stop and phase_end were added. The COMMAND check adds about 3 us of
+orx_stop and phase_end were added. The two COMMAND checks add about 5 us of
 simulated time to branch_gating.
 
 3 Figures
@@ -308,24 +316,21 @@ Whole capture memories             Only the first and last words are read back. 
                                    word in between shows in the covariance.
 r and p after an empty capture     The model leaves them undefined when DENOM comes before
                                    the first iteration, so only delta and c are compared.
-Four control mutants               Of the five control mutants that survived sign-off's
-                                   check on the RTL of run tests13, the inverted reset
-                                   condition of ``hold_act_a_q`` (ACT_A never stops) now
-                                   fails branch_gating. The other four change no port in
-                                   any of the twelve runs. ``kind == K_VEC`` stuck at 1 in
+Three control mutants              Of the five control mutants that survived sign-off's
+                                   check on the RTL of run tests13, the two in the logic
+                                   of ``hold_act_a_q`` and ``gate_act_a_q`` now fail
+                                   branch_gating: the inverted reset condition of
+                                   ``hold_act_a_q`` (ACT_A never stops) and
+                                   ``hold_act_a_q != 2'b00`` stuck at 0 (ACT_A stops two
+                                   edges sooner). The other three change no port in any
+                                   of the twelve runs. ``kind == K_VEC`` stuck at 1 in
                                    ``use_vec_q`` and ``en_a_q || en_b_q || busy_a`` stuck
                                    at 1 in ``req_cov`` only clock SOLVE and COV in cycles
                                    where they are idle, and those enables drive nothing
                                    but their gates. Without its reset, ``sum_valid``
                                    still empties within five edges, since its input is
                                    reset, and the stray lane sums it leaves are replaced
-                                   at the start of every pass. With
-                                   ``hold_act_a_q != 2'b00`` stuck at 0, ACT_A stops two
-                                   edges sooner. That delays the swap of a disabled branch
-                                   by two cycles, which block section 2.7 does not time,
-                                   and changes the order of a COMMAND and a trigger within
-                                   two cycles of an ACT_A request falling, where block
-                                   section 5.2 lists no hold and so reads like the mutant.
+                                   at the start of every pass.
 =================================  ==========================================================
 
 6 Readings of the specification
@@ -384,6 +389,14 @@ The COMMAND check of branch_gating was run on the mutant whose
 running. It ended with BENCH FAIL and the line ``COMMAND with ACT_A stopped
 counts as first from offset 13, expected 15``, and passed unmutated with
 offsets 13 and 15.
+
+The check of a COMMAND after the ACT_A term falls was run on the mutant
+with ``hold_act_a_q != 2'b00`` stuck at 0, which stops the ACT_A clock two
+edges sooner. It ended with BENCH FAIL and the lines ``COMMAND at edge 1
+after the ACT_A term fell missed the pulse at offset 14, expected to meet it
+as with ACT_A running`` and the same for edge 2. Unmutated it passed, with
+the second COMMAND refused from pulse offset 9. Sign-off's mutant check then
+caught 17 of its 20 control mutants (85%).
 
 The tests orx_stop and phase_end were run on the RTL before the mend of the
 ORx stop and of PHASE at the end of an update (run tests13). Each failed

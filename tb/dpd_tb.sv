@@ -651,6 +651,7 @@ module dpd_tb;
     longint single_k     [2] = '{0, 0};
     longint trig_raise_at   = -1;
     int     trig_count      = 0;
+    int     trig_high       = 6;
     bit     trig_busy       = 1'b0;
     longint trig_raised_edge = 0;
     int     tx_pace         = 0;
@@ -729,7 +730,7 @@ module dpd_tb;
         if (trig_raise_at == cyc) begin
             trig_raise_at = -1;
             if (trig_busy)
-                fail("bench plan: frame_trig raised again within 12 cycles");
+                fail($sformatf("bench plan: frame_trig raised again within %0d cycles", 2 * trig_high));
             frame_trig       <= 1'b1;
             trig_busy        = 1'b1;
             trig_count       = 0;
@@ -737,9 +738,9 @@ module dpd_tb;
             sb_trigger(cyc + 1);
         end else if (trig_busy) begin
             trig_count++;
-            if (trig_count == 6)
+            if (trig_count == trig_high)
                 frame_trig <= 1'b0;
-            if (trig_count == 12)
+            if (trig_count == 2 * trig_high - 1)
                 trig_busy = 1'b0;
         end
     endtask
@@ -1986,6 +1987,43 @@ module dpd_tb;
         end
     endtask
 
+    // COMMAND = SWAP_A while the swap of an earlier COMMAND is pending, with
+    // offsets counted as in command_point. A pulse at offset drop applies the
+    // earlier swap, and a second pulse at offset d, unless d is negative,
+    // meets the new COMMAND.
+    task automatic command_after_swap(input int drop, input int d, output bit accepted, output bit applied);
+        bit err;
+        logic [31:0] status;
+        wr(R_COMMAND, 32'h1);
+        core_cycles(8);
+        fork
+            apb_write(R_COMMAND, 32'h1, err);
+            begin
+                @(posedge apb_psel);
+                @(core_edge);
+                gate_ref = cyc;
+                while (cyc < gate_ref + drop - 1)
+                    @(core_edge);
+                trig_raise_at = cyc + 1;
+                if (d >= 0) begin
+                    @(core_edge);
+                    while (cyc < gate_ref + d - 1)
+                        @(core_edge);
+                    trig_raise_at = cyc + 1;
+                end
+            end
+        join
+        core_cycles(40);
+        accepted = !err;
+        rd(R_STATUS, status);
+        applied = !status[3];
+        if (!applied) begin
+            trigger();
+            core_cycles(40);
+            rd_expect(R_STATUS, 32'h0, 32'h8, $sformatf("swap A taken by the trigger after pulses at offsets %0d and %0d", drop, d));
+        end
+    endtask
+
     // First offset taking the swap
     task automatic command_first(input logic [31:0] ctrl, output int first);
         int low;
@@ -2017,6 +2055,8 @@ module dpd_tb;
         longint single_a;
         int  run_first;
         int  stop_first;
+        bit  accepted;
+        bit  applied;
         col      = param(P_RUN + 35);
         probe_a  = param(P_RUN + 36);
         probe_b  = param(P_RUN + 37);
@@ -2122,6 +2162,46 @@ module dpd_tb;
         if (stop_first != run_first + 2)
             fail($sformatf("COMMAND with ACT_A stopped counts as first from offset %0d, expected %0d",
                            stop_first, run_first + 2));
+
+        // Swap pending as the only ACT_A term. Pulses are three cycles high
+        // and low, the least that frame_trig allows, so that two of them fit
+        // six edges apart.
+        trig_high = 3;
+        low  = 0;
+        high = run_first;
+        while (high - low > 1) begin
+            d = (low + high) / 2;
+            command_after_swap(d, -1, accepted, applied);
+            if (accepted)
+                low = d;
+            else
+                high = d;
+        end
+        note($sformatf("COMMAND taken with the earlier swap applied by a pulse at offset %0d, refused from %0d",
+                       low, high));
+        if (low < 2 || high >= run_first)
+            fail($sformatf("COMMAND refusal from pulse offset %0d, outside the probe window", high));
+
+        // A pulse at offset low applies the earlier swap so that the ACT_A
+        // term falls one edge before the COMMAND. The enable holds for two
+        // cycles, so a COMMAND one or two edges after the fall still meets
+        // the pulse at run_first + 1, and one three edges after it needs the
+        // pulse at stop_first.
+        for (int gap = 1; gap <= 3; gap++) begin
+            command_after_swap(low + 1 - gap, run_first + 1, accepted, applied);
+            if (!accepted)
+                fail($sformatf("COMMAND at edge %0d after the ACT_A term fell refused", gap));
+            else if (!applied && gap <= 2)
+                fail($sformatf("COMMAND at edge %0d after the ACT_A term fell missed the pulse at offset %0d, expected to meet it as with ACT_A running",
+                               gap, run_first + 1));
+            else if (applied && gap > 2)
+                fail($sformatf("COMMAND at edge %0d after the ACT_A term fell met the pulse at offset %0d, expected to miss it as with ACT_A stopped",
+                               gap, run_first + 1));
+        end
+        command_after_swap(low - 2, stop_first, accepted, applied);
+        if (!accepted || !applied)
+            fail($sformatf("COMMAND at edge 3 after the ACT_A term fell missed the pulse at offset %0d", stop_first));
+        trig_high = 6;
     endtask
 
     // ------------------------------------------------------------------------
