@@ -164,7 +164,9 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha256 $(BUILD_DIR)/5_2_route.odb
 # move, routed like the clock step's nets in a build folder of their own.
 $(BUILD_DIR)/5_4_pin.odb: $(STAMP_DIR)/pin.sha256 $(BUILD_DIR)/5_3_eco.odb
 	@mkdir -p $(BUILD_DIR)/pin/reports $(LOG_DIR)/pin
-	$(OPENROAD) flow/scripts/eco_pin.tcl > $(LOG_DIR)/5_4_pin.log 2>&1 || { tail -20 $(LOG_DIR)/5_4_pin.log; exit 1; }
+	PIN_STEP=select $(OPENROAD) flow/scripts/eco_pin.tcl > $(LOG_DIR)/5_4_pin_select.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_4_pin_select.log; exit 1; }
+	PIN_STEP=apply $(OPENROAD) flow/scripts/eco_pin.tcl > $(LOG_DIR)/5_4_pin.log 2>&1 || { tail -20 $(LOG_DIR)/5_4_pin.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/eco_pin.txt
 	BUILD_DIR=$(BUILD_DIR)/pin ECO_OUTPUT=$(BUILD_DIR)/5_4_pin.odb NUM_CORES=$(ROUTE_CORES) \
 	    bash flow/scripts/eco_clock_route.sh $(BUILD_DIR)/pin $(LOG_DIR)/pin "$(OPENROAD)"

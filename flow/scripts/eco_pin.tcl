@@ -12,11 +12,17 @@
 # buffer drives the pin. The pin's clock arrives later by the buffer's
 # delay; the register's paths are judged by the sign-off run.
 #
-# Like eco_clock_select.tcl it loads the TT libraries alone and extracts
-# the routed wires. It writes pin/eco/clock_moved.odb and
-# pin/eco/clock_nets.txt under the build folder, which
-# flow/scripts/eco_clock_route.sh then routes as it does the clock step's
-# nets, into 5_4_pin.odb.
+# It runs twice, with the TT libraries alone. PIN_STEP=select extracts the
+# routed wires and lists the pins over the target in pin/eco/pins.txt.
+# PIN_STEP=apply opens 5_3_eco.odb again, puts in the buffers and writes
+# pin/eco/clock_moved.odb and pin/eco/clock_nets.txt under the build
+# folder, which flow/scripts/eco_clock_route.sh then routes as it does the
+# clock step's nets, into 5_4_pin.odb.
+#
+# A database is never written from a session that extracted: the
+# extraction rewrites the wires of long nets in memory (in run signoff14 the
+# scan-enable net net22422 went from 581 wire segments to 121), and the
+# router then met millions of markers on them.
 
 source flow/settings.tcl
 source flow/settings_backend.tcl
@@ -44,39 +50,65 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints $sdc_func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $pin_dir/pin.spef
-read_spef $pin_dir/pin.spef
 set_propagated_clock [all_clocks]
+set pin_step [setting_from_env PIN_STEP select]
+set pins_file $pin_dir/pins.txt
 
 # ----------------------------------------------------------------------------
 # Register clock pins over the target
 # ----------------------------------------------------------------------------
 
+if {$pin_step eq "select"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $pin_dir/pin.spef
+    read_spef $pin_dir/pin.spef
+
+    set over {}
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name "[string map {\\ {}} [$inst getName]]/CLK"
+        set pin [get_pins $name]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $name
+        }
+        if {$slew > $pin_slew_target} {
+            lappend over [list $name $slew [get_property $pin arrival_max_rise]]
+        }
+    }
+    puts [format "eco pin: worst register clock-pin slew at TT %.1f ps at %s; %d pins over %.1f ps" \
+        $worst_slew $worst_pin [llength $over] $pin_slew_target]
+    if {[llength $over] > $pin_buffers_max} {
+        error "eco pin: [llength $over] clock pins over $pin_slew_target ps; repair the tree, not the pins"
+    }
+    set out [open $pins_file w]
+    puts $out [list worst $worst_pin $worst_slew]
+    foreach entry $over {
+        puts $out $entry
+    }
+    close $out
+    exit
+}
+
+# Pins from the select step, on the wires as routed
 set over {}
-set worst_slew 0.0
-set worst_pin ""
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set name "[string map {\\ {}} [$inst getName]]/CLK"
-    set pin [get_pins $name]
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin $name
-    }
-    if {$slew > $pin_slew_target} {
-        lappend over [list $name $slew [get_property $pin arrival_max_rise]]
+set in [open $pins_file]
+foreach line [split [string trim [read $in]] "\n"] {
+    if {[lindex $line 0] eq "worst"} {
+        lassign $line - worst_pin worst_slew
+    } elseif {[llength $line] == 3} {
+        lappend over $line
+    } else {
+        error "eco pin: unread line in $pins_file: $line"
     }
 }
-puts [format "eco pin: worst register clock-pin slew at TT %.1f ps at %s; %d pins over %.1f ps" \
-    $worst_slew $worst_pin [llength $over] $pin_slew_target]
-if {[llength $over] > $pin_buffers_max} {
-    error "eco pin: [llength $over] clock pins over $pin_slew_target ps; repair the tree, not the pins"
-}
+close $in
 
 # ----------------------------------------------------------------------------
 # Buffers at the pins
