@@ -404,7 +404,9 @@ of the ECO stage's clock step that run signoff8 met, and rows I29 and
 I30 its hold miss at FF and what the fix of it showed in run signoff9.
 Rows I31 to I36 are the findings of a reading of release 1.3 for area
 (its size, synthesis, outline, floorplan, margins and power), and rows
-I37 to I39 what runs signoff11 and signoff12 of the area flow showed. Runs signoff6 and signoff7 are
+I37 to I39 what runs signoff11 and signoff12 of the area flow showed, and rows
+I40 and I41 what run signoff13 of the mend of PHASE and of the ORx stop
+showed. Runs signoff6 and signoff7 are
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
 stage, after detailed routing ended clean. Run signoff9 (release 1.2, SIGNOFF
@@ -852,3 +854,33 @@ I30.
        is that of the smaller cells and the fixed outline.
      - run signoff12: 1 h 38 min, clean after five iterations, 30.8 GB
        peak in the router's log
+   * - I40
+     - The global-route stage runs ``repair_timing -hold`` with
+       ``-allow_setup_violations``. In run signoff13 it put a 127 ps hold
+       cell (HB4) on u_pair.pair_b_data[19] ahead of a 29-load buffer, on a
+       path with under 30 ps of setup slack, and the stage ended at
+       -97.1 ps of setup (TNS -1,216.2 ps) after its setup repair had
+       reached +15.0 ps.
+     - medium
+     - Not changed. Trial grthold1 ran the stage without the option: 29
+       hold cells instead of 311, +9.6 ps of setup and +8.0 ps of hold.
+       The change moves every stage from global routing on, so it waits
+       for a layout that can take it. The ECO stage's threshold swaps
+       mend the miss on the routed wires.
+     - trials grthold1 and vtswap1 (eight swaps: -97.1 to +3.2 ps on
+       global-route parasitics); run signoff14's ECO row
+   * - I41
+     - A register clock pin over the slew target that the ECO stage's
+       clock step cannot move: in run signoff13,
+       u_ctrl.cov_apb_rd_en_reg/CLK read 69.1 ps at TT (limit 60 ps),
+       85 um of leaf wire from its CTRL leaf buffer, with no CTRL leaf
+       within 20 um.
+     - high
+     - The pin stage after the ECO stage puts a BUFx4 of the tree's
+       flavour at each such pin, fed from the pin's own leaf net (commit
+       cf8a4ec). It writes its database from a session without
+       extraction (commit 8ce0912), since run signoff14's first pin stage
+       wrote the rewritten wires of an extracting session and its routing
+       met millions of markers.
+     - signoff13's routed database: 69.1 to 11.3 ps at the pin (global-
+       route estimate of the new nets); run signoff14's clocks check
