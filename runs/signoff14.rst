@@ -191,7 +191,7 @@ run's 6_final.odb):
   shift constraints too and puts a delay cell at each such pin, on the
   routed database, followed by ``make signoff`` again.
 * The record check failed on the excepted endpoints, which the mend moved
-  (4,982 to 5,008). @RECORD@
+  (4,982 to 5,008). ``signoff run signoff/dpd.toml --only exceptions --record --out build/signoff/record14`` on this build, started at 01:59, had not ended by 02:21 and was stopped with the session, so runs/signoff.csv was not renewed.
 * The bench takes 40.0 s of the 40 s that sign-off allows its runs
   together.
 * Review rows I38 (the clock estimate before routing) and I40 (hold

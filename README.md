@@ -128,8 +128,10 @@ integration notes describe that block. The flow changes up to 1.3, each
 with its run record, are listed in runs/runs.rst.
 
 The head of main holds the area flow (commit bc77651, with the fixes of
-commit b8215e9 and the records after it), which is **not signed off** yet.
-Its changes are these:
+commit b8215e9), the mend of PHASE and of the ORx stop (commit fe14f2a)
+and the pin stage (commits cf8a4ec and 8ce0912), and is **not signed
+off**. The area flow's
+changes against release 1.3 are these:
 
 - Synthesis maps with LVT cells from xp5 up (XOR2xp5, XNOR2xp5, MAJIxp5,
   NAND2xp5, AOI21xp5 and the like). The xp33, xp25 and xp2 cells stay out,
@@ -158,34 +160,59 @@ Its changes are these:
 - `SYNTH_UNIT_REPORT=1` with `scripts/unit_cells.py` gives cells by unit
   and kind, and `scripts/mult16.sh` one product synthesized alone.
 
-Run signoff12, `make route` and then `make signoff` in a fresh clone of
-b8215e9 (runs/signoff12.rst), gave 127,974 synthesized cells (132,684 in
-1.3) and 22,549 um2 of chip area with the macros (25,471 um2); by unit the
-area falls 12.8% and the cells 2.0% (run units2). Global routing read
-+2.0 ps of setup and +11.9 ps of hold after repair, with no overflow, and
-the detailed router ended clean in 1 h 38 min (2 h 16 min at 8 threads in
-run signoff11). The ECO stage took the routed setup of -23.9 ps (the
-register read-back select u_ctrl.apb_ack_rdata) to +2.1 ps with 8
-threshold swaps, and put in 72 hold cells at FF. The sign-off command on
-its final database ended `SIGNOFF FAIL dpd (not signed off): 28 passed;
-failed: record`: every check but the record passed, with setup +2.1 ps
-at SS, hold +7.07 ps at FF (+7.02 ps in shift; the 6 ps aim of review row
-I23 is met), 104.1 mW for the workload (macros 52.2 mW, clock 15.9 mW,
-leakage 1.5 mW, other cells 34.5 mW, against 108.1 mW in 1.3), IR drop
-1.08% and 133,913 placed cells; all seven own checks passed, with clk_core
-insertion 336.8 ps and 56.6 ps of skew, clk_orx 276.1 ps and 64.5 ps, and
-SLVT 4.28%. The record check failed on the six figures that the area flow
-moved (cell, core and die area, power, synthesized cells and wire length),
-against runs/signoff.csv of release 1.3. `signoff run signoff/dpd.toml --record` on the same build (run record12, alone, after a first attempt beside it was killed when the machine ran out of memory) ended `SIGNOFF PASS dpd: 28 passed; not applicable: ..., record` and renewed runs/signoff.csv. These items remain
-before release 1.4:
+Run signoff12 of the area flow on the RTL before the mend
+(runs/signoff12.rst) ended `SIGNOFF FAIL` on the record check alone, and
+run record12 renewed runs/signoff.csv from its build.
 
-- One `make signoff` in a fresh clone of the commit that holds the renewed
-  record, then `make views` and the release run on its build.
+Run signoff14, `make signoff` in a fresh clone of cf8a4ec with an empty
+HOME and a plain build/ folder (runs/signoff14.rst), laid out the mend
+from synthesis. Its stages to detailed routing repeated run signoff13
+exactly (signoff13 was cut off in its ECO stage when the machine was shut
+down). The first pin stage wrote the database of a session that had
+extracted the routed wires, whose scan-enable wires the extraction had
+rewritten, and its routing met millions of markers. Commit 8ce0912 splits
+the stage so that no extracting session writes a database, and make
+signoff went on from the pin stage in the same clone at 8ce0912, keeping
+every earlier stage by its content stamp. The clone was also moved to the
+bench checks of 0a4bba1 during detailed routing. The ECO stage took the
+routed setup of -62.1 ps (the path behind a 127 ps hold cell of global
+routing, review row I40) to +2.3 ps with four threshold swaps, and the pin
+stage took u_ctrl.cov_apb_rd_en_reg/CLK from 69.1 ps of slew at TT to an
+estimate of 11.3 ps (review row I41). The sign-off command on the final
+database ended `SIGNOFF FAIL dpd (not signed off): 27 passed; failed:
+slack, record`:
+
+- slack: hold in shift mode misses at TT and FF on two SE pins fed by
+  scan_en's port buffer, by -1.6 and -3.2 ps at
+  u_act_b.lane[1].u_lane.w_re_carry[11]_reg/SE. The ECO stage reads hold
+  in func mode only, where it read +7.1 ps at FF.
+- record: the excepted endpoints moved from 4,982 to 5,008 with the stop
+  synchronizer of the mend. The record was not renewed: `signoff run --only exceptions --record` on this build was still running when the session ended, and renewing it belongs with the build that passes.
+
+Every other check passed: setup +2.3 ps at SS, hold +7.1 ps at FF in func
+mode, bench 17 of 17 and gatesim 24 of 24 with the new tests, crossings 8
+of 8, mutants 100% and 85% of the control mutants, coverage 99.73% and
+99.54%, rtl 7 of 7, lvs, drc, 103.9 mW for the workload, IR drop 1.08%,
+clock-pin slew 41.5 ps at TT and 132,365 placed cells. All seven own
+checks passed (clk_core insertion 327.8 ps and 46.8 ps of skew on the ECO
+stage's extraction).
+
+These items remain before release 1.4:
+
+- Hold in shift mode: an ECO step that reads hold at FF with the shift
+  constraints as well and puts a delay cell at each SE pin under its
+  target, on the routed database, then one `make signoff` in a fresh
+  clone with SIGNOFF PASS, then `make views` and the release run.
 - The clock table on global-route parasitics read 363.0 ps of clk_core
   insertion before routing (review row I38); only the extracted table
   meets the 350 ps limit.
+- The global-route stage's hold repair may break setup (review row I40):
+  without `-allow_setup_violations` trial grthold1 ended at +9.6 ps with
+  29 hold cells instead of 311, and the change waits for the next layout.
+- Three control mutants survive, with the reasons in the verification
+  plan (section 5), and the bench takes 40.0 s of the 40 s that sign-off
+  allows its runs.
 - The placed cells stay far from 50,000 (signoff/pending).
-
 
 The clock tree is attempt C (runs/junction2.rst) built from SLVT cells: the
 five regional gates sit together at the end of the trunk, each region has
@@ -206,13 +233,14 @@ cycles after 5 at the end of an update, and orx_stop, in which the clk_orx
 half kept storing ORx samples after a CAP_TIMEOUT abort. PHASE now holds 5
 to the end of an update, and the core stops the ORx capture at every end
 of an update through a stop toggle beside the arm toggle. The mend was laid
-out anew from synthesis (run signoff13), so no metal ECO or patch belongs
-to it.
+out anew from synthesis (run signoff14, after run signoff13 was cut off
+in its ECO stage), so no metal ECO or patch belongs to it.
 
 [signoff/pending](signoff/pending) lists one open item, with its figure
 and cause: placed cells against the specification's 50,000 (135,866 in
-run signoff10, release 1.3, and 133,913 in run signoff12 of the area
-flow). The sign-off command has no check on it.
+run signoff10, release 1.3, 133,913 in run signoff12 of the area
+flow and 132,365 in run signoff14). The sign-off command has no check on
+it.
 
 ## Build, test and hand-off
 
@@ -269,7 +297,8 @@ moves to a nearer leaf and delay cells ahead of hold endpoints under 7 ps
 at FF, 27 ps on the leaves that the moves change, with the changed nets routed again, then swaps between LVT and SLVT
 for setup, slew and hold), `pin` (a clock buffer at each register clock
 pin still over 55 ps of slew at TT that the clock step found no leaf for,
-with its two nets routed again; added for run signoff13),
+selected on the extracted wires in one session and put in from a second
+that does not extract, with its two nets routed again),
 `finish` and `gds` (the
 streamed layout with the database's own wire rectangles added), each writing a
 database under `build/dpd/`. A stage is rerun when the content of its inputs
