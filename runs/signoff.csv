@@ -5,7 +5,7 @@ dpd,bench_update_cycles,45844
 dpd,cell_area_um2,17364.7
 dpd,core_area_um2,43336.1
 dpd,die_area_um2,45189
-dpd,excepted_endpoints,4982
+dpd,excepted_endpoints,5008
 dpd,exceptions,17
 dpd,hold_slack_ns,0.007017
 dpd,max_delays_ns,0.88888
