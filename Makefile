@@ -19,7 +19,7 @@ STAMP_DIR  := $(BUILD_DIR)/stamps
 LOG_DIR    := $(BUILD_DIR)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place scan tree cts grt route eco pin finish gds ci-flow \
+.PHONY: all synth floorplan pdn place scan tree cts grt route eco pin hold finish gds ci-flow \
         check-floorplan check-sdc early clean FORCE
 
 all: place
@@ -51,6 +51,8 @@ ECO_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flo
                     flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(SDC_FILES)
 PIN_INPUTS       := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/eco_pin.tcl \
                     flow/scripts/eco_clock_route.tcl flow/scripts/eco_clock_route.sh $(SDC_FILES)
+HOLD_INPUTS      := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl \
+                    flow/scripts/eco_hold.tcl flow/scripts/eco_clock_route.tcl flow/scripts/eco_clock_route.sh $(SDC_FILES)
 FINISH_INPUTS    := $(SETTINGS) $(BACKEND_SETTINGS) flow/scripts/session.tcl flow/scripts/finish.tcl
 GDS_INPUTS       := flow/scripts/wire_shapes.py flow/scripts/gds_wires.py
 
@@ -80,6 +82,7 @@ $(eval $(call content_stamp,grt,$(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,pin,$(PIN_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
+$(eval $(call content_stamp,hold,$(HOLD_INPUTS),ROUTE_CORES=$(ROUTE_CORES)))
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 
@@ -119,6 +122,7 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 pin: $(BUILD_DIR)/5_4_pin.odb
+hold: $(BUILD_DIR)/5_5_hold.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -171,7 +175,26 @@ $(BUILD_DIR)/5_4_pin.odb: $(STAMP_DIR)/pin.sha256 $(BUILD_DIR)/5_3_eco.odb
 	BUILD_DIR=$(BUILD_DIR)/pin ECO_OUTPUT=$(BUILD_DIR)/5_4_pin.odb NUM_CORES=$(ROUTE_CORES) \
 	    bash flow/scripts/eco_clock_route.sh $(BUILD_DIR)/pin $(LOG_DIR)/pin "$(OPENROAD)"
 
-$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_4_pin.odb
+# Delay cells at the hold endpoints under the target in either mode's
+# constraints, one corner at a time (the ECO stage's hold repair reads the
+# func constraints with SS and FF loaded together), routed like the clock
+# step's nets in a build folder of their own.
+$(BUILD_DIR)/5_5_hold.odb: $(STAMP_DIR)/hold.sha256 $(BUILD_DIR)/5_4_pin.odb
+	@mkdir -p $(BUILD_DIR)/hold/reports $(LOG_DIR)/hold
+	HOLD_STEP=extract $(OPENROAD) flow/scripts/eco_hold.tcl > $(LOG_DIR)/5_5_hold_extract.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/5_5_hold_extract.log; exit 1; }
+	for mode in shift func; do for corner in FF TT SS; do \
+	    log=$(LOG_DIR)/5_5_hold_$${mode}_$${corner}.log; \
+	    HOLD_STEP=select HOLD_MODE=$$mode HOLD_CORNER=$$corner $(OPENROAD) flow/scripts/eco_hold.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    grep '^eco hold: [a-z]* mode at' $$log; \
+	done; done
+	HOLD_STEP=apply $(OPENROAD) flow/scripts/eco_hold.tcl > $(LOG_DIR)/5_5_hold.log 2>&1 || { tail -20 $(LOG_DIR)/5_5_hold.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/eco_hold.txt
+	BUILD_DIR=$(BUILD_DIR)/hold ECO_OUTPUT=$(BUILD_DIR)/5_5_hold.odb NUM_CORES=$(ROUTE_CORES) \
+	    bash flow/scripts/eco_clock_route.sh $(BUILD_DIR)/hold $(LOG_DIR)/hold "$(OPENROAD)"
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha256 $(BUILD_DIR)/5_5_hold.odb
 	$(OPENROAD) flow/scripts/finish.tcl > $(LOG_DIR)/6_finish.log 2>&1 || { tail -20 $(LOG_DIR)/6_finish.log; exit 1; }
 
 # KLayout finds the LEF files relative to the DEF, so the technology file is

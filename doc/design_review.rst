@@ -406,6 +406,7 @@ Rows I31 to I36 are the findings of a reading of release 1.3 for area
 (its size, synthesis, outline, floorplan, margins and power), and rows
 I37 to I39 what runs signoff11 and signoff12 of the area flow showed, and rows
 I40 and I41 what run signoff13 of the mend of PHASE and of the ORx stop
+showed, and rows I42 and I43 what run signoff14's hold miss in shift mode
 showed. Runs signoff6 and signoff7 are
 make signoff runs with their fixes, and neither has reached the sign-off
 verdict yet: signoff6 was stopped at global routing and signoff7 in the ECO
@@ -884,3 +885,38 @@ I30.
        met millions of markers.
      - signoff13's routed database: 69.1 to 11.3 ps at the pin (global-
        route estimate of the new nets); run signoff14's clocks check
+   * - I42
+     - Run signoff14's sign-off read hold in shift mode at -3.2 ps at FF
+       and -1.6 ps at TT on two SE pins behind scan_en's port buffer
+       (u_act_b.lane[1].u_lane.w_re_carry[11]_reg/SE), while func hold at
+       FF read +7.1 ps. The ECO stage repairs hold on the func
+       constraints with scan_en free, so scan_en's paths there carry the
+       func budgets, not the shift mode's input delay, which counts from
+       the clk_core register nearest the mean arrival (174.0 ps at FF)
+       while the ACT_B tree clocks these registers at 197.7 ps.
+     - high
+     - The hold stage after the pin stage reads the routed database with
+       each mode's own constraints and one corner's libraries at a time,
+       parasitics first, as the sign-off run does, and puts BUFx2 delay
+       cells at each hold endpoint under 7 ps (flow/scripts/eco_hold.tcl).
+       With the constraints read ahead of the parasitics the port budgets
+       counted from another register, and shift hold at FF read -13.4 ps
+       with SS and FF loaded together and -17.2 ps with FF alone (scan_en
+       counted from 160.0 ps), on the database that sign-off read at
+       -3.2 ps; with the parasitics first and FF alone it read -3.16 ps.
+     - trial modehold1 on signoff14's pin-stage database
+   * - I43
+     - The ECO stage's sessions (eco_clock_apply.tcl, eco.tcl,
+       eco_apply.tcl) load SS and FF together and read the constraints
+       before the parasitics, so their port budgets count from another
+       reference register than the sign-off run's, and their slack on
+       port paths differs from sign-off's.
+     - low
+     - Not changed: the stage's worst setup and func hold lay within
+       0.1 ps of sign-off's in runs signoff10, signoff12 and signoff14
+       (runs table), and the hold stage (row I42) reads port paths again,
+       one corner at a time. A
+       change moves the ECO stage's results and waits for a layout that
+       can take it.
+     - trial modehold1 (row I42); run signoff14's func hold at FF
+       (+7.1 ps in the ECO stage and in sign-off)

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/scripts/session.tcl
-open_stage $build_dir/5_4_pin.odb
+open_stage $build_dir/5_5_hold.odb
 
 set report_dir $build_dir/reports
 

@@ -298,8 +298,12 @@ at FF, 27 ps on the leaves that the moves change, with the changed nets routed a
 for setup, slew and hold), `pin` (a clock buffer at each register clock
 pin still over 55 ps of slew at TT that the clock step found no leaf for,
 selected on the extracted wires in one session and put in from a second
-that does not extract, with its two nets routed again),
-`finish` and `gds` (the
+that does not extract, with its two nets routed again), `hold` (delay
+cells at each hold endpoint under 7 ps in either mode at SS, TT or FF,
+read with each mode's own constraints and one corner's libraries at a
+time as the sign-off run reads them, chosen in sessions that extract or
+read the extraction and put in from one that does not, with the changed
+nets routed again), `finish` and `gds` (the
 streamed layout with the database's own wire rectangles added), each writing a
 database under `build/dpd/`. A stage is rerun when the content of its inputs
 changes. `NUM_CORES` (default 4) pins the OpenROAD thread count and
