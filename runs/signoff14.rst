@@ -138,7 +138,7 @@ Wire                                        665,633 um          662,454 um
 Power, workload at the func clocks, TT      103.9 mW            104.1 mW
 IR drop, VDD                                1.08%               1.08%
 Clock-pin slew, TT (limit 60 ps)            41.5 ps             36.6 ps
-clk_core port skew (limit 44.4 ps)          32.0 ps             13.1 ps
+Port skew, largest of all clocks and modes  32.0 ps             13.1 ps
 Control mutants                             85% (17 of 20)      70%
 Lines, branches                             99.73%, 99.54%      99.7%, 99.5%
 Bench simulation                            40.0 s              not read
