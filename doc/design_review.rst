@@ -904,7 +904,8 @@ I30.
        with SS and FF loaded together and -17.2 ps with FF alone (scan_en
        counted from 160.0 ps), on the database that sign-off read at
        -3.2 ps; with the parasitics first and FF alone it read -3.16 ps.
-     - trial modehold1 on signoff14's pin-stage database
+     - trial modehold1 on signoff14's pin-stage database; run signoff16:
+       nine cells at SE pins, shift hold at FF +6.7 ps in sign-off
    * - I43
      - The ECO stage's sessions (eco_clock_apply.tcl, eco.tcl,
        eco_apply.tcl) load SS and FF together and read the constraints

@@ -145,11 +145,27 @@ run's 6_final.odb):
 
    Run signoff16, final database, by clock region.
 
-5 Open
+5 Record, views and release run
+===============================
+
+``signoff run signoff/dpd.toml --record --out build/signoff/record16`` on
+this build (run record16, 18:36 to 18:56) ended ``SIGNOFF PASS dpd: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+and wrote runs/signoff.csv with this build's figures (commit 728a0a3).
+``make views NUM_CORES=4`` (run views16, 18:36 to 19:02, runs/views16.rst)
+wrote the hand-off views and read each back: every item passed, and
+OpenSTA's slacks on the views equalled the sign-off run's in both modes at
+SS, TT and FF. The clone was then moved to commit 728a0a3, which changes
+only records and runs/signoff.csv, and ``signoff run signoff/dpd.toml
+--release --out build/signoff/release16`` (run release16, 18:58 to 19:19)
+ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6 Open
 ======
 
-* The hand-off views and the release run on this build (sections to
-  follow in this record when they have run).
 * Review rows I38 (the clock estimate before routing), I40 (hold repair
   at global routing that may break setup) and I43 (ECO stage sessions
   that load SS and FF together and read constraints before parasitics),
