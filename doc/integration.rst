@@ -14,23 +14,15 @@ module ``dpd``. The chip carries four instances, one for each cross-polarized
 antenna pair. The function is given in the Lauenburg-DPD Block Specification
 and the ports and registers in the Lauenburg-DPD Interface Specification.
 
-The die is 273.294 um by 185.760 um. The core, 268.974 um by 181.440 um, is
-inset by 2.16 um on every side, so it spans x = 2.160 to 271.134 um and
-y = 2.160 to 183.600 um, in the block's own frame (R0, origin at the
-lower-left corner of the die). The final database of run signoff10
-(release 1.3) holds 135,866 placed cells and the ten macros at 56.39%
-utilization (signoff9, release 1.2: 135,750 and 56.37%; signoff5: 135,328
-and 56.31%).
-
-These notes describe release 1.3. The flow at the head of the repository
-builds a smaller block, which is not signed off yet (run signoff11): a die
-of 258.282 um by 174.960 um, the capture macros at the north-west corner
-under the north edge, and each TX window split at its middle, branch A
-above branch B (tx_in_a at y = 55.160 to 72.160 um, tx_in_b at 38.160 to
-55.160 um, tx_out_a at 26.160 to 46.160 um and tx_out_b at 6.160 to
-26.160 um). Its ORx window is x = 6.160 to 42.160 um on the south edge,
-and the other south pins lie at x = 44.160 to 254.122 um. The ports, the
-pin edges, the clocks and the port budgets are unchanged.
+The die is 258.282 um by 174.960 um. The core, 253.962 um by 170.640 um, is
+inset by 2.16 um on every side, so it spans x = 2.160 to 256.122 um and
+y = 2.160 to 172.800 um, in the block's own frame (R0, origin at the
+lower-left corner of the die). Every position in these notes is in this
+frame unless it says otherwise. The final database of run signoff16
+(release 1.4) holds 132,374 placed cells and the ten macros at 57.30%
+utilization (55.68% at the floorplan). Release 1.3 (run signoff10) had a
+die of 273.294 um by 185.760 um, 11% more area, with 135,866 placed cells
+at 56.39%.
 
 Signal routing uses M2 to M7, and the signal pins are on M4 on the west and
 east edges and on M5 on the north and south edges. The power grid has rails
@@ -38,58 +30,76 @@ on M1 and M2 and straps on M5 to M9, with the supply pins on M9. The LEF
 abstract blocks every occupied layer over the whole outline, so chip routing
 cannot cross the block on M1 to M9.
 
-The block contains the ten SRAM macros listed in the following table. Their
-supply pins are on M4, where M5 straps of their own reach them. The macro abstracts
-carry no layout, so the GDS of run signoff5 holds the ten macro cells empty,
-and the macro layouts must be merged where the chip's GDS is assembled.
+The block contains the ten SRAM macros listed in the following table, with
+their places in the final database of run signoff16. The covariance macros
+stand in two facing pairs under the north edge, the TX reference pair in
+the north-west corner under the north edge with the ORx pair under it, and
+the vector macros in the north-east corner, flush with the east edge
+(Lauenburg-DPD Block Specification, section 6.2). Their supply pins are on
+M4, where M5 straps of their own reach them. The macro abstracts carry no
+layout, so the GDS of run signoff16 holds the four macro masters without
+layout (readback of run views16), and the macro layouts must be merged
+where the chip's GDS is assembled.
 
-======================================  ==================  ============  ======================
-Instances                               Master              Size (um)     Place
-======================================  ==================  ============  ======================
-u_cov_a0, u_cov_a1, u_cov_b0, u_cov_b1  fakeram_256x128     16.72 x 84.0  north edge, two pairs
-u_vec_0, u_vec_1                        fakeregfile_64x64   8.36 x 28.0   north-east corner
-u_orx_a, u_orx_b                        fakeregfile_128x64  8.36 x 33.6   south-west corner
-u_txref_a, u_txref_b                    fakeram7_128x64     16.72 x 21.6  south, east of u_orx_b
-======================================  ==================  ============  ======================
+=========  ==================  ============  ======  ==================
+Instance   Master              Size (um)     Orient  Lower left (um)
+=========  ==================  ============  ======  ==================
+u_cov_a0   fakeram_256x128     16.72 x 84.0  MY      68.688, 88.800
+u_cov_a1   fakeram_256x128     16.72 x 84.0  R0      105.408, 88.800
+u_cov_b0   fakeram_256x128     16.72 x 84.0  MY      136.134, 88.800
+u_cov_b1   fakeram_256x128     16.72 x 84.0  R0      172.854, 88.800
+u_txref_a  fakeram7_128x64     16.72 x 21.6  MY      2.160, 151.200
+u_txref_b  fakeram7_128x64     16.72 x 21.6  R0      32.886, 151.200
+u_orx_a    fakeregfile_128x64  8.36 x 33.6   MY      2.160, 117.600
+u_orx_b    fakeregfile_128x64  8.36 x 33.6   R0      32.886, 117.600
+u_vec_0    fakeregfile_64x64   8.36 x 28.0   R0      247.762, 144.768
+u_vec_1    fakeregfile_64x64   8.36 x 28.0   R0      247.762, 116.736
+=========  ==================  ============  ======  ==================
 
-.. figure:: ../runs/layout_regions.png
+.. figure:: ../runs/layout_signoff16.png
    :width: 100%
 
    Final layout by clock region, with the clk_core trunk, the regional gates
-   and the macros (run signoff10, release 1.3, drawn by
-   scripts/layout_regions.py; the tables of these notes give earlier runs'
-   figures where they say so).
+   and the macros (run signoff16, release 1.4, drawn by
+   scripts/layout_regions.py).
 
 2 Pins
 ======
 
 The floorplan stage places the pins inside the windows listed in the
-following table. The ORx window is the channel between u_orx_a and u_orx_b
-that their write pins face, and the south-east window runs from 2 um east of
-u_txref_b to 2 um short of the core's east edge.
+following table. Each TX window is split at its middle, branch A taking the
+upper half. The ORx window is the west end of the south edge, and the
+south-east window runs from 2 um east of the ORx window to 2 um short of
+the core's east edge.
 
 ==========================================  ===  =====  =====  ======================  ========
 Ports                                       Dir  Side   Layer  Window (um)             Clock
 ==========================================  ===  =====  =====  ======================  ========
-tx_in_a_*, tx_in_b_*                        in   west   M4     y = 38.160 to 72.160    clk_core
-tx_out_a_*, tx_out_b_*                      out  east   M4     y = 6.160 to 46.160     clk_core
-clk_core                                    in   north  M5     x = 135.647 to 137.647  -
-clk_orx                                     in   south  M5     x = 11.520 to 23.570    -
-orx_data, orx_valid, orx_branch             in   south  M5     x = 11.520 to 23.570    clk_orx
-pclk                                        in   south  M5     x = 82.386 to 269.134   -
-apb_* inputs                                in   south  M5     x = 82.386 to 269.134   pclk
-apb_* outputs, irq                          out  south  M5     x = 82.386 to 269.134   pclk
-rst_core_n, rst_orx_n, presetn, frame_trig  in   south  M5     x = 82.386 to 269.134   async
-scan_mode                                   in   south  M5     x = 82.386 to 269.134   static
-scan_en                                     in   south  M5     x = 82.386 to 269.134   clk_core
-scan_in[9:0]                                in   south  M5     x = 82.386 to 269.134   by chain
-scan_out[9:0]                               out  south  M5     x = 82.386 to 269.134   by chain
+tx_in_a_*                                   in   west   M4     y = 55.160 to 72.160    clk_core
+tx_in_b_*                                   in   west   M4     y = 38.160 to 55.160    clk_core
+tx_out_a_*                                  out  east   M4     y = 26.160 to 46.160    clk_core
+tx_out_b_*                                  out  east   M4     y = 6.160 to 26.160     clk_core
+clk_core                                    in   north  M5     x = 128.141 to 130.141  -
+clk_orx                                     in   south  M5     x = 6.160 to 42.160     -
+orx_data, orx_valid, orx_branch             in   south  M5     x = 6.160 to 42.160     clk_orx
+pclk                                        in   south  M5     x = 44.160 to 254.122   -
+apb_* inputs                                in   south  M5     x = 44.160 to 254.122   pclk
+apb_* outputs, irq                          out  south  M5     x = 44.160 to 254.122   pclk
+rst_core_n, rst_orx_n, presetn, frame_trig  in   south  M5     x = 44.160 to 254.122   async
+scan_mode                                   in   south  M5     x = 44.160 to 254.122   static
+scan_en                                     in   south  M5     x = 44.160 to 254.122   clk_core
+scan_in[9:0]                                in   south  M5     x = 44.160 to 254.122   by chain
+scan_out[9:0]                               out  south  M5     x = 44.160 to 254.122   by chain
 ==========================================  ===  =====  =====  ======================  ========
 
-Each scan port takes the clock of its chain (section 5). In run route1 the
-tx_in pins took y = 56.5 to 72.1 um, the tx_out pins y = 30.3 to 45.9 um and
-the south-east group x = 82.4 to 153.2 um. The LEF abstract of the final run
-gives the position of every pin.
+Each scan port takes the clock of its chain (section 5). In the LEF
+abstract of run views16 (run signoff16's final database) the pin centres
+lie at y = 64.428 to 72.108 um for tx_in_a, 47.388 to 55.068 um for
+tx_in_b, 38.268 to 45.948 um for tx_out_a and 18.348 to 26.028 um for
+tx_out_b, at x = 129.228 um for clk_core, 10.668 um for clk_orx and
+34.188 to 42.108 um for the other ORx pins, and at x = 44.268 to
+140.028 um for the south-east group. The abstract gives the position of
+every pin.
 
 3 Clocks and port budgets
 =========================
@@ -107,7 +117,7 @@ Clock     Entry               First load            Func        Shift    Setup  
                                                     period      period   uncertainty  uncertainty
 ========  ==================  ====================  ==========  =======  ===========  ===========
 clk_core  north, centre       trunk buffer          0.88888 ns  10 ns    25 ps        8 ps
-clk_orx   south, ORx channel  own tree, south-west  4.069 ns    10 ns    120 ps       8 ps
+clk_orx   south, ORx window   own tree              4.069 ns    10 ns    120 ps       8 ps
 pclk      south-east window   own tree              10 ns       10 ns    300 ps       8 ps
 ========  ==================  ====================  ==========  =======  ===========  ===========
 
@@ -115,8 +125,10 @@ clk_core drives one load, the trunk buffer ``clk_trunk_buffer``
 (BUFx16f_ASAP7_75t_SL) 3 um inside the pin. The trunk runs south down the gap
 between the covariance pairs to a junction, from which matched branches feed
 the five regional gates and the ungated CTRL region (Lauenburg-DPD Block
-Specification, section 5). The whole clk_core tree is SLVT, with
-ICGx2_ASAP7_75t_SL gates, while clk_orx and pclk have LVT trees. The specification limits the insertion of
+Specification, section 5). In run signoff16 the trunk buffer stands at
+(129.2, 172.0) um and the junction buffer at (128.6, 82.3) um. The whole
+clk_core tree is SLVT, with ICGx2_ASAP7_75t_SL gates, while clk_orx and pclk
+have LVT trees. The specification limits the insertion of
 clk_core and clk_orx to 350 ps and their skew to 80 ps, at SS.
 The chip's clock tree must balance the block's insertion against the other
 sinks of clk_core, and the clock region table (section 8) gives the measured
@@ -132,21 +144,21 @@ given relative to the register that the sign-off command's
 ``at_mean_arrival`` returns, the one whose clock arrival is nearest the mean.
 An input budget of 400 ps means that the data reaches the pin at most 400 ps
 after the clock edge reaches the block's registers on average, and a minimum
-of 0 that it changes no earlier than that edge. In run signoff10
-(release 1.3) the mean arrival at SS was 277.3 ps for clk_core, 187.5 ps
-for clk_orx and 91.3 ps for pclk, and the clk_core port registers lay
-within 9.7 ps of it. In run signoff9 (and signoff8) the mean arrival at SS
-was 277.4 ps for clk_core, 187.6 ps for clk_orx and 91.3 ps for pclk, and
-the clk_core port registers lay within 9.7 ps of it (9.8 ps in signoff8). In run
-signoff5 it was 311.1 ps for clk_core, 186.5 ps for clk_orx and 83.8 ps
-for pclk (signoff2: 312.1, 186.6 and 83.7 ps; signoff1: 311.9, 185.0 and
-83.7 ps; route1: 406.5, 166.1 and 82.0 ps). The specification places the
-TX port registers within 30 ps of the mean, and the sign-off clock check
-bars 44.4 ps. In run signoff5 the clk_core port registers lie within
-17.3 ps of the mean at SS (u_capture.rd_orx[5]_reg) and the clk_orx ones
-within 40.0 ps, against the check's 203.5 ps for that clock (signoff2: the
-farthest port register at 41.2 ps; route1 missed the check on 2 of 147,
-the worst at 56.0 ps).
+of 0 that it changes no earlier than that edge. In run signoff16
+(release 1.4) the mean arrival was 278.9 ps for clk_core, 211.0 ps for
+clk_orx and 105.2 ps for pclk at SS, 219.4, 154.9 and 77.7 ps at TT, and
+187.9, 123.5 and 63.0 ps at FF. In release 1.3 (run signoff10) it was
+277.3, 187.5 and 91.3 ps at SS, so a top that took release 1.3's figures
+must take these instead.
+
+The specification places the TX port registers within 30 ps of the mean,
+and the sign-off clock check bars 44.4 ps. In run signoff16 the 140
+clk_core port registers of func lie within 14.9 ps of the mean at SS,
+15.2 ps at TT and 15.0 ps at FF, the farthest at
+u_cov.u_terms.unit[0].u_mult_im.sum[8]_reg, and the 34 clk_orx ones within
+5.7 ps at SS, against the check's 203.5 ps for that clock. In shift the
+check's limit is 500 ps, and the largest figure over every clock is 32.0 ps,
+of clk_orx at SS.
 
 The budgets by mode are listed in the following table as maximum and
 minimum delay outside the block.
@@ -210,29 +222,32 @@ synchronizers follow the reset pins (section 5).
 ======
 
 The block has ten scan chains, and no chain mixes clocks. The chains are
-listed in the following table with the lengths of run route1.
+listed in the following table with the lengths of run signoff16.
 
-=======  ===========================  ========  ======================
-Chain    Scan ports                   Clock     Flip-flops (route1)
-=======  ===========================  ========  ======================
-0 to 7   scan_in[7:0], scan_out[7:0]  clk_core  2,054 to 2,057 each
-8        scan_in[8], scan_out[8]      clk_orx   152
+=======  ===========================  ========  ========================
+Chain    Scan ports                   Clock     Flip-flops (signoff16)
+=======  ===========================  ========  ========================
+0        scan_in[0], scan_out[0]      clk_core  2,067
+1 to 7   scan_in[7:1], scan_out[7:1]  clk_core  2,065 each
+8        scan_in[8], scan_out[8]      clk_orx   156
 9        scan_in[9], scan_out[9]      pclk      86
-=======  ===========================  ========  ======================
+=======  ===========================  ========  ========================
 
 The clk_core flip-flops are ordered by clock region (CAP, CTRL, ACT_B, ACT_A,
 SOLVE, COV) and, within a region, by location in a serpentine through bands
 4.32 um high from south to north. The list is then cut into eight chains of
-equal count. The clk_orx and pclk chains run north through the west half of
-their flip-flops and back south through the east half. The present stitching
-cuts the same flip-flops into eight equal shares as in run route1, so it
-keeps these counts, and the chain report of the final run gives each chain's
-order. The first stage of a synchronizer stands right ahead of its second
-stage and never at a chain's end. The reset synchronizers have no scan
-version and are on no chain.
+equal count, the first taking the remainder (16,522 flip-flops in run
+signoff16). The clk_orx and pclk chains run north through the west half of
+their flip-flops and back south through the east half. The chain report of
+the final run gives each chain's order. The first stage of a synchronizer
+stands right ahead of its second stage and never at a chain's end. The
+reset synchronizers have no scan version and are on no chain.
 
 The library scan flip-flop (SDFH) has a QN output only, so every stage
-inverts, and a chain of odd length returns its data inverted.
+inverts, and a chain of odd length returns its data inverted: the eight
+clk_core chains return it inverted and the clk_orx and pclk chains true.
+The own scan shift check of run signoff16 shifted through all ten chains
+at 10 ns and found each length and parity as listed.
 
 A tester holds scan_mode at 1, which makes every reset synchronizer follow
 its reset pin, clocks clk_core, clk_orx and pclk in phase at 10 ns (100 MHz),
@@ -246,10 +261,11 @@ scan_mode and scan_en must be held at 0.
 =======
 
 VDD and VSS are on M9 as straps 1.6 um wide at a pitch of 10.8 um, running
-north-south over the height of the core. In run route1 each net had 25
-straps from y = 2.151 to 183.609 um, those of VSS centred at
-x = 4.16 + 10.8 n um and those of VDD at x = 6.56 + 10.8 n um (n = 0 to 24),
-0.8 um apart. The layers of the grid are listed in the following table.
+north-south over the height of the core. In the LEF abstract of run views16
+(run signoff16) each net has 24 straps from y = 2.151 to 172.809 um, those
+of VSS centred at x = 4.16 + 10.8 n um and those of VDD at
+x = 6.56 + 10.8 n um (n = 0 to 23), 0.8 um apart. The layers of the grid are
+listed in the following table.
 
 ======  ==========  ==========  ==================================================
 Layer   Width (um)  Pitch (um)  Use
@@ -264,32 +280,28 @@ M8      1.6         10.8        straps
 M9      1.6         10.8        straps and supply pins
 ======  ==========  ==========  ==================================================
 
-The M6 and M7 straps are new since run route1, whose via stacks from M5 to
-M8 missed the DRC deck's M6 width and V7 enclosure rules. The macros' own M5
-straps, joined to the core grid's M6 straps, are new since run signoff1,
-where the core grid's 5.4 um pitch crossed each 8.36 um wide register file
-with one or two straps a rail.
+Each layer from M5 up joins the next through its own straps, since a via
+stack from M5 to M8 would need landings on M6 and M7 wider than the rules
+allow (Lauenburg-DPD Block Specification, section 6.5). Each macro has M5
+straps of its own over its M4 supply pins, joined to the core grid's M6
+straps.
 
-The sign-off power check of run signoff10 reported 108.1 mW for the block
-(108.147 mW; signoff9 108.145 mW, signoff8 108.14 mW), with 52.2 mW in the macros, 15.5 mW in
-the clock network (SLVT tree) and 1.6 mW of leakage. The sign-off power check of run signoff5 reported 105.9 mW for the block
-(the workload at the func clocks, clk_core 0.888 ns, clk_orx 4.07 ns and
-pclk 10 ns, corner TT, 100% of 491,403 pins annotated from the simulation
-activity). Of these the check counts 52.2 mW in the macros, 13.2 mW in the
-clock network and 1.5 mW of leakage. The activity comes from a run without
-cell delays, so glitch power is left out. Run signoff2 reported the same
-105.9 mW. Run route1 reported
-114.6 mW with a workload that clocked clk_orx at 3.552 ns.
+The sign-off power check of run signoff16 reported 103.9 mW for the block
+(103.86 mW; the workload at the func clocks, clk_core 0.888 ns, clk_orx
+4.07 ns and pclk 10 ns, corner TT, 100% of 479,604 pins annotated from the
+simulation activity). Of these the check counts 52.2 mW in the macros,
+15.7 mW in the clock network (SLVT tree) and 1.5 mW of leakage. The
+activity comes from a run without cell delays, so glitch power is left out,
+and the macros' power is only the specification's figures below, so the
+power and the IR drop are estimates. Release 1.3 (run signoff10) reported
+108.1 mW.
 
-The static IR drop of run signoff10 (release 1.3) was 1.60% on VDD (11.2 mV
-at u_vec_1.u_rf) and 1.53% on VSS (10.7 mV at u_vec_1.u_rf). That of runs
-signoff9 and signoff8, with the M1-M2 rail vias 288 nm
-apart, was 1.63% on VDD (11.4 mV at clk_cov_level3_buffer6) and 1.53% on
-VSS (10.7 mV at u_vec_1.u_rf). The static IR drop of run signoff5 was 1.60% on VDD (11.2 mV) and 1.53% on
-VSS (10.7 mV), the same as signoff2's, worst at u_vec_1.u_rf in the east, with ideal supplies on the 25 M9
-pin shapes of each rail. This meets the specification's 2%. Run signoff1,
-whose register files were crossed by one or two core M5 straps a rail, had
-3.16% on VDD (22.1 mV) and 2.92% on VSS at u_vec_0.u_rf.
+The static IR drop of run signoff16 (release 1.4) is 1.08% on VDD (7.57 mV
+at u_txref_a.u_ram, in the north-west corner) and 0.86% on VSS (6.03 mV at
+clk_cov_level2_buffer46, at (156.4, 115.6) um), with ideal supplies on the
+24 M9 pin shapes of each rail. This meets the specification's 2%. Release
+1.3 (run signoff10) had 1.60% on VDD and 1.53% on VSS, both at
+u_vec_1.u_rf.
 
 The specification limits the block's static IR drop to 2% of the supply on
 each rail. The figure is that of the sign-off IR check. It covers the
@@ -312,7 +324,7 @@ The block's figure does not cover the chip's grid, the package, dynamic drop
 or current density. The drops of the chip grid and of the block grid add, so
 the chip's grid must hold its own drop at the M9 pins of every instance
 within what the chip allots to the supply, less the block's share: 2% by
-the specification, 1.60% as run signoff5 measured it. The four
+the specification, 1.08% on VDD as run signoff16 measured it. The four
 instances draw from the chip grid at the same time, and the chip's IR
 analysis must take the power of the final run for each of them.
 
@@ -351,25 +363,25 @@ the corners differ in the cell libraries only. The SRAM layouts are not in
 the GDS and must be merged at chip level. Each timing model is written in
 a session with only its corner's libraries loaded, and from constraints
 without set_driving_cell, so that no model takes another corner's delays
-or the clock port's driver into its arcs. The views of release 1.3 are
-those of run signoff10 (run views10, runs/signoff10.rst, section 5). They
-read back with OpenSTA's worst setup and hold slack equal to the sign-off
-run's to 0.01 ps in both modes at SS, TT and FF (hold +6.52 ps at FF).
-The views of release 1.2 are
-those of run signoff9 (run views9, runs/signoff9.rst, section 5).
-They read back with OpenSTA's worst setup and hold slack equal to the
-sign-off run's to 0.01 ps in both modes at SS, TT and FF (hold +2.83 ps
-at FF).
-The views of run signoff8 (run
-views8, runs/signoff8.rst, section 8) read back with OpenSTA's worst setup
-and hold slack equal to the sign-off run's to 0.01 ps in both modes at SS,
-TT and FF, the hold slack of -1.79 ps at FF included, which the block's
-sign-off does not accept. The views of run signoff5 and
-their readback are described in run views5 (runs/views5.rst): OpenSTA on
-the netlist, SPEF and SDC gave the sign-off run's worst setup and hold
-slack in both modes at SS, TT and FF to 0.01 ps, the hold slack of
-+5.94 ps at FF included. Those of run signoff2 are in run views3 and those
-of signoff1 in run views2.
+or the clock port's driver into its arcs. The three SPEF files of run
+views16 are byte for byte the same.
+
+The views of release 1.4 are those of run signoff16, written and read back
+by run views16 (``make views`` in the clone of run signoff16). Its readback
+read the GDS in KLayout (one top cell dpd, 199 cells, 42 layers, extent
+258.282 by 174.960 um within the abstract's outline, the four SRAM masters
+without layout), the LEF abstract in OpenROAD (277 signal pins, none off the
+edge: 144 south and 1 north on M5, 66 west and 66 east on M4; VDD and VSS
+with 24 shapes each on M9), dpd_pg.v in OpenROAD (294,159 instances,
+131,957 of them core cells and 10 macros, every supply pin on VDD or VSS),
+the six timing models in OpenROAD (423 arcs in func and 449 in shift, no
+pin missing or extra against the abstract), and dpd.v (132,384 instances)
+with each SPEF and SDC in OpenSTA, whose worst setup and hold slack equal
+the sign-off run's to 0.01 ps in both modes at SS, TT and FF (hold at FF
++7.11 ps in func and +6.66 ps in shift). The readback printed 44 pass
+lines and no failure. Each SPEF leaves 146 drivers unannotated, none of
+them with loads. The views of release 1.3 are those of run signoff10 (run
+views10).
 
 8 Clock regions
 ===============
@@ -378,50 +390,58 @@ The clock region table gives the gate location, gate arrival, insertion and
 skew of each regional gate, of CTRL and of clk_orx, with the columns of the
 Lauenburg-DPD Block Specification, section 5.5. It comes from
 scripts/clock_table.tcl on the final database, with the parasitics that the
-ECO stage extracts from the routed wires by the platform's rules (the same
-rules as the sign-off run's, which gave the same worst slack on run
-route1). The table of the final run follows.
+ECO stage extracts from the routed wires by the platform's rules, the same
+rules as the sign-off run's. Those parasitics do not hold the nets that the
+pin stage and the hold stage change after the ECO stage (in run signoff16 a
+buffer at u_ctrl.cov_apb_rd_en_reg/CLK and nine delay cells on scan_en's
+net), so the table does not time them; the sign-off clock check extracts
+the final database itself and passed (section 9).
 
-The table of run signoff10 (release 1.3, make signoff at commit 6ddd969
-from a fresh clone, runs/signoff10.rst) is given below, at SS with a 5%
-late derate, in ps. The macro column counts the clk_core macro clock pins
-in the region.
+The table of run signoff16 (release 1.4, make signoff at commit 9074ae3
+from a fresh clone) is given below, at SS with a 5% late derate, in ps.
+Gate locations are in um from the core's lower-left corner (add 2.16 um to
+each for the block's frame). The macro column counts the clk_core macro
+clock pins in the region.
 
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 Region    Gate        Gate at (um)    Gate   Earliest  Latest  Skew  Flops  Macros  Share
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
-ACT_A     u_cg_act_a  138.89, 89.91   83.9   289.1     313.5   24.4  2,073  0       12.6%
-ACT_B     u_cg_act_b  135.86, 89.91   83.7   285.0     306.8   21.8  2,073  0       12.6%
-COV       u_cg_cov    129.17, 89.91   83.8   283.8     324.7   40.9  9,096  4       55.2%
-SOLVE     u_cg_solve  142.13, 89.91   84.1   292.0     317.5   25.4  1,932  4       11.7%
-CAP       u_cg_cap    125.93, 90.18   83.9   283.4     308.0   24.5  410    4       2.5%
-CTRL      -           -               -      284.3     311.4   27.1  897    0       5.4%
-clk_orx   -           -               -      177.2     229.8   52.6  156    2       -
+ACT_A     u_cg_act_a  131.44, 78.57   82.8   282.0     297.2   15.3  2,073  0       12.5%
+ACT_B     u_cg_act_b  128.20, 79.38   82.5   282.7     304.7   22.0  2,073  0       12.5%
+COV       u_cg_cov    121.99, 79.11   82.8   281.0     327.8   46.8  9,140  4       55.3%
+SOLVE     u_cg_solve  134.68, 79.11   83.0   280.9     298.4   17.5  1,932  4       11.7%
+CAP       u_cg_cap    118.26, 78.84   82.9   284.5     300.5   16.0  410    4       2.5%
+CTRL      -           -               -      281.8     308.6   26.8  900    0       5.4%
+clk_orx   -           -               -      212.7     259.6   47.0  160    2       -
 ========  ==========  ==============  =====  ========  ======  ====  =====  ======  =====
 
-Over all clk_core sinks the skew is 41.2 ps, within the limit of 80 ps, and
-the insertion reaches 324.7 ps at a COV leaf, within the limit of 350 ps
-(signoff9, release 1.2: 324.7 ps and 42.2 ps, with CTRL's earliest sink
-at 282.5 ps; signoff5: 361.7 ps at a SOLVE leaf and 57.0 ps). The five
-regional gates are clocked within 0.4 ps of each other (83.7 to 84.1 ps).
-The whole clk_core tree is SLVT, and tree edges over 100 um carry a
-repeater. A top that balances its own tree to this block should take the
-clk_core latency from the block's timing views. clk_orx meets both limits
-(229.8 ps and 52.6 ps). Every register clock pin meets the clock-pin slew
-limit of 60 ps at TT, the worst at 54.0 ps (sign-off clock check of run
-signoff10).
+Over all 16,540 clk_core sinks the skew is 46.9 ps, within the limit of
+80 ps, and the insertion reaches 327.8 ps at a COV leaf
+(u_basis_regen.u_poly_a.s5_radicand_n[16]_reg), within the limit of 350 ps
+(release 1.3, run signoff10: 324.7 ps and 41.2 ps). The five regional gates
+are clocked within 0.5 ps of each other (82.5 to 83.0 ps). Tree edges over
+100 um carry a repeater. A top that balances its own tree to this block
+should take the clk_core latency from the block's timing views. clk_orx
+meets both limits (259.6 ps, and 47.0 ps over its 162 sinks). Every
+register clock pin meets the clock-pin slew limit of 60 ps at TT, the
+worst at 41.5 ps (u_cov.rd_word_im[41]_reg/CLK; sign-off clock check of
+run signoff16, 0 of 16,778 pins over).
 
-Hold at FF is +6.5 ps in the sign-off timing of run signoff10 (+13.2 ps
-at TT, +19.2 ps at SS), on u_solver.vec1_raddr[1]_reg/QN to
-u_vec_1.u_rf/raddr_in[1], in func and shift. The notes of the sign-off
-command's help on closing report that a block's hold read 4 to 6 ps worse
-in flat timing at a top than in the block alone; the block's 6.5 ps
-covers that, but only by 0.5 ps, and the chip's flat timing has not been
-run (section 9). In release 1.2 (run signoff9) it was +2.8 ps on the scan
-shift path u_cov.u_lane0.u_mult_rr.carry[23]_reg/QN to carry[24]_reg/SI,
-whose launch leaf the ECO stage's clock moves had changed; the flow of
-release 1.3 gives such paths a hold target 20 ps higher. In run signoff8
-it was -1.8 ps, and in run signoff5 +5.9 ps.
+In the sign-off timing of run signoff16 the worst hold is +6.7 ps in shift
+at FF (+8.8 ps at TT, +11.2 ps at SS), from scan_en to
+u_act_b.lane[0].u_lane.w_re_carry[8]_reg/SE, and +7.1 ps in func at FF
+(+16.9 ps at TT, +26.7 ps at SS), on
+u_basis_regen.u_poly_a.s9_p1[16]_reg/QN to u_basis_regen.u_poly_a.p1[16]_reg/D.
+The shift paths from scan_en are timed with its minimum of 0 ns
+(section 3.2), and the flow's hold stage put nine BUFx2 delay cells at SE
+pins of u_act_b.lane[1].u_lane on scan_en's net in this run. The worst
+setup is +2.3 ps in func at SS, on u_ctrl.apb_bank_slot[1]_reg/QN to
+u_ctrl.apb_ack_rdata[21]_reg/D, and +128.9 ps in shift at SS. The notes of
+the sign-off command's help on closing report that a block's hold read 4 to
+6 ps worse in flat timing at a top than in the block alone; the block's
+6.7 ps covers that, but only by 0.7 ps, and the chip's flat timing has not
+been run (section 9). In release 1.3 (run signoff10) hold at FF was
++6.5 ps.
 
 9 Checks run and not run
 ========================
@@ -432,66 +452,36 @@ following table.
 ======================================  =========  ================================================
 Check                                   Run        Result
 ======================================  =========  ================================================
-Whole sign-off run, release 1.3         signoff10  SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
+Whole sign-off run, release 1.4         signoff16  SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
                                                    slack, clocks, electrical, power, equiv,
                                                    gatesim, record among them); frozen,
                                                    antenna, rebuilt, levels and faults not
                                                    applicable. Every stage built in one
                                                    make signoff from a fresh clone.
-Release run of the sign-off command     release10  SIGNOFF PASS: 29 passed, as above.
-Own checks                              signoff10  All seven passed: clock table (clk_core
-                                                   324.7 ps, 41.2 ps), SLVT share, utilization,
-                                                   gated share, scan shift and the X check on
-                                                   the RTL and the final netlist.
-Hand-off views and their readback       views10    written from run signoff10 and read back;
-                                                   slack equal to sign-off's (release 1.3)
-Whole sign-off run, release 1.2         signoff9   SIGNOFF PASS: 29 passed (rtl, lvs, drc, ir,
-                                                   slack, clocks, electrical, power, equiv,
-                                                   gatesim, record among them); frozen,
-                                                   antenna, rebuilt, levels and faults not
-                                                   applicable.
-Release run of the sign-off command     release9   SIGNOFF PASS: 29 passed, as above.
-Own checks                              signoff9   All seven passed: clock table (clk_core
-                                                   324.7 ps, 42.2 ps), SLVT share, utilization,
-                                                   gated share, scan shift and the X check on
-                                                   the RTL and the final netlist.
-Hand-off views and their readback       views9     written from run signoff9 and read back;
-                                                   slack equal to sign-off's (release 1.2)
-Whole sign-off run                      signoff8   SIGNOFF FAIL. 27 checks passed, rtl, lvs,
-                                                   drc, ir, clocks, electrical, power, equiv
-                                                   and gatesim among them; slack failed on
-                                                   hold at FF (-1.8 ps, one endpoint) and
-                                                   record on power and excepted endpoints.
-Release run of the sign-off command     release8   SIGNOFF FAIL: 27 passed; failed slack and
-                                                   record, as above.
-Own checks                              signoff8   All seven passed: clock table (clk_core
-                                                   324.7 ps, 41.3 ps), SLVT share, utilization,
-                                                   gated share, scan shift and the X check on
-                                                   the RTL and the final netlist.
-Grid, routing, drc, ir, sparse vias     vias1      passed on signoff7's routed database
-Whole sign-off run                      signoff5   SIGNOFF OPEN. 27 checks passed, lvs, drc,
-                                                   ir, slack, clocks, electrical, power,
-                                                   equiv, gatesim and crossings among them;
-                                                   rtl open on its 'tool:' pending row
-                                                   (501 of 17,127 registers).
-Release run of the sign-off command     release5   SIGNOFF FAIL: 27 passed, failed only rtl,
-                                                   whose open row a release does not allow.
-Own checks                              signoff5   Clock table missed the clk_core insertion
-                                                   (361.7 ps); skew (57.0 ps) and clk_orx passed.
-                                                   SLVT share, utilization, gated share, scan
-                                                   shift, bank registers and the X check on the
-                                                   RTL and the final netlist passed.
-Whole sign-off run                      signoff2   SIGNOFF FAIL (clock-pin slew 64.5 ps at TT
-                                                   on 9 pins; rtl open)
-Whole sign-off run                      signoff1   SIGNOFF FAIL (hold -7.5 ps at FF, IR drop
-                                                   3.16%, clock-pin slew 70.1 ps, slew 342.0 ps)
-Whole sign-off run                      route1     SIGNOFF FAIL (setup -29.9 ps, hold -6.2 ps,
-                                                   electrical, clocks, sdc, drc)
-Hand-off views and their readback       views8     written from run signoff8 and read back;
-                                                   slack equal to sign-off's, hold -1.79 ps
-                                                   at FF included
-Hand-off views and their readback       views5     written from run signoff5 and read back;
-                                                   slack equal to sign-off's
+Release run of the sign-off command     release16  SIGNOFF PASS: 29 passed, as above, with the
+                                                   same figures but the bench's simulation
+                                                   time (14.8 s against 22.4 s).
+Own checks                              signoff16  All seven passed: clock table (clk_core
+                                                   327.8 ps, 46.9 ps, on the ECO stage's
+                                                   parasitics), SLVT share (4.49%),
+                                                   utilization (55.68% starting), gated share
+                                                   (94.55%), scan shift and the X check on the
+                                                   RTL and the final netlist.
+Hand-off views and their readback       views16    written from run signoff16 and read back;
+                                                   44 pass lines, none failed; slack equal to
+                                                   sign-off's
+DRC                                     signoff16  passed on 94 of the die's 468 windows; the
+                                                   60,999 markers in 17 rules that stock blocks
+                                                   break too are not judged
+LVS                                     signoff16  passed by tracing the GDS's metal and vias to
+                                                   the cells' pins; the kit has no LVS deck, so
+                                                   no device was extracted
+Equivalence (rtl and equiv checks)      signoff16  both passed, compared with scan_en = 0 only
+                                                   and scan_out not compared; in rtl 1 of
+                                                   52,160 compare points
+                                                   (u_solver.bank_rd_slot[3]) rests on 20,000
+                                                   random cycles, not on a proof
+Antenna                                 -          not run: the kit has no antenna rules
 Chip-level flat timing                  -          not run
 Chip-level IR drop                      -          not run
 Current density, dynamic drop           -          not run
@@ -499,34 +489,30 @@ SRAM timing beyond the typical views    -          not run (10% derate on the ty
 ATPG patterns and fault coverage        -          not run
 ======================================  =========  ================================================
 
-The figures of run signoff10 are in runs/signoff10.rst, those of run
-signoff9 in runs/signoff9.rst, those of run signoff8 in runs/signoff8.rst
-and those of run signoff5 in runs/signoff5.rst; each figure in these
-notes names its run. Release 1.3 is commit 6ddd969, and its sign-off run,
-signoff10, built every stage there in one ``make signoff`` from a fresh
-clone. Release 1.2 is commit 98f1943, and its sign-off run, signoff9, ran
-there on a database whose synthesis to detailed routing are run
-signoff8's stages (made at d3bff2d from inputs of the same content) and
-whose ECO, finish and GDS stages ran at be9ce3c. The one open item in
-signoff/pending is the placed cell count against the specification's
-50,000, which the sign-off command does not judge. Run vias1 passed the
-sign-off command's grid, routing, drc and ir checks with the sparse rail
-vias on signoff7's routed database (1.72% static drop on VDD, 1.61% on
-VSS).
+The figures of run signoff16 are in its record (sections 1 to 4) and its
+report, those of run views16 in its record and the readback. Release 1.4 is
+commit 728a0a3. Its sign-off run, signoff16, built every stage in one
+``make signoff`` from a fresh clone of commit 9074ae3, whose RTL and flow
+inputs commit 728a0a3 holds unchanged. The release run, release16
+(``signoff run signoff/dpd.toml --release`` at 728a0a3 on signoff16's
+build), ended SIGNOFF PASS, and its report gives the same hashes as the
+sign-off run's for all 38 of its inputs (the RTL, the bench, the two modes'
+constraints, the design file and the build's netlist, database and GDS).
+Release 1.3 is commit 6ddd969, signed off by run signoff10. The open item
+in signoff/pending is the placed cell count against the
+specification's 50,000 (132,374 in run signoff16), which the sign-off
+command does not judge. The record of run signoff16 lists rows I38, I40
+and I43 of the Lauenburg-DPD Design Review, section 2, as open, and three
+control mutants that survive, for the reasons that the Lauenburg-DPD
+Verification Plan gives in section 5.
 
-``make signoff`` at its default thread counts has run on a machine of 15
-cores and 47 GB of memory with 16 GB of swap, which is the machine it is
-known to need. The detailed
-router at 8 threads peaked at 32.3 GB in run signoff7, with the rail
-vias 288 nm apart, against 42.9 GB in run signoff5 with pdngen's dense
-rail vias, and at 31.9 GB in run signoff8. The ECO stage's routing, 46.2 GB
-in signoff5, peaked at 32.0 GB in signoff8 and 32.6 GB in signoff9
-(process high-water mark, sampled every 20 s). In run signoff10 the
-detailed router peaked at 32.5 GB and the ECO stage's routing, with 137
-delay cells, at 32.3 GB, sampled the same way (31.8 and 31.5 GB in the
-router's log). The area flow's ``make signoff`` (run signoff12, ROUTE_CORES=12, a
-machine of 15 cores and 47 GB without swap) peaked at 30.8 GB in the
-detailed router's log and 31.1 GB in the ECO stage's routing, and took
-4 h 57 min from synthesis to the sign-off verdict. A second sign-off run
-on the same build beside it and the own checks ran the machine out of
-memory, and that second run was killed.
+Run signoff16 ran ``make signoff`` at NUM_CORES=4 and ROUTE_CORES=12 in
+3 h 25 min (15:05 to 18:30). Its detailed router and the hold stage's
+routing each peaked at 30.8 GB in the router's log, on a machine of 15
+cores and 47 GB without swap. Run signoff10 ran ``make signoff`` at
+its default thread counts on a machine of 15 cores and 47 GB of memory with
+16 GB of swap, its detailed router peaking at 32.5 GB (process high-water
+mark, sampled every 20 s). In run signoff12, on a machine of 15 cores and
+47 GB without swap, a second sign-off run on the same build, started beside
+the first sign-off run and the own checks, ran the machine out of memory
+and was killed.

@@ -12,7 +12,7 @@ that swaps in at the next frame boundary. The block is ASAP7 at 1.125 GHz,
 implemented flat as level `dpd`, with ten SRAM macros and a regionally gated
 clk_core.
 
-![Final layout of run signoff10 by clock region, with the macros, the regional gates and the clk_core trunk, drawn by scripts/layout_regions.py](runs/layout_regions.png)
+![Final layout of run signoff16 (release 1.4) by clock region, with the macros, the regional gates and the clk_core trunk, drawn by scripts/layout_regions.py](runs/layout_signoff16.png)
 
 The block specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review record is
@@ -24,46 +24,47 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 The targets and the measured results are listed below. Each figure names the
 run and the commit of the flow that made it; the runs are recorded in
-[runs/](runs/). Run signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) is
-one `make signoff NUM_CORES=4 ROUTE_CORES=8` in a fresh clone of the
-release commit 6ddd969, with an empty HOME and a plain build/ folder,
-which built every stage from synthesis to GDS and ended SIGNOFF PASS.
+[runs/](runs/). Run signoff16 ([runs/signoff16.rst](runs/signoff16.rst)) is
+one `make signoff NUM_CORES=4 ROUTE_CORES=12` in a fresh clone of commit
+9074ae3, with an empty HOME and a plain build/ folder, which built every
+stage from synthesis to GDS and ended SIGNOFF PASS. The RTL and every flow
+input of 9074ae3 are those of the head of main.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff10 bench, 6ddd969 |
-| TX latency | at most 24 cycles | 23 | signoff10 bench, 6ddd969 |
-| Update time | at most 55,000 cycles | 45,844 in the workload | signoff10 bench, 6ddd969 |
-| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff10, 6ddd969 |
-| Mutants | 85% of 30, 70% of 20 control | 100% and 70% | signoff10, 6ddd969 |
-| Placed cells | about 50,000 | 135,866 (missed) | signoff10, 6ddd969 |
-| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 132,684 | signoff10, 6ddd969 |
-| Starting utilization | 56% | 55.43% (56.39% final) | signoff10, 6ddd969 |
-| Outline | 3:2, long side east-west, die at most 50,768 um2 | 273.294 x 185.760 um (50,767 um2) | signoff10, 6ddd969 |
-| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff10, 6ddd969 |
-| Hold buffers after the tree and global routing | as few as the skew allows | 3,781 (signoff5 3,491) | signoff10, 6ddd969 |
-| Global routing overflow, M2 to M7 | none | 0 | signoff10, 6ddd969 |
-| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations, and 0 after the ECO stage's 4 | signoff10, 6ddd969 |
-| Data-side hold cells of the ECO stage | as few as hold needs | 137 BUFx2 on 104 endpoints | signoff10, 6ddd969 |
-| clk_core insertion, SS | at most 350 ps | 324.7 ps | signoff10 clock table, 6ddd969 |
-| clk_core skew, all sinks, SS | at most 80 ps | 41.2 ps | signoff10 clock table, 6ddd969 |
-| clk_orx insertion and skew | 350 ps, 80 ps | 229.8 ps, 52.6 ps | signoff10 clock table, 6ddd969 |
-| Regional gates clocked together | within 10 ps | 0.4 ps (83.7 to 84.1 ps) | signoff10 clock table, 6ddd969 |
-| Setup, SS, both modes | 0 ps | +2.4 ps | signoff10, 6ddd969 |
-| Hold, SS, TT and FF, both modes | 0 ps, and 6 ps at FF (review row I23) | +19.2 ps SS, +13.2 ps TT, +6.5 ps FF | signoff10, 6ddd969 |
-| Clock pin slew, TT | at most 60 ps | 54.0 ps, no pin over | signoff10, 6ddd969 |
-| Data slew, SS | at most 320 ps | 301.6 ps, no pin over | signoff10, 6ddd969 |
-| Port buffers | a buffer at every port | pass | signoff10, 6ddd969 |
-| Port registers from mean clock arrival | within 44.4 ps | clk_core 9.7 ps | signoff10, 6ddd969 |
-| Gated clk_core flip-flops | at least 85% | 94.56% | signoff10, 6ddd969 |
-| SLVT share, final netlist | at most 32% of cells | 6.75% | signoff10, 6ddd969 |
-| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff10, 6ddd969 |
-| Final netlist against the RTL | every register | rtl check passes, 1 of 52,139 compare points on 20,000 random cycles | signoff10, 6ddd969 |
-| LVS (metal traced to cell pins) | clean | pass | signoff10, 6ddd969 |
-| DRC | no class beyond a stock block's | none | signoff10, 6ddd969 |
-| Power, workload at the func clocks | judged | 108.1 mW | signoff10, 6ddd969 |
-| Static IR drop | at most 2% per rail | 1.60% VDD, 1.53% VSS | signoff10, 6ddd969 |
-| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views10 on signoff10, 6ddd969 |
+| Throughput per branch | 4 cycles per sample | 4.000 at the func clocks | signoff16 bench, 9074ae3 |
+| TX latency | at most 24 cycles | 23 | signoff16 bench, 9074ae3 |
+| Update time | at most 55,000 cycles | 45,844 in the workload | signoff16 bench, 9074ae3 |
+| Line and branch coverage | at least 90% | 99.7% and 99.5% | signoff16, 9074ae3 |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 85% | signoff16, 9074ae3 |
+| Placed cells | about 50,000 | 132,374 (missed) | signoff16, 9074ae3 |
+| Synthesized cells, planned size 100,000 x 1.5 | at most 150,000 | 127,567 | signoff16, 9074ae3 |
+| Starting utilization | 56% | 55.68% (57.30% final) | signoff16, 9074ae3 |
+| Outline | 3:2, long side east-west, die at most 50,768 um2 | 258.282 x 174.960 um (45,189 um2) | signoff16, 9074ae3 |
+| Scan chains | ten, no clock mixed | ten, every chain shifts on the final netlist | signoff16, 9074ae3 |
+| Hold buffers after the tree and global routing | as few as the skew allows | 2,732 (2,421 and 311; signoff10 3,781) | signoff16, 9074ae3 |
+| Global routing overflow, M2 to M7 | none | 0 | signoff16, 9074ae3 |
+| Detailed routing, M2 to M7 | no violation | 0 after 6 iterations, and 0 after each of the ECO, pin and hold stages' rounds | signoff16, 9074ae3 |
+| Data-side hold cells after routing | as few as hold needs | 11 BUFx2: 2 of the ECO stage (func mode at FF) and 9 of the hold stage (shift mode at FF and TT, at SE pins) | signoff16, 9074ae3 |
+| clk_core insertion, SS | at most 350 ps | 327.8 ps | signoff16 clock table, 9074ae3 |
+| clk_core skew, all sinks, SS | at most 80 ps | 46.9 ps | signoff16 clock table, 9074ae3 |
+| clk_orx insertion and skew | 350 ps, 80 ps | 259.6 ps, 47.0 ps | signoff16 clock table, 9074ae3 |
+| Regional gates clocked together | within 10 ps | 0.5 ps (82.5 to 83.0 ps) | signoff16 clock table, 9074ae3 |
+| Setup, SS, both modes | 0 ps | +2.3 ps | signoff16, 9074ae3 |
+| Hold, SS, TT and FF, both modes | 0 ps, and 6 ps at FF (review row I23) | +11.2 ps SS, +8.8 ps TT, +6.7 ps FF (shift mode; func +26.7, +16.9, +7.1 ps) | signoff16, 9074ae3 |
+| Clock pin slew, TT | at most 60 ps | 41.5 ps, no pin over | signoff16, 9074ae3 |
+| Data slew, SS | at most 320 ps | 302.0 ps, no pin over | signoff16, 9074ae3 |
+| Port buffers | a buffer at every port | pass | signoff16, 9074ae3 |
+| Port registers from mean clock arrival | within 44.4 ps | clk_core 15.2 ps | signoff16, 9074ae3 |
+| Gated clk_core flip-flops | at least 85% | 94.55% | signoff16, 9074ae3 |
+| SLVT share, final netlist | at most 32% of cells | 4.49% | signoff16, 9074ae3 |
+| Four-state reset check | no unknown after reset | 0 errors on RTL and final netlist | signoff16, 9074ae3 |
+| Final netlist against the RTL | every register | rtl check passes: 17,134 of 17,135 next states proved equal; 1 of 52,160 compare points (u_solver.bank_rd_slot[3]) rests on 20,000 random cycles, 0 differences in 64 random runs | signoff16, 9074ae3 |
+| LVS (metal traced to cell pins) | clean | pass | signoff16, 9074ae3 |
+| DRC | no class beyond a stock block's | none, on the 94 of 468 windows that the deck ran | signoff16, 9074ae3 |
+| Power, workload at the func clocks | judged | 103.9 mW | signoff16, 9074ae3 |
+| Static IR drop | at most 2% per rail | 1.08% VDD, 0.86% VSS | signoff16, 9074ae3 |
+| Hand-off views read back | every view | every view read back; OpenSTA slack equal to sign-off's in both modes at SS, TT and FF | views16 on signoff16, 9074ae3 |
 
 The placed cell count misses the specification's 50,000 by a factor of 2.7,
 and the count is set by the function. Run units1 measured release 1.3 by
@@ -72,19 +73,21 @@ term former, 8 in the lanes and the solver's 32-bit one) take 36% of the
 cells, adders 17%, flip-flops 12% and other logic 29%, and one 16-bit
 product synthesized alone takes 1,012 logic cells, not the 1,400 that this
 README gave before. The RTL already forms every product from radix-4 Booth
-rows and 3:2 compressor trees. The area flow at the head of main (below)
-cuts the area by 12% but the placed cells by only 1.4% (133,913 in run
-signoff12), and no choice of
+rows and 3:2 compressor trees. The area flow of release 1.4 (below)
+cuts the cell area by 13% but the placed cells by only 2.6% (17,279 um2
+and 132,374 in run signoff16, against 19,955 um2 and 135,866 in run
+signoff10), and no choice of
 N_TERMS from 6 to 12 changes the count much (run place1).
 
 ## Releases
 
 A release is named by a commit. Releases 1.0 and 1.1 are the commits that
 first held their README text, with figures from runs at earlier commits;
-releases 1.2 and 1.3 are the commits at which their sign-off runs ran. The
-releases so far are listed in the following table. Later commits changed
-the README and the records, so the README at a newer commit describes that
-commit, not the release.
+releases 1.2 and 1.3 are the commits at which their sign-off runs ran, and
+release 1.4 the commit at which its release run ran. The releases so far
+are listed in the following table. Later commits changed the README and
+the records, so the README at a newer commit describes that commit, not
+the release.
 
 | Release | Commit | Figures from | Release run |
 |---|---|---|---|
@@ -92,46 +95,47 @@ commit, not the release.
 | 1.1 | 65cf776 | make signoff run signoff5 at commit ab02868, views run views5 | release5: SIGNOFF FAIL, rtl failed |
 | 1.2 | 98f1943 | make signoff run signoff9 at commit 98f1943, views run views9 | release9: SIGNOFF PASS |
 | 1.3 | 6ddd969 | make signoff run signoff10 at commit 6ddd969 from a fresh clone, views run views10 | release10: SIGNOFF PASS |
+| 1.4 | 728a0a3 | make signoff run signoff16 at commit 9074ae3 from a fresh clone, views run views16 | release16: SIGNOFF PASS |
 
-The area flow at the head of main (commit bc77651 and later, runs
-signoff11 and signoff12) is not a release: run signoff12 failed the
-record check on the figures that the flow moved, and the run against the
-renewed record has not been made.
+Commit 728a0a3 holds the RTL and every flow input of 9074ae3 unchanged; it
+adds the run records of signoff16 and the runs/signoff.csv that run
+record16 wrote from signoff16's build.
 
-`signoff run signoff/dpd.toml --release --out build/signoff/release` on
-signoff10's build (run release10, at commit 6ddd969, beside the sign-off
-run) ended:
+`signoff run signoff/dpd.toml --release --out build/signoff/release16` on
+signoff16's build, in its clone moved to commit 728a0a3 (run release16,
+18:58 to 19:19, after the sign-off run) ended:
 
     SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A release allows nothing open, and none of the 29 checks had an open item;
-the record check passed 18 of 18 figures against the runs/signoff.csv
-that run record9 wrote from signoff9's build. Run release9 on signoff9's
-build (release 1.2) gave the same verdict. The release run on signoff5's
-build (run release5, at ab02868 with runs/signoff.csv of 65cf776) ended
-`SIGNOFF FAIL dpd (not signed off): 27 passed; failed: rtl`, on the rtl
-check's 'tool:' row (501 of 17,127 registers), and that on signoff8's
-build (run release8) `SIGNOFF FAIL dpd (not signed off): 27 passed;
-failed: slack, record`, as its sign-off run did.
+the record check passed 18 of 18 figures against the runs/signoff.csv of
+run record16. Run release10 on signoff10's build (release 1.3) and run
+release9 on signoff9's (release 1.2) gave the same verdict. The release
+run on signoff5's build (run release5, at ab02868 with runs/signoff.csv of
+65cf776) ended `SIGNOFF FAIL dpd (not signed off): 27 passed; failed:
+rtl`, on the rtl check's 'tool:' row (501 of 17,127 registers), and that
+on signoff8's build (run release8) `SIGNOFF FAIL dpd (not signed off): 27
+passed; failed: slack, record`, as its sign-off run did.
 
 ## Status
 
-The design is **signed off** at release 1.3, commit 6ddd969. Run
-signoff10, one `make signoff` in a fresh clone of that commit with an
-empty HOME and a plain build/ folder (runs/signoff10.rst), built every
+The design is **signed off** at release 1.4, commit 728a0a3. Run
+signoff16, one `make signoff` in a fresh clone of commit 9074ae3 with an
+empty HOME and a plain build/ folder (runs/signoff16.rst), built every
 stage from synthesis to GDS and ended
 
     SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and all seven own checks passed. The table above gives its figures, and the
-integration notes describe that block. The flow changes up to 1.3, each
-with its run record, are listed in runs/runs.rst.
+and all seven own checks passed. Run views16 wrote the hand-off views on
+its build and read each back (runs/views16.rst), and run record16 renewed
+runs/signoff.csv from it. The table above gives its figures, and the
+integration notes describe that block. The flow changes, each with its run
+record, are listed in runs/runs.rst.
 
-The head of main holds the area flow (commit bc77651, with the fixes of
-commit b8215e9), the mend of PHASE and of the ORx stop (commit fe14f2a)
-and the pin stage (commits cf8a4ec and 8ce0912), and is **not signed
-off**. The area flow's
-changes against release 1.3 are these:
+Release 1.4 holds the area flow (commit bc77651, with the fixes of commit
+b8215e9), the mend of PHASE and of the ORx stop (commit fe14f2a), the pin
+stage (commits cf8a4ec and 8ce0912) and the hold stage (commit 91297c1).
+Its changes against release 1.3 are these:
 
 - Synthesis maps with LVT cells from xp5 up (XOR2xp5, XNOR2xp5, MAJIxp5,
   NAND2xp5, AOI21xp5 and the like). The xp33, xp25 and xp2 cells stay out,
@@ -157,61 +161,34 @@ changes against release 1.3 are these:
   stage's delay cells stand at their pins and are judged by their own
   delay (commit b8215e9, review rows I35 and I37). The detailed router
   runs at 12 threads.
+- The pin stage puts a clock buffer at each register clock pin still over
+  55 ps of slew at TT that the ECO stage's clock step found no leaf for
+  (review row I41).
+- The hold stage reads the routed database in each mode, func and shift,
+  with one corner's libraries at a time and the parasitics read before
+  the constraints, as the sign-off run reads them, and puts BUFx2 delay
+  cells at hold endpoints under 7 ps (review row I42). In run signoff16 it
+  put nine at SE pins fed by scan_en's port buffer and took shift hold at
+  FF from -3.2 to +6.7 ps; run signoff14, without the stage, had failed
+  sign-off on that hold.
 - `SYNTH_UNIT_REPORT=1` with `scripts/unit_cells.py` gives cells by unit
   and kind, and `scripts/mult16.sh` one product synthesized alone.
 
-Run signoff12 of the area flow on the RTL before the mend
-(runs/signoff12.rst) ended `SIGNOFF FAIL` on the record check alone, and
-run record12 renewed runs/signoff.csv from its build.
+These items stay open, none of them a sign-off check:
 
-Run signoff14, `make signoff` in a fresh clone of cf8a4ec with an empty
-HOME and a plain build/ folder (runs/signoff14.rst), laid out the mend
-from synthesis. Its stages to detailed routing repeated run signoff13
-exactly (signoff13 was cut off in its ECO stage when the machine was shut
-down). The first pin stage wrote the database of a session that had
-extracted the routed wires, whose scan-enable wires the extraction had
-rewritten, and its routing met millions of markers. Commit 8ce0912 splits
-the stage so that no extracting session writes a database, and make
-signoff went on from the pin stage in the same clone at 8ce0912, keeping
-every earlier stage by its content stamp. The clone was also moved to the
-bench checks of 0a4bba1 during detailed routing. The ECO stage took the
-routed setup of -62.1 ps (the path behind a 127 ps hold cell of global
-routing, review row I40) to +2.3 ps with four threshold swaps, and the pin
-stage took u_ctrl.cov_apb_rd_en_reg/CLK from 69.1 ps of slew at TT to an
-estimate of 11.3 ps (review row I41). The sign-off command on the final
-database ended `SIGNOFF FAIL dpd (not signed off): 27 passed; failed:
-slack, record`:
-
-- slack: hold in shift mode misses at TT and FF on two SE pins fed by
-  scan_en's port buffer, by -1.6 and -3.2 ps at
-  u_act_b.lane[1].u_lane.w_re_carry[11]_reg/SE. The ECO stage reads hold
-  in func mode only, where it read +7.1 ps at FF.
-- record: the excepted endpoints moved from 4,982 to 5,008 with the stop
-  synchronizer of the mend. The record was not renewed: `signoff run --only exceptions --record` on this build was still running when the session ended, and renewing it belongs with the build that passes.
-
-Every other check passed: setup +2.3 ps at SS, hold +7.1 ps at FF in func
-mode, bench 17 of 17 and gatesim 24 of 24 with the new tests, crossings 8
-of 8, mutants 100% and 85% of the control mutants, coverage 99.73% and
-99.54%, rtl 7 of 7, lvs, drc, 103.9 mW for the workload, IR drop 1.08%,
-clock-pin slew 41.5 ps at TT and 132,365 placed cells. All seven own
-checks passed (clk_core insertion 327.8 ps and 46.8 ps of skew on the ECO
-stage's extraction).
-
-These items remain before release 1.4:
-
-- Hold in shift mode: an ECO step that reads hold at FF with the shift
-  constraints as well and puts a delay cell at each SE pin under its
-  target, on the routed database, then one `make signoff` in a fresh
-  clone with SIGNOFF PASS, then `make views` and the release run.
 - The clock table on global-route parasitics read 363.0 ps of clk_core
   insertion before routing (review row I38); only the extracted table
   meets the 350 ps limit.
 - The global-route stage's hold repair may break setup (review row I40):
   without `-allow_setup_violations` trial grthold1 ended at +9.6 ps with
   29 hold cells instead of 311, and the change waits for the next layout.
+- The ECO stage's selection sessions load SS and FF together and read the
+  constraints before the parasitics (review row I43); the hold stage reads
+  both modes one corner at a time after it.
 - Three control mutants survive, with the reasons in the verification
-  plan (section 5), and the bench takes 40.0 s of the 40 s that sign-off
-  allows its runs.
+  plan (section 5). The bench's runs took 22.4 s together in run
+  signoff16, of the 40 s that sign-off allows, and 40.0 s in run
+  signoff14 on the earlier machine.
 - The placed cells stay far from 50,000 (signoff/pending).
 
 The clock tree is attempt C (runs/junction2.rst) built from SLVT cells: the
@@ -232,15 +209,14 @@ tests13, runs/tests13.rst): phase_end, in which STATUS.PHASE read 4 for two
 cycles after 5 at the end of an update, and orx_stop, in which the clk_orx
 half kept storing ORx samples after a CAP_TIMEOUT abort. PHASE now holds 5
 to the end of an update, and the core stops the ORx capture at every end
-of an update through a stop toggle beside the arm toggle. The mend was laid
-out anew from synthesis (run signoff14, after run signoff13 was cut off
-in its ECO stage), so no metal ECO or patch belongs to it.
+of an update through a stop toggle that steps with the arm toggle as a
+two-bit Gray pair. The mend was laid out anew from synthesis, so no metal
+ECO or patch belongs to it.
 
 [signoff/pending](signoff/pending) lists one open item, with its figure
 and cause: placed cells against the specification's 50,000 (135,866 in
-run signoff10, release 1.3, 133,913 in run signoff12 of the area
-flow and 132,365 in run signoff14). The sign-off command has no check on
-it.
+run signoff10, release 1.3, and 132,374 in run signoff16, release 1.4).
+The sign-off command has no check on it.
 
 ## Build, test and hand-off
 
@@ -284,7 +260,9 @@ commit 709c820, after run signoff10 with the machine otherwise idle, in
 612 s, 10.2 minutes (run ci16), and on commit bc77651, the area flow,
 beside run signoff11's placement and tree stages, in 1,198 s, 20.0 minutes
 (run ci17), and on commit 7437a15, beside signoff11's detailed routing, in
-1,664 s, 27.7 minutes (run ci18). The flow
+1,664 s, 27.7 minutes (run ci18), and on a clean clone of commit 9074ae3
+with an empty HOME, beside run signoff16's global routing and the start of its detailed routing, in 890 s,
+14.8 minutes (run ci19). The flow
 step sets the time; the 20-minute aim is met on that machine alone or
 beside a light load (ci6, ci8, ci9) and was missed by 3 to 6 minutes on
 the earlier machine and under the load of ci7, and by 0.1 and 1.2 minutes in ci10 and ci12.
@@ -333,6 +311,12 @@ project's own checks in `scripts/own_checks.sh` beside it: SLVT share,
 utilization, gated share, the per-region clock table, the scan shift
 simulation through all ten chains, and the four-state reset check on the
 RTL and on the final netlist.
+In run signoff16, from a fresh clone on the machine of that run,
+synthesis to the routed database took 1 h 23 min (detailed routing 45
+minutes at 12 threads), the ECO stage 32 minutes, the pin stage 29, the
+hold stage 35, finish and GDS 2, and the sign-off command 24 minutes
+beside the own checks (the scan shift 18 minutes): 3 h 25 min in all,
+then `make views` 26 minutes beside run record16 and the release run 21.
 In run signoff10, from a fresh clone, synthesis to the routed database
 took 1 h 31 min, the ECO stage 47 minutes, finish and GDS 3, and the
 sign-off command 55 minutes beside the own checks (the scan shift 30
@@ -358,7 +342,10 @@ On the synthesized netlist the check then passes, with 17,127 of 17,128
 registers proved and u_solver.bank_rd_slot[3] on 64 random runs, so its
 pending row is removed. On the final netlist of run signoff10 (and of
 signoff9 and signoff8) the check passed 7 of 7, with 1 of 52,139 compare points (u_solver.bank_rd_slot[3])
-resting on 20,000 random cycles. Runs rtl18 to rtl22 are recorded in The
+resting on 20,000 random cycles. On the final netlist of run signoff16
+it passed 7 of 7, with 17,134 of 17,135 registers' next states proved,
+1 of 52,160 compare points (u_solver.bank_rd_slot[3]) resting on 20,000
+random cycles, and 0 differences from the RTL in 64 random runs. Runs rtl18 to rtl22 are recorded in The
 rtl check and its register pairs, sections 7 to 11.
 
     make views
@@ -367,5 +354,5 @@ writes the hand-off views from the final database and the sign-off run's
 parasitics into `build/dpd/views/` (GDS, LEF abstract, netlists with and
 without physical cells, SPEF for each corner, SDC and Liberty for func and
 shift at SS, TT and FF) and reads each back in the tool that takes it
-(runs/signoff10.rst, section 5, for run views10 on signoff10; runs/signoff9.rst, section 5, for run views9 on signoff9; runs/signoff8.rst, section 8, for run views8 on signoff8; runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
+(runs/views16.rst for run views16 on signoff16; runs/signoff10.rst, section 5, for run views10 on signoff10; runs/signoff9.rst, section 5, for run views9 on signoff9; runs/signoff8.rst, section 8, for run views8 on signoff8; runs/views5.rst on run signoff5, runs/views3.rst on signoff2, runs/views2.rst on signoff1, runs/views1.rst on route1). The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
